@@ -11,9 +11,31 @@ set_case_analysis 0 [get_pins {u_tap/scan_mode$*/QN}]
 
 # every functional pin takes the scan pins' budget in shift, and the register port's pins count
 # from clk, which clocks its flops here
+# the register port's tree hangs behind the clock mux, so its flops take clk through the mux's output.
+# It is named as a clock of its own, so that the synchronizer crossings between the two trees keep the
+# bound and scheme that they have in func
+create_generated_clock -name reg_domain_clk -source [get_ports clk] -divide_by 1 -combinational \
+  [get_pins u_clock_mux/u_cell/Y]
+set_clock_uncertainty -setup 28 [get_clocks reg_domain_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_domain_clk]
+
 set sample_delay 4000
 set fill_delay 4000
 set feature_delay 4000
-set register_port_clock clk
+set register_port_clock reg_domain_clk
 set crossing_bound $clk_period
 source constraints/fsu_top.ports.sdc
+
+# the synchronizer crossings between the register port's flops and the core's are bounded to one core
+# clock period, as in func, with no hold check on their data pins. Both trees come from clk here, so the
+# hold exception lies inside one clock. It holds because scan_en is 1 in this mode and every flop of
+# both sets is a scan flop, whose D pin is then not sampled; the scan shift simulation
+# (scripts/scan_shift.sh) shifts all 40 chains with scan_en high and compares every chain's contents,
+# which a sampled D pin would corrupt. The scan chains' steps between the two trees pass lockup latches
+# and keep their hold checks on the scan inputs
+set register_flops [all_registers -cells -clock reg_domain_clk]
+set core_flops [all_registers -cells -clock clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_domain_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_domain_clk]
+set_false_path -hold -from $core_flops -to [get_pins -of_objects $register_flops -filter "name == D"]
+set_false_path -hold -from $register_flops -to [get_pins -of_objects $core_flops -filter "name == D"]

@@ -522,6 +522,23 @@ edge, and every slice port is registered next to its pin.
    M8, M9      the grid, fed from bumps on a 50 um array
    ==========  ======================================================================
 
+Power grid
+~~~~~~~~~~
+
+The static drop is shared out as 0.6% in the slice and 1.8% at the top, so both grids are sized from the
+drop, not from the current density. In the slice the cells' M1 and M2 rails meet a VDD and a VSS strap on
+M5 every 2.7 um. At a 5.4 um pitch a large clock buffer at the end of a row beside a memory, where the rail
+is fed from one side only, dropped 0.9% on its own. The M6 straps, 0.288 um wide at a 5.4 um pitch, are the
+slice's supply pins.
+
+At the top, M7 carries VDD and VSS straps of 0.544 um at a pitch of 5.517 um, which is 1/32 of the distance
+between the two slice columns' centre lines, so that a pair stands over the middle of every slice supply pin.
+That leaves about three quarters of the M7 tracks to the top's signals. M8 and M9 carry nothing but the grid:
+straps of 1.98 um, just under the layers' 2 um maximum width, at pitches of 6.0 um on M8 and 6.25 um on M9.
+The M9 pitch is 1/8 of the bump pitch, with a VDD and VSS pair centred on each bump column, so that every 16
+um bump pad lies over two or three straps of its own rail. The bumps stand on a 50 um array centred on the
+die, VDD and VSS alternating in both directions.
+
 The keep-out holds no cell or macro and has routing blockages on M1 to M6. The broadcast and return wires
 pass it in the two 12.5 um lanes above and below it, on M4 and M6.
 
@@ -547,9 +564,20 @@ whichever side is early, the slices' branch or the top's tree, until the slices'
 the pin plus the slice's own insertion delay) and the top's flip-flops are within 10 ps of each other at the
 slow corner.
 
+The tree builder hangs a few flip-flops straight on inner nets of the tree, up to 120 um from the driver,
+where the clock edge is far slower than the 60 ps limit. Those flip-flops are moved to the nearest leaf net
+of the same tree, as the memories are.
+
+In scan mode the clock mux feeds the register port's tree from ``clk``. The tree builder delays ``clk`` at the
+mux input to the flip-flops' own insertion delay, so the port's flip-flops, with their own tree behind the
+mux, came about 250 ps late at the slow corner against the other flip-flops in shift. Delay buffers ahead of
+the mux are removed until the two agree within half a buffer's delay.
+
 The lockup latches must stay ``DLLx1``, so the larger latches are not available to repair. Hold is repaired
-with a margin of 10 ps in the slice, which covers the few picoseconds by which flat timing reads hold worse
-than the slice alone, and 20 ps at the top, which is timed against the slice's views.
+with a margin of 10 ps at both levels, which in the slice covers the few picoseconds by which flat timing reads
+hold worse than the slice alone. At the top, flat timing reads the slices' clock-to-output about 5% earlier at
+the fast corner than the slices' timing views do, so the top's flow repairs hold with a further 5% early
+derate on the slices' arcs.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ parasitics and propagated clocks. Records: ``sizing.rst`` (first synthesis and t
 ``placement.rst`` (both levels placed at 943 ps), ``clock_tree.rst`` (the slice's tree, hold margin and
 routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of both levels, the top, flat
 timing and the scan shift) and ``own_checks.rst`` (the project's own checks and their failures on bad
-inputs). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 Bench and mutants
 -----------------

@@ -74,6 +74,9 @@ export FSU_SLICE_INSERTION = $(SLICE_DIR)/fsu_slice_slow.insertion
 export FSU_SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export FSU_BALANCE_CLOCK = clk
 export FSU_CLOCK_BALANCE_PS = 10
+# in scan mode the register port's tree hangs behind this mux on clk
+export FSU_SCAN_CLOCK_MUX = u_clock_mux/u_cell
+export FSU_SCAN_CLOCK_TREE = reg_clk
 # the top's registers lie along the spine, the east strip and the south
 # channel; small leaf clusters keep the leaves' delay even across them
 export CTS_CLUSTER_SIZE = 10

@@ -19,3 +19,8 @@ source constraints/fsu_top.ports.sdc
 # is judged in shift at 10 ns
 set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# flat timing reads the slices' clock-to-output about 12 ps (5%) earlier at the fast corner than the
+# slices' timing views do, so the flow repairs hold from the slices against an extra 5% early
+# derate on their arcs
+set_timing_derate -early -cell_delay 0.90 [get_cells u_slice*]

@@ -11,22 +11,43 @@ proc tree_root { net } {
   }
 }
 
+# leaves drive registers and no further tree buffer
 set leaves {}
+set inner_registers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match clkbuf* [$inst getName]] } {
     continue
   }
   set net [[$inst getFirstOutput] getNet]
+  set registers {}
+  set inner 0
   foreach sink [$net getITerms] {
-    if { [$sink isInputSignal] && [[$sink getMTerm] getName] == "CLK" } {
-      lappend leaves [list $inst $net [tree_root $net]]
-      break
+    if { ![$sink isInputSignal] } {
+      continue
     }
+    if { [[$sink getMTerm] getName] == "CLK" } {
+      lappend registers $sink
+    } elseif { [string match clkbuf* [[$sink getInst] getName]] } {
+      set inner 1
+    }
+  }
+  if { [llength $registers] == 0 } {
+    continue
+  }
+  if { $inner } {
+    foreach sink $registers {
+      lappend inner_registers [list $sink [tree_root $net]]
+    }
+  } else {
+    lappend leaves [list $inst $net [tree_root $net]]
   }
 }
 
+# the tree builder hangs a few registers straight on inner nets, up to
+# 120 um from their driver, where the edge is far too slow: those join the
+# nearest leaf as the memories do
 set joined 0
-foreach entry $::memory_clock_pins {
+foreach entry [concat $::memory_clock_pins $inner_registers] {
   lassign $entry iterm root
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -47,10 +68,11 @@ foreach entry $::memory_clock_pins {
   if { $best == "" } {
     utl::error FLW 961 "no register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  $iterm disconnect
   $iterm connect $best
   incr joined
 }
-utl::info FLW 962 "$joined memory clock pins joined to register tree leaves"
+utl::info FLW 962 "$joined memory and inner-net register clock pins joined to register tree leaves"
 
 # slices on a branch of their own
 # the slices' registers see the top's arrival at their pin plus their own
@@ -140,6 +162,79 @@ if { [llength $::block_clock_pins] > 0 } {
     detailed_placement
     estimate_parasitics -placement
   }
+}
+
+# scan clock into the register port's tree
+# in scan mode the mux feeds the register port's tree from clk. The tree
+# builder delays clk at the mux input to the registers' own insertion, so
+# that the port's registers, with their tree behind the mux, came 330 ps
+# late against the clk registers in shift; delay buffers ahead of the mux
+# are taken out until the two agree
+if { [info exists ::env(FSU_SCAN_CLOCK_MUX)] } {
+  set block [ord::get_db_block]
+  set mux [$block findInst $::env(FSU_SCAN_CLOCK_MUX)]
+  set mux_input ""
+  foreach iterm [$mux getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins "$::env(FSU_SCAN_CLOCK_MUX)/[[$iterm getMTerm] getName]"]
+    set names {}
+    foreach clock [get_property $pin clocks] {
+      lappend names [get_name $clock]
+    }
+    if { [lsearch -exact $names $::env(FSU_BALANCE_CLOCK)] >= 0 && [llength $names] == 1 } {
+      set mux_input $iterm
+    }
+  }
+  if { $mux_input == "" } {
+    utl::error FLW 965 "no $::env(FSU_BALANCE_CLOCK) input on $::env(FSU_SCAN_CLOCK_MUX)"
+  }
+  set mux_pin "$::env(FSU_SCAN_CLOCK_MUX)/[[$mux_input getMTerm] getName]"
+  set mux_output "$::env(FSU_SCAN_CLOCK_MUX)/[[[$mux getFirstOutput] getMTerm] getName]"
+
+  # delay buffers on the way from the clock root to the mux, nearest first
+  set chain {}
+  set net [$mux_input getNet]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    if { [string match delaybuf* [[$driver getInst] getName]] } {
+      lappend chain [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  estimate_parasitics -placement
+  set register_tree 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $::env(FSU_SCAN_CLOCK_TREE)]] {
+    set register_tree [expr { $register_tree + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  set register_tree [expr { $register_tree / $count - [get_property [get_pins $mux_output] arrival_max_rise] }]
+  set excess [expr { [get_property [get_pins $mux_pin] arrival_max_rise] + $register_tree \
+    - [mean_register_arrival] }]
+  utl::info FLW 966 [format "scan clock: %.1f ps late at the register port's registers, %d delay buffers ahead of the mux" \
+    $excess [llength $chain]]
+  set removed {}
+  foreach name $chain {
+    set delay [expr { [get_property [get_pins $name/Y] arrival_max_rise] \
+      - [get_property [get_pins $name/A] arrival_max_rise] }]
+    if { $excess < $delay / 2 } {
+      break
+    }
+    lappend removed $name
+    set excess [expr { $excess - $delay }]
+  }
+  if { [llength $removed] > 0 } {
+    remove_buffers {*}$removed
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 967 [format "scan clock: %d delay buffers removed, %.1f ps left" [llength $removed] $excess]
 }
 
 # port budgets from the built tree

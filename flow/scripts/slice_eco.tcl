@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# extracted wires of the routed slice, read for each corner: read once, the
+# fast corner's hold came out several picoseconds off
+foreach corner [sta::get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
 # existing cells stay where they are; only cells added here are legalized
 remove_fillers
 set locked {}
@@ -91,10 +97,58 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "$count memories given a clock buffer of their own"
 
+# setup
+# paths short of the margin with the extracted wires are mended by sizing and
+# buffering; resized cells are free to move. Pin swaps would rewire cells that
+# are neither new nor resized, so they are left out
+repair_timing -setup -setup_margin $::env(FSU_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+set resized 0
+foreach inst $locked {
+  if { [[$inst getMaster] getName] != [dict get $before [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 976 "$resized cells resized for setup"
+
+# useful skew
+# an endpoint that sizing leaves short has its flip-flop clocked later through
+# a buffer of its own, where that flip-flop's hold checks and its own launches
+# have room for the buffer's delay
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path_end endpoint]]
+  set name [get_full_name $cell]
+  if { [get_pins -quiet $name/CLK] == "" } {
+    continue
+  }
+  set room 1
+  foreach path [find_timing_paths -path_delay min -to [get_pins -of_objects $cell -filter "direction == input"] \
+      -group_path_count 1] {
+    if { [get_property $path slack] < $::env(FSU_ECO_SKEW_ROOM) } {
+      set room 0
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -from $cell -group_path_count 1] {
+    if { [get_property $path slack] < $::env(FSU_ECO_SKEW_ROOM) } {
+      set room 0
+    }
+  }
+  if { !$room } {
+    utl::warn FLW 977 "$name has no room of $::env(FSU_ECO_SKEW_ROOM) ps for a later clock"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [list $name/CLK] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+  incr skewed
+}
+utl::info FLW 978 "$skewed flip-flops clocked later"
+
 # hold
-# endpoints short of the margin get a buffer in front of them. No parasitics
-# are loaded here, so the margin is judged on cell delays and pin loads alone
-# the endpoints are listed first, because an edit frees the paths
+# endpoints short of the margin get a buffer in front of them; the endpoints
+# are listed first, because an edit frees the paths
 set short {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO_HOLD_MARGIN) \
     -group_path_count 200 -endpoint_path_count 1] {
@@ -152,8 +206,8 @@ foreach name [lsort -unique $touched] {
   }
 }
 utl::info FLW 972 "[llength [lsort -unique $touched]] nets rerouted"
-global_route
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+source [file dirname [info script]]/eco_route.tcl
+eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # up, and the edge rows and their rails are removed
 remove_fillers
 set edge_y [[$block getDieArea] yMin]
-set moved {}
+set ::moved {}
+set ::touched {}
 set removed 0
 foreach inst [$block getInsts] {
   if { [$inst getMaster] == "NULL" || [[$inst getMaster] isBlock] } {
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     incr removed
   } else {
-    lappend moved $inst
+    lappend ::moved $inst
   }
 }
 foreach row [$block getRows] {
@@ -45,9 +46,8 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-utl::info FLW 980 "edge rows: [llength $moved] cells moved up, $removed physical cells and $rails rail segments removed"
+utl::info FLW 980 "edge rows: [llength $::moved] cells moved up, $removed physical cells and $rails rail segments removed"
 
-set touched {}
 
 # scan outputs
 # a chain's tail latch that drives its port directly gets a buffer at the port
@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FSU_PORT_BUFFER)] scan_out_buffer_$index]
   $buffer setLocation {*}[[$driver getInst] getLocation]
   $buffer setPlacementStatus PLACED
-  lappend moved $buffer
+  lappend ::moved $buffer
   set port_name [$net getName]
   $net rename scan_tail_out_$index
   set port_net [odb::dbNet_create $block $port_name]
@@ -78,7 +78,11 @@ foreach bterm [$block getBTerms] {
 # buffers whose output edge at the slow corner comes within 10% of the 320 ps
 # limit on their long wires take the next drive strength
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# read for each corner: read once, the fast corner's hold came out several
+# picoseconds off
+foreach corner [sta::get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -94,7 +98,7 @@ foreach inst [$block getInsts] {
     set bigger [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]$suffix]
     utl::info FLW 983 [format "%s %s to %s, output edge %.0f ps" [$inst getName] $master [$bigger getName] $slew]
     $inst swapMaster $bigger
-    lappend moved $inst
+    lappend ::moved $inst
   }
 }
 
@@ -130,25 +134,26 @@ foreach name $short {
   [$buffer getFirstOutput] connect $hold_net
   $iterm disconnect
   $iterm connect $hold_net
-  lappend touched $net $hold_net
-  lappend moved $buffer
+  lappend ::touched $net $hold_net
+  lappend ::moved $buffer
   incr hold_buffers
 }
 utl::info FLW 984 "$hold_buffers hold buffers added"
 
-foreach inst $moved {
+
+foreach inst $::moved {
   lassign [$inst getLocation] x y
   if { $y == $edge_y } {
     $inst setLocation $x [expr { $y + [[$inst getMaster] getHeight] }]
   }
   foreach iterm [$inst getITerms] {
     if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK} } {
-      lappend touched [$iterm getNet]
+      lappend ::touched [$iterm getNet]
     }
   }
 }
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved $inst] < 0 } {
+  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $::moved $inst] < 0 } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -160,16 +165,14 @@ foreach inst [$block getInsts] {
 }
 
 # reroute what changed
-foreach net [lsort -unique $touched] {
+foreach net [lsort -unique $::touched] {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 981 "[llength [lsort -unique $touched]] nets rerouted"
-source $::env(FASTROUTE_TCL)
-global_route
-source $::env(PRE_DETAIL_ROUTE_TCL)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+utl::info FLW 981 "[llength [lsort -unique $::touched]] nets rerouted"
+source [file dirname [info script]]/eco_route.tcl
+eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(FASTROUTE_TCL) $::env(PRE_DETAIL_ROUTE_TCL)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

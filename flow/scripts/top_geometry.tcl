@@ -31,3 +31,10 @@ set strip_left [expr { $east_column_x + $slice_width }]
 set keepout_center_x [expr { $die_width / 2 - $keepout_west_offset }]
 set keepout [list [expr { $keepout_center_x - $keepout_size / 2 }] [expr { $spine_axis - $keepout_size / 2 }] \
   [expr { $keepout_center_x + $keepout_size / 2 }] [expr { $spine_axis + $keepout_size / 2 }]]
+
+# M7 supply straps: a VDD and VSS pair over the middle of each slice column,
+# with 32 pitches between the two columns' middles
+set slice_middles [list [expr { $slice_width / 2 }] [expr { $east_column_x + $slice_width / 2 }]]
+set m7_width 0.544
+set m7_spacing 0.072
+set m7_pitch [expr { ([lindex $slice_middles 1] - [lindex $slice_middles 0]) / 32.0 }]

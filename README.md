@@ -76,19 +76,20 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure; the records are in runs/signoff.rst.
+Each stands in `signoff/pending` with its figure. The figures are from the last whole runs (runs/signoff.rst);
+the fixes and the partial runs that judged them are in runs/closure.rst.
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| IR | top | 7.86% on VDD against 1.8%; 1.25 x (0.92 + 7.86) = 11.0% against 3%, by hand, since the top run gives no drop figure while VSS is cut | the M9 straps (1.6 um at 0.4 ohm a square) carry each rail's current between bumps 100 um apart; wider M8 and M9 straps and each rail's bumps every 50 um need a new top floorplan |
-| IR | slice | 0.68% on VDD, 0.92% on VSS against 0.6% | the rails reach an M5 strap only every 5.4 um; worst at the clock tree's `BUFx24` and the ECO's memory clock buffer |
-| hold | top | -4.8 ps at FF in func and mbist, 14 output queue address pins | the ECO's hold step (8 ps margin on the flow's own extraction) did not reach them; one more ECO round |
-| hold | top, shift | -246 ps at SS, 124 endpoints | the crossings between `clk` and the register port's flip-flops become one clock in shift; they need the crossing bound without a hold check in the shift constraints, with a written proof |
-| hold | flat | -16.0 ps at FF, 109 slice-to-top endpoints | the top's run against the slice's view reads these as met; the top's hold repair has to follow flat timing |
-| grid | top | two 18 nm pieces of the ground rail cut off at the die's south-east corner | the ECO removed the edge rows' rails but not this square piece; the committed ECO script now removes it too, and has not been rerun |
-| routing | top | one M6 spacing fault at the keep-out's west edge (134.0, 183.3 um) | an output queue net against the keep-out's blockage; an ECO reroute |
-| equivalence to RTL | slice | 1,167 of 7,165 registers unmatched or differing | synthesis flattens small register arrays and names some flip-flops after wires; keep register names through synthesis |
-| clock slew | top | 273 ps at TT against 60 ps on 4 register port flip-flops (`u_regs/core_rdata[6]`) | not traced in this pass |
+| IR | top | 7.86% on VDD against 1.8% | new grid (M7 pairs over the slices' pin middles, M8 and M9 at 1.98 um, feed points over each pad): 1.46% VDD, 1.75% VSS in an own analysis (runs/closure.rst); a whole run is next |
+| IR | slice | 0.68% on VDD, 0.92% on VSS against 0.6% | M5 every 2.7 um: 0.30% and 0.28% in `signoff run --only power,ir` (runs/closure.rst, s2); a whole run is next |
+| hold | top | -4.8 ps at FF in func and mbist, 14 output queue address pins | ECOs now read extracted wires for each corner; on run t2 every slack item passes |
+| hold | top, shift | -246 ps at SS, 124 endpoints | scan clock balanced at the mux and the crossings bounded in `fsu_top.shift.sdc`; every slack item passes on t2 |
+| hold | flat | -16.0 ps at FF, 109 slice-to-top endpoints | the top's flow repairs hold with a 5% early derate on the slices' arcs; flat timing not yet rerun |
+| grid | top | two 18 nm pieces of the ground rail cut off at the die's south-east corner | still present after the ECO of t2 |
+| routing | top | one M6 spacing fault at the keep-out's west edge; 35 south M7 pins over the denser M7 straps in t2 | moving the pins off the straps failed global route (t4); the pins or the straps' south ends have to move |
+| equivalence to RTL | slice | 1,167 of 7,165 registers unmatched or differing | mapping register arrays word by word in synthesis passes the check on the synthesized netlist, but moves the slice outline, which must first be held at its specified figure |
+| clock slew | top | 273 ps at TT against 60 ps on 4 register port flip-flops | registers hung on inner tree nets, now moved to leaves; `clocks` passes on t2 |
 | levels | top | the slice's run is open (ir, rtl) | follows the slice |
 
 Every other check of the two whole runs passed or had nothing to judge (runs/signoff.rst).
