@@ -27,15 +27,7 @@ set crossing_bound $clk_period
 source constraints/fsu_top.ports.sdc
 
 # the synchronizer crossings between the register port's flops and the core's are bounded to one core
-# clock period, as in func, with no hold check on their data pins. Both trees come from clk here, so the
-# hold exception lies inside one clock. It holds because scan_en is 1 in this mode and every flop of
-# both sets is a scan flop, whose D pin is then not sampled; the scan shift simulation
-# (scripts/scan_shift.sh) shifts all 40 chains with scan_en high and compares every chain's contents,
-# which a sampled D pin would corrupt. The scan chains' steps between the two trees pass lockup latches
-# and keep their hold checks on the scan inputs
-set register_flops [all_registers -cells -clock reg_domain_clk]
-set core_flops [all_registers -cells -clock clk]
+# clock period, as in func. Their hold checks stay: the scan clock is balanced at the clock mux
+# (flow/scripts/cts_post.tcl), so both trees reach their flops together
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_domain_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_domain_clk]
-set_false_path -hold -from $core_flops -to [get_pins -of_objects $register_flops -filter "name == D"]
-set_false_path -hold -from $register_flops -to [get_pins -of_objects $core_flops -filter "name == D"]
