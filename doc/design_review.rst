@@ -76,7 +76,7 @@ First review
    * - R12
      - minor
      - About 165 south pins do not fit the channel's mouth on one layer.
-     - South pins on M5 at the channel and on M7 along the south slices' edge.
+     - Clock, reset, TAP and scan enable pins on M5 at the channel's mouth; register port and scan pins on M5 and M7 below the east strip (on M7 along the south slices' edge they failed global routing, ``runs/closure.rst``).
      - ``scripts/check_floorplan.py``: pin sides and layers
    * - R13
      - minor

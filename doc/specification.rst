@@ -539,6 +539,20 @@ The M9 pitch is 1/8 of the bump pitch, with a VDD and VSS pair centred on each b
 um bump pad lies over two or three straps of its own rail. The bumps stand on a 50 um array centred on the
 die, VDD and VSS alternating in both directions.
 
+Top pins
+~~~~~~~~
+
+Samples and fill enter on the west edge of the spine on M4 and M6, and features leave on the east edge on
+M6, centred on the spine's axis by the output queue. Clocks, resets, the TAP and ``scan_en`` lie on M5 at
+the mouth of the south channel, under the clock root's column. The register port and the scan pins, 155 in
+all, lie on M5 and M7 in turn along the south edge of the east strip. Over a slice the top has only M7, which
+is vertical, so a wire that leaves a pin there cannot step sideways before the spine: with those pins along
+the south slices' edge, global routing failed three times with about 1,300 horizontal overflows over the
+slices (``runs/closure.rst``, t3 to t5), while under the east strip every layer runs north to the spine and
+global routing ended with none (t6). After the grid is built, ``flow/scripts/top_pins_clear.tcl`` moves
+every pin whose track a strap of its own layer crosses to the nearest clear track, and stops the flow if one
+is left.
+
 The keep-out holds no cell or macro and has routing blockages on M1 to M6. The broadcast and return wires
 pass it in the two 12.5 um lanes above and below it, on M4 and M6.
 

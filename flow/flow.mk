@@ -38,7 +38,7 @@ SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco
 TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)' $(addprefix -o $(TOP_BASE)/,$(SYNTH_OUTPUTS))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
 .PHONY: slice-png top-png slice-report top-report
 
 slice-synth:
@@ -101,6 +101,10 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_AFTER_SYNTH) cts
+
+# global route alone, where layout ideas are judged before detailed routing
+top-grt: top-cts
+	$(TOP_AFTER_SYNTH) grt
 
 top-route: top-cts
 	$(TOP_AFTER_SYNTH) grt route

@@ -15,6 +15,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
+# register arrays one flop a word, so that the netlist keeps the RTL's register names
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_registers.tcl
 
 # memories
 MACRO_NAMES = fakeram_256x64 fakeregfile_128x64
@@ -31,6 +33,8 @@ export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 53
+# the outline that 53% gave at the first synthesis (specification, Sizing), held as the die_area goal
+export SLICE_DIE_SIZE   = 166.536 161.730
 export PLACE_SITE       = asap7sc7p5t
 export PRE_FLOORPLAN_TCL = flow/scripts/slice_outline.tcl
 export FOOTPRINT_TCL    = flow/scripts/slice_pins.tcl

@@ -44,6 +44,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL          = flow/scripts/top_pdn.tcl
+export POST_PDN_TCL     = flow/scripts/top_pins_clear.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL    = flow/scripts/top_fastroute.tcl

@@ -44,8 +44,23 @@ set core_width [expr { ceil($core_target / $core_height / $site_width) * $site_w
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 
-puts [format "slice outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+puts [format "slice outline from the netlist: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# the specified outline (specification, Sizing), once fixed, stands for every
+# later netlist; the content must still fit it at the planned utilization
+if { [info exists ::env(SLICE_DIE_SIZE)] && $::env(SLICE_DIE_SIZE) != "" } {
+  lassign $::env(SLICE_DIE_SIZE) die_width die_height
+  set core_width [expr { $die_width - 2 * $margin }]
+  set core_height [expr { $die_height - 2 * $margin }]
+  set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
+  puts [format "slice outline as specified: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+    $core_width $core_height $die_width $die_height $utilization]
+  if { $utilization > $::env(FLOORPLAN_UTILIZATION) + 1.0 } {
+    utl::error FLW 933 [format "the netlist fills %.2f%% of the specified slice core, over %s%% + 1" \
+      $utilization $::env(FLOORPLAN_UTILIZATION)]
+  }
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

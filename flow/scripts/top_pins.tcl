@@ -1,7 +1,8 @@
 # top pins: samples and fill on the west edge of the spine, features on the
 # east edge around the spine's axis, and control, register port, TAP and scan
-# on the south edge, on M5 at the channel's mouth and on M7 along the south
-# slices, from where they run north on M7 over the slices
+# on the south edge: clocks, resets, TAP and scan enable on M5 at the
+# channel's mouth, register port and scan on M5 and M7 below the east strip.
+# top_pins_clear.tcl then moves any pin off the supply straps
 
 source [file dirname [info script]]/top_geometry.tcl
 
@@ -72,11 +73,12 @@ place_group $east {M6} east [expr { $spine_axis - $east_span / 2 }] [expr { $spi
 set mouth [pins_of $ports {reg_clk reg_rst_n tap_tck tap_trst_n clk rst_n tap_tms tap_tdi tap_tdo scan_en}]
 place_group $mouth {M5} south [expr { $slice_width + 1 }] [expr { $east_column_x - 1 }]
 
-# register port along the south-west slice, scan along the south-east slice
+# register port and scan along the east strip's south edge, on M5 and M7 in
+# turn: there every layer runs north to the spine, whereas over the slices
+# only M7 does and a wire there has no way to step sideways
 set register [pins_of $ports {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}]
-place_group $register {M7} south [expr { $slice_width / 3 }] [expr { $slice_width - 2 }]
 set scan [pins_of $ports {scan_in scan_out}]
-place_group $scan {M7} south [expr { $east_column_x + 2 }] [expr { $east_column_x + 2 * $slice_width / 3 }]
+place_group [concat $register $scan] {M5 M7} south [expr { $strip_left + 1 }] [expr { $die_width - 1 }]
 
 if { [llength $::top_pins_placed] != [llength [$block getBTerms]] } {
   utl::error FLW 933 "top pin plan places [llength $::top_pins_placed] of [llength [$block getBTerms]] ports"
