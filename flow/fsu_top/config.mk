@@ -54,7 +54,7 @@ export PRE_DETAIL_ROUTE_TCL = flow/scripts/top_detail_route.tcl
 
 # placement
 export PLACE_DENSITY    = 0.45
-export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -4,9 +4,10 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # rows on the die's south edge
-# the channel and east strip rows start on the die edge, where the ground rail
-# below them takes no via, so their cells had no ground. The cells move one row
-# up, and the edge rows and their rails are removed
+# a row on the die edge has a ground rail half outside the die that takes no
+# via, so its cells have no ground. The floorplan makes no such row
+# (top_macros.tcl); should a database have one, its cells move one row up, and
+# the edge rows and their rails are removed
 remove_fillers
 set edge_y [[$block getDieArea] yMin]
 set ::moved {}

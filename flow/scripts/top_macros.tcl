@@ -50,6 +50,16 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 
+# no row on the die's south edge: the ground rail there would lie half outside
+# the die and take no via, so cells in the channel's and strip's first row
+# had no ground
+set die_bottom [[$block getDieArea] yMin]
+foreach row [$block getRows] {
+  if { [lindex [$row getOrigin] 1] == $die_bottom } {
+    odb::dbRow_destroy $row
+  }
+}
+
 # rows stop at the keep-out, so that no tap or endcap lands inside it
 foreach row [$block getRows] {
   set box [$row getBBox]
