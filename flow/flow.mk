@@ -65,7 +65,7 @@ SLICE_ECO_ODB = $(SLICE_RESULTS)/6_1_fill.odb
 
 slice-eco: slice-final $(SLICE_RESULTS)/6_final.odb
 
-$(SLICE_ECO_ODB): $(SLICE_BASE)/6_final.odb flow/scripts/slice_eco.tcl
+$(SLICE_ECO_ODB): $(SLICE_BASE)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_route.tcl
 	$(SLICE_AFTER_SYNTH) FSU_ECO_RESULTS=$(SLICE_RESULTS) RUN_SCRIPT=flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_ECO_ODB)
@@ -115,7 +115,7 @@ top-final: top-route
 # the routed top's own ECO, finished by the flow's report and GDS steps
 top-eco: top-final $(TOP_RESULTS)/6_final.odb
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_BASE)/6_final.odb flow/scripts/top_eco.tcl
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_BASE)/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_route.tcl
 	$(TOP_AFTER_SYNTH) FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb

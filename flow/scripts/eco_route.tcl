@@ -1,8 +1,10 @@
 # global and detailed routing of an ECO on a routed database. The detailed
 # router can stop on a pin of an untouched cell that has lost its access
 # point (DRT-1231); that cell's nets are then unrouted too and routing starts
-# again. The level's own routing layer settings, if any, are read before
-# each step
+# again. Where the router ends with violations, the signal nets named in them
+# lose their wires and are routed again, up to three rounds, since a fresh
+# route around the new cells usually clears what the repair loop could not.
+# The level's own routing layer settings, if any, are read before each step
 proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
   for { set attempt 1 } { 1 } { incr attempt } {
     if { $before_global != "" } {
@@ -16,6 +18,9 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
     set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
     set status [catch { tee -variable output $route } message]
     if { !$status } {
+      if { [eco_route_cleanup $block $drc_report] } {
+        continue
+      }
       return
     }
     if { $attempt == 5 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $output -> name] } {
@@ -35,4 +40,42 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
     }
     utl::warn FLW 975 "no access point on a pin of $name: its $count nets are routed again"
   }
+}
+
+# the signal nets of the router's violations lose their wires; true if there
+# were any and a round is left
+set ::eco_route_cleanups 0
+proc eco_route_cleanup { block drc_report } {
+  if { ![file exists $drc_report] } {
+    error "no violation report $drc_report from the detailed router"
+  }
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set violations [regexp -all {violation type:} $text]
+  if { $violations == 0 } {
+    return 0
+  }
+  if { $::eco_route_cleanups >= 3 } {
+    utl::warn FLW 991 "$violations routing violations left after $::eco_route_cleanups rounds of rerouting"
+    return 0
+  }
+  incr ::eco_route_cleanups
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet [string map {"\\" ""} $name]]
+    if { $net == "NULL" } {
+      set net [$block findNet $name]
+    }
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 992 "round $::eco_route_cleanups: $violations routing violations, $count of their nets routed again"
+  return [expr { $count > 0 }]
 }

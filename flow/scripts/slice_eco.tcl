@@ -179,6 +179,17 @@ foreach name $short {
 }
 utl::info FLW 974 "$hold_buffers hold buffers added"
 
+# the new cells keep a site free on each side, so that the router reaches
+# their pins among the locked cells
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { [string match eco_hold_* [$inst getName]] || [string match eco_skew_* [$inst getName]] } {
+    lappend new_cells [$inst getName]
+  }
+}
+if { [llength $new_cells] > 0 } {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   if { [$inst getPlacementStatus] == "LOCKED" } {

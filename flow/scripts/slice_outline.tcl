@@ -57,7 +57,7 @@ if { [info exists ::env(SLICE_DIE_SIZE)] && $::env(SLICE_DIE_SIZE) != "" } {
   puts [format "slice outline as specified: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
     $core_width $core_height $die_width $die_height $utilization]
   if { $utilization > $::env(FLOORPLAN_UTILIZATION) + 1.0 } {
-    utl::error FLW 933 [format "the netlist fills %.2f%% of the specified slice core, over %s%% + 1" \
+    utl::error FLW 938 [format "the netlist fills %.2f%% of the specified slice core, over %s%% + 1" \
       $utilization $::env(FLOORPLAN_UTILIZATION)]
   }
 }
