@@ -3,7 +3,8 @@
 # point (DRT-1231); that cell's nets are then unrouted too and routing starts
 # again. Where the router ends with violations, the signal nets named in them
 # lose their wires and are routed again, up to three rounds, since a fresh
-# route around the new cells usually clears what the repair loop could not.
+# route around the new cells can clear what the repair loop could not; where
+# it does not, the whole level is routed again.
 # The level's own routing layer settings, if any, are read before each step
 proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -43,8 +44,13 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
 }
 
 # the signal nets of the router's violations lose their wires; true if there
-# were any and a round is left
+# were any and routing is to run again. When a round leaves as many
+# violations as the one before, or after three rounds, every signal and clock
+# net loses its wires once and the whole level is routed again from a new
+# global route, as the flow's own routing stage does on a clean placement
 set ::eco_route_cleanups 0
+set ::eco_route_last ""
+set ::eco_route_full 0
 proc eco_route_cleanup { block drc_report } {
   if { ![file exists $drc_report] } {
     error "no violation report $drc_report from the detailed router"
@@ -56,10 +62,23 @@ proc eco_route_cleanup { block drc_report } {
   if { $violations == 0 } {
     return 0
   }
-  if { $::eco_route_cleanups >= 3 } {
-    utl::warn FLW 991 "$violations routing violations left after $::eco_route_cleanups rounds of rerouting"
+  if { $::eco_route_full } {
+    utl::warn FLW 991 "$violations routing violations left after the whole level was routed again"
     return 0
   }
+  if { $::eco_route_cleanups >= 3 || ($::eco_route_last != "" && $violations >= $::eco_route_last) } {
+    set ::eco_route_full 1
+    set count 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    utl::info FLW 993 "$violations routing violations after $::eco_route_cleanups rounds: all $count nets routed again"
+    return 1
+  }
+  set ::eco_route_last $violations
   incr ::eco_route_cleanups
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
