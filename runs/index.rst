@@ -18,6 +18,10 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top, first pins             global route     --        --        --     0         --    router found no access to 439 west and east pins
    top, pins along the layer   GDS              --        --        -10.2  0         1     edge-row cells without ground
    top, after its ECO          GDS              +0.7      0         -4.8   0         1     23,900 own cells (sign-off)
+   top, pins along the slices  global route     --        --        --     ~1,300    --    t3 to t5 (closure.rst)
+   top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
+   slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
+   top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -25,7 +29,9 @@ parasitics and propagated clocks. Records: ``sizing.rst`` (first synthesis and t
 ``placement.rst`` (both levels placed at 943 ps), ``clock_tree.rst`` (the slice's tree, hold margin and
 routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of both levels, the top, flat
 timing and the scan shift) and ``own_checks.rst`` (the project's own checks and their failures on bad
-inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs) and
+``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
+both new layouts). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 Bench and mutants
 -----------------

@@ -6,18 +6,18 @@ fsu_slice,bench_sample_phase_end_ns,21642
 fsu_slice,bench_sample_phase_start_ns,3493
 fsu_slice,bench_sink80_rate_pct,49.8
 fsu_slice,bench_throughput_pct,86.4
-fsu_slice,cell_area_um2,9568.23
+fsu_slice,cell_area_um2,9608.6
 fsu_slice,core_area_um2,26229.5
 fsu_slice,die_area_um2,26933.9
 fsu_slice,excepted_endpoints,32
 fsu_slice,exceptions,9
-fsu_slice,hold_slack_ns,0.00181
+fsu_slice,hold_slack_ns,-0.00196
 fsu_slice,period_ns,0.943
-fsu_slice,power_mw,59.2939
-fsu_slice,setup_slack_ns,0.01461
-fsu_slice,synth_cells,66241
-fsu_slice,timed_endpoints,51716
-fsu_slice,wire_length_um,331019
+fsu_slice,power_mw,59.6915
+fsu_slice,setup_slack_ns,0.003919
+fsu_slice,synth_cells,65917
+fsu_slice,timed_endpoints,51668
+fsu_slice,wire_length_um,330068
 fsu_top,bench_cycles,19247
 fsu_top,bench_latency_cycles,23
 fsu_top,bench_mbist_cycles,10330
@@ -25,16 +25,16 @@ fsu_top,bench_sample_phase_end_ns,21642
 fsu_top,bench_sample_phase_start_ns,3493
 fsu_top,bench_sink80_rate_pct,49.8
 fsu_top,bench_throughput_pct,86.4
-fsu_top,cell_area_um2,3349.65
+fsu_top,cell_area_um2,3459.85
 fsu_top,core_area_um2,139415
 fsu_top,die_area_um2,139415
-fsu_top,excepted_endpoints,1346
-fsu_top,exceptions,22
-fsu_top,hold_slack_ns,-0.245787
+fsu_top,excepted_endpoints,1472
+fsu_top,exceptions,24
+fsu_top,hold_slack_ns,-0.058735
 fsu_top,max_delays_ns,10.943
 fsu_top,period_ns,0.943
-fsu_top,power_mw,265.234
-fsu_top,setup_slack_ns,0.000686
+fsu_top,power_mw,266.874
+fsu_top,setup_slack_ns,0.033838
 fsu_top,synth_cells,18796
-fsu_top,timed_endpoints,27017
-fsu_top,wire_length_um,270459
+fsu_top,timed_endpoints,27023
+fsu_top,wire_length_um,266364

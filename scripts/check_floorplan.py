@@ -451,7 +451,7 @@ def check_top(block, report):
                 over_slice = any(low <= x <= high for low, high in slice_spans)
                 if layer != "M7" and (layer != "M5" or over_slice):
                     wrong_layer.append(f"{bterm.getName()} on {layer} at x {x:.2f}")
-    report.item("pins/south_layers", not wrong_layer, "south pins on M5 clear of the slices and on M7 along them"
+    report.item("pins/south_layers", not wrong_layer, "south pins on M7, or on M5 clear of the slices"
                 + (f"; {len(wrong_layer)} not: {', '.join(wrong_layer[:5])}" if wrong_layer else ""))
 
 

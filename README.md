@@ -9,30 +9,30 @@ from a scene stored as factor planes and lines in 36 local SRAMs. It is built in
 ![Routed top level: four slices, the spine with the keep-out (red) and the sample queue, the output queue in the east strip](runs/fsu_top_final.png)
 
 The design is **not signed off**. Both levels are routed, have a GDS and have been through a whole
-`signoff` run; what fails stands in `signoff/pending` with its figure, and the open items are listed
-below. The RTL is frozen at commit `e9da878`, the last change to `rtl/`. From there on an RTL change
-needs a reason from a report, a review finding or a failing test, recorded with the change.
+`signoff` run (runs/third_pass.rst); what fails stands in `signoff/pending` with its figure, and the open
+items are listed below. The RTL is frozen at commit `e9da878`, the last change to `rtl/`. From there on an
+RTL change needs a reason from a report, a review finding or a failing test, recorded with the change.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | slice: setup +14.6 ps, hold +1.8 ps (FF); top: setup +0.7 ps, hold -4.8 ps (FF, 14 memory address pins); flat timing hold -16.0 ps | `signoff run`, runs/signoff.rst |
+| core clock, every mode, SS | 943 ps | slice: setup +3.9 ps, hold -2.0 ps (FF, 5 memory address pins); top: setup +33.8 ps, hold -21.2 ps (FF, 112 input-port endpoints) and -58.7 ps in shift before the shift SDC's exception; flat timing hold -15.0 ps (FF) | `signoff run`, runs/third_pass.rst |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
 | MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP, all pass | bench `test=mbist`, `scripts/check_targets.py mbist` |
-| slice cells (estimate) | about 26,000 | 66,241 synthesized; 72,319 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/clock_tree.rst |
-| top cells of its own (estimate) | about 16,000 | 23,900 routed, with its tree and hold buffers (19,004 placed) | runs/signoff.rst |
-| partition utilization | 53% | 53.1% placed, 55.8% routed (cells and macros in a 164.4 x 159.6 um core) | `scripts/check_floorplan.py` |
+| slice cells (estimate) | about 26,000 | 65,917 synthesized; 72,743 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/third_pass.rst |
+| top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,465 routed, with its tree and hold buffers | runs/third_pass.rst |
+| partition utilization | 53% | 52.9% at synthesis, 55.9% routed (cells and macros in the specified 164.4 x 159.6 um core) | `scripts/check_floorplan.py` |
 | outline | aspect 1:1 to 1:1.5, channels at most 12 um | die 373.1 x 373.7 um (139,415 um2), aspect 1.00, channels 10.0 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | slice 2.4%, top 0.2% | `scripts/check_floorplan.py` |
-| scan chains | 8 a level, longest within 5% of the mean | slice 8 of 1,029 to 1,030 flops, top 8 of 478 to 479; all 40 shifted on the final netlists | `scripts/scan_shift.sh` |
-| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.68% VDD, 0.92% VSS; top 7.86% VDD, VSS not judged (two cut-off pieces); `check_targets.py ir` undecided, 1.25 x (0.92 + 7.86) = 11.0% from the VDD figure | `signoff run`, `scripts/check_targets.py ir` |
-| static IR drop, MBIST | the same limits | slice 0.73% VDD, 0.92% VSS; top 7.86% VDD | `signoff/*_mbist.toml` |
-| power, SS, sustained workload | (estimate) | slice 59.3 mW, MBIST load 51.7 mW; top 265.2 mW (each slice counted with its own workload run, in both loads) | `signoff run` |
+| SLVT share | at most 28% of cells | slice 3.7%, top 0.3% | `scripts/check_floorplan.py` |
+| scan chains | 8 a level, longest within 5% of the mean | slice 8 of 1,028 to 1,029 flops, top 8 of 478 to 479; all 40 shifted on the final netlists | `scripts/scan_shift.sh` |
+| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.320%, top 1.561%; 1.25 x (0.320 + 1.561) = 2.351% | `signoff run`, `scripts/check_targets.py ir` |
+| static IR drop, MBIST | the same limits | slice 0.307%, top 1.561%; sum 1.867% | `signoff/*_mbist.toml` |
+| power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 266.9 mW (each slice counted with its own workload run, in both loads) | `signoff run` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one reasoned exclusion) | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| every mode closed at both levels | `signoff` PASS | not yet: see Open items | runs/signoff.rst |
+| every mode closed at both levels | `signoff` PASS | not yet: see Open items | runs/third_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -76,22 +76,24 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure. The figures are from the last whole runs (runs/signoff.rst);
-the fixes and the partial runs that judged them are in runs/closure.rst.
+Each stands in `signoff/pending` with its figure, from the whole runs of runs/third_pass.rst (slice s4b,
+top t7).
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| IR | top | 7.86% on VDD against 1.8% | new grid (M7 pairs over the slices' pin middles, M8 and M9 at 1.98 um, feed points over each pad): 1.46% VDD, 1.75% VSS in an own analysis (runs/closure.rst); a whole run is next |
-| IR | slice | 0.68% on VDD, 0.92% on VSS against 0.6% | M5 every 2.7 um: 0.30% and 0.28% in `signoff run --only power,ir` (runs/closure.rst, s2); a whole run is next |
-| hold | top | -4.8 ps at FF in func and mbist, 14 output queue address pins | ECOs now read extracted wires for each corner; on run t2 every slack item passes |
-| hold | top, shift | -246 ps at SS, 124 endpoints | scan clock balanced at the mux and the crossings bounded in `fsu_top.shift.sdc`; every slack item passes on t2 |
-| hold | flat | -16.0 ps at FF, 109 slice-to-top endpoints | the top's flow repairs hold with a 5% early derate on the slices' arcs; flat timing not yet rerun |
-| grid | top | two 18 nm pieces of the ground rail cut off at the die's south-east corner | still present after the ECO of t2 |
-| routing | top | one M6 spacing fault at the keep-out's west edge; 35 south M7 pins over the denser M7 straps in t2 | moving the pins off the straps failed global route (t4); the pins or the straps' south ends have to move |
-| equivalence to RTL | slice | 1,167 of 7,165 registers unmatched or differing | mapping register arrays word by word in synthesis passes the check on the synthesized netlist, but moves the slice outline, which must first be held at its specified figure |
-| clock slew | top | 273 ps at TT against 60 ps on 4 register port flip-flops | registers hung on inner tree nets, now moved to leaves; `clocks` passes on t2 |
-| levels | top | the slice's run is open (ir, rtl) | follows the slice |
+| hold | slice | -2.0 ps at FF on 5 memory address pins | the ECO times the memories' new clock buffer nets without parasitics; estimate them in the ECO, or build those buffers before routing |
+| hold | top | -21.2 ps at FF on 112 input-port endpoints | not yet diagnosed; the ECO repaired 59 endpoints and left these |
+| hold | top, shift | -58.7 ps at FF on the synchronizer crossings in the whole run | the shift SDC now excepts them with its proof once scan is inserted; with it only the port endpoints remain |
+| hold | flat | -15.0 ps at FF on 78 endpoints | follows the top's port hold |
+| slew | top | 662 ps against 320 ps on 14 pins | the east strip's scan pin nets were buffered at the channel's mouth, on a path over the slices that the top cannot route; buffer them in the spine |
+| crossings | top | chains 5 to 7 end on `reg_clk` flops read at `scan_out`; two synchronizer first stages feed a lockup latch | the stitcher must end no chain in the register port's domain and must follow a first stage with its second |
+| LVS | top | one short of the scan clock's delay net with three signal nets | not yet located |
+| macros | top | the layout holds the slice LEF of run s2 | rerun the top from the final slice views |
+| routing | slice | the router's report lists 56 shorts and spacing faults around ECO cells, which sign-off's `drc` and `routing` do not find | the ECO now routes the whole level again when rerouting the violations' nets gains nothing (not yet run) |
+| routing | top | the router keeps one M6 spacing fault to the keep-out's blockage; sign-off's `routing` and `drc` pass | |
+| levels | top | the slice's run is open | follows the slice |
+| limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
 
-Every other check of the two whole runs passed or had nothing to judge (runs/signoff.rst).
+Every other check of the two whole runs passed or had nothing to judge (runs/third_pass.rst).
 The outline is 1.5 times the plan's first estimate, because the cell counts are far above the estimates
 (runs/sizing.rst).
