@@ -149,6 +149,11 @@ Top (t7): 19 checks pass; ``crossings``, ``macros``, ``lvs`` and ``electrical`` 
   views from the start removes it.
 * LVS: one short of the scan clock's kept delay net with three signal nets, not yet located.
 
+Flat timing (``scripts/flat_sta.sh`` on t7 with s4b in each slice, SPEF for every copy): setup +3.4 ps
+at SS in func and mbist, hold -15.0 ps at FF on 78 endpoints in func and mbist. Shift read -58.7 ps at FF
+on the synchronizer crossings with the SDC of the whole run, and -15.0 ps on 80 endpoints with the
+exception since (``MODES=shift``), the same port endpoints as func.
+
 IR drop, from the whole runs and the MBIST loads (``scripts/check_targets.py ir``):
 
 .. table::
