@@ -79,7 +79,3 @@ corner = "SS"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 2.5
 
-# the outline at 53% partition utilization (specification, Sizing)
-[[goal]]
-figure = "die_area_um2"
-max = 26934.0

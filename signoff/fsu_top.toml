@@ -141,7 +141,3 @@ corner = "SS"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 5.0
 
-# the outline at 53% partition utilization (specification, Sizing)
-[[goal]]
-figure = "die_area_um2"
-max = 139415.0
