@@ -95,5 +95,13 @@ top t7).
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
 
 Every other check of the two whole runs passed or had nothing to judge (runs/third_pass.rst).
+
+The slice's `rtl` check proves 25,768 of its 25,790 compare points. The other 22 are next-state bits of
+`feature_q` in `fsu_combine` (all 18 of lane 1 and four of lane 0), the register after the six-operand sum
+of the products. The prover's conflict limit runs out on that sum in every mapping tried, so these points
+rest on the check's 64 random runs of 20,000 cycles, which found no difference, and on the bench's runs
+at gate level, which pass. A register stage inside the sum makes the proof complete at one more cycle of
+latency, and it is not taken while the RTL is frozen (runs/equivalence.rst).
+
 The outline is 1.5 times the plan's first estimate, because the cell counts are far above the estimates
 (runs/sizing.rst).
