@@ -44,10 +44,10 @@ register (``feature_q``), with no memory, X, reset, enable or register that synt
 register-array hook (``flow/scripts/synth_registers.tcl``) keeps the names of ``low_q`` and ``high_q`` and
 does not touch the sum. What is left to prove is the sum itself. The RTL side of the check maps it to
 Yosys's carry-save tree and a Brent-Kung carry network. Synthesis maps the same tree with a Kogge-Stone
-carry network (``lcu_kogge_stone.v``, the flow scripts' default extra map) and then restructures it for delay (``abc_speed.script``, five
-rounds of SOP balancing, because ``ABC_AREA`` is 0). Two different forms of a wide multi-operand adder are a
-known hard case for SAT-based equivalence, and the check's prover works within a fixed conflict limit,
-which its command line shows::
+carry network (``lcu_kogge_stone.v``, the flow scripts' default extra map) and then restructures it for
+delay (``abc_speed.script``, five rounds of SOP balancing, because ``ABC_AREA`` is 0). Two different forms
+of a wide multi-operand adder are a known hard case for SAT-based equivalence, and the check's prover works
+within a fixed conflict limit, which its command line shows::
 
    yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 3000; &sat -a -z -C 3000; &w abc.rest.aig; &put; write_cex abc.cases'
 
