@@ -128,8 +128,8 @@ TAP
 
 The instruction register captures ``0001``. Data are shifted least significant bit first. The instruction
 and data registers update on the falling edge of TCK in Update-IR and Update-DR, and a reset by TMS also
-clears scan mode. The IDCODE's
-manufacturer field (bits 11:1) is 0 and is assigned at chip integration.
+clears scan mode. The IDCODE's fields, the TAP and MBIST sequences and the deviations from IEEE 1149.1 are
+given in the test document.
 
 Where requests meet
 -------------------

@@ -445,11 +445,8 @@ Test
    not scanned       the TAP's flip-flops, on ``tap_tck``, which hold the scan mode and control test
    ================  =================================================================================
 
-The TAP follows IEEE 1149.1 for its state machine, TRST, the instruction register (4 bits, capturing
-``0001``), BYPASS (all ones, and every unassigned code), and IDCODE selected after Test-Logic-Reset. TDO
-changes on the falling edge of TCK. The block's ports are not chip pins, so SAMPLE, PRELOAD, EXTEST and the
-boundary register are not provided, and TDO is driven low rather than released when the TAP is not shifting.
-The instruction codes and data registers are given in the interface document.
+The TAP follows IEEE 1149.1 with the deviations listed in the test document, section Deviations from
+IEEE 1149.1. The instruction codes and data registers are given in the interface document.
 
 Sizing
 ------
