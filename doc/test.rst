@@ -5,7 +5,7 @@ The block is tested in production by full scan through 40 chains, by MBIST of al
 the core clock, and through an IEEE 1149.1 TAP that sets scan mode and starts and reads MBIST. MBIST can
 also be started and read through the register port. The TAP's instructions and data registers are specified in
 the interface document, section TAP, and the MBIST algorithm, memory numbers and start rules in the
-specification, section MBIST. Figures name their run (runs/third_pass.rst: slice s4b, top t7).
+specification, section MBIST. Figures name their run (slice run s4b and top run t7, runs/third_pass.rst).
 
 TAP
 ---
@@ -37,17 +37,17 @@ After a run the windows and lines hold test patterns and must be filled again be
 
 .. table:: MBIST through the TAP, from Run-Test/Idle
 
-   ====  ===========================================  ===================================================
+   ====  ===========================================  =====================================================
    step  scan                                         result
-   ====  ===========================================  ===================================================
+   ====  ===========================================  =====================================================
    1     instruction scan of ``1000`` (MBIST_START)   ``tap_tdo`` shifts out the capture ``0001``
-   2     data scan of one bit, ``1``                  Capture-DR loads the request-pending bit, 0 when no
-                                                      request is pending; Update-DR requests the run and
+   2     data scan of one bit, ``1``                  Capture-DR loads the request-pending bit (0 when none
+                                                      is pending), and Update-DR requests the run and
                                                       clears the TAP's done
    3     instruction scan of ``1001`` (MBIST_STATUS)
-   4     data scans of one bit, repeated              bit 0 is done; 6 ``tap_tck`` cycles a poll
+   4     data scans of one bit, repeated              bit 0 is done, 6 ``tap_tck`` cycles a poll
    5     data scan of 48 bits                         done, the 39 fail bits and the run number
-   ====  ===========================================  ===================================================
+   ====  ===========================================  =====================================================
 
 .. table:: MBIST through the register port
 
@@ -94,10 +94,10 @@ tester.
    ====  ================================================================================================
    1     assert ``tap_trst_n``, release it with ``tap_tms`` high, and clock five ``tap_tck`` cycles with
          ``tap_tms`` high, then one with it low, to reach Run-Test/Idle
-   2     instruction scan of ``1010`` (SCAN_MODE), then a data scan of one bit, ``1``; Update-DR sets
-         scan mode (a second scan reads it back as 1)
+   2     instruction scan of ``1010`` (SCAN_MODE), then a data scan of one bit, ``1``, whose Update-DR
+         sets scan mode (a second scan reads it back as 1)
    3     hold ``rst_n`` and ``reg_rst_n`` high and set ``scan_en`` to 1
-   4     clock ``clk`` at 10 ns; drive ``scan_in`` after the falling edge and strobe ``scan_out`` 1 ns
+   4     clock ``clk`` at 10 ns, drive ``scan_in`` after the falling edge and strobe ``scan_out`` 1 ns
          before the rising edge
    5     load or unload in 1,029 cycles, the longest chain's length
    6     leave by setting ``scan_en`` to 0 and clearing scan mode (SCAN_MODE with ``0``, Test-Logic-Reset
@@ -176,18 +176,18 @@ The following differ from the standard.
 
 .. table:: Deviations
 
-   =============================  ================================  ============  =============================================
+   =============================  ================================  ============  ===========================================
    item                           standard                          this TAP      reason
-   =============================  ================================  ============  =============================================
+   =============================  ================================  ============  ===========================================
    SAMPLE, PRELOAD,               mandatory                         not provided  the block's ports are not chip pins and
    EXTEST                                                                         have no boundary cells
    boundary-scan register         mandatory                         not provided  as above
-   ``tap_tdo`` when not shifting  high impedance                    driven low    the block has no tri-state output; the chip's
-                                                                                  TDO pad or TAP linking provides it
+   ``tap_tdo`` when not shifting  high impedance                    driven low    the block has no tri-state output, and the
+                                                                                  chip's TDO pad or TAP linking provides it
    IDCODE manufacturer            the manufacturer's identity code  0             assigned at chip integration
-   pull-ups on TMS, TDI           required at the pins              none          the ports are internal; the chip's pads
+   pull-ups on TMS, TDI           required at the pins              none          the ports are internal, and the chip's pads
    and TRST                                                                       provide them
-   =============================  ================================  ============  =============================================
+   =============================  ================================  ============  ===========================================
 
 The private instructions MBIST_START, MBIST_STATUS and SCAN_MODE are allowed by the standard. Scan mode
 stays set when another instruction is loaded and is cleared only by SCAN_MODE with ``0``, Test-Logic-Reset
