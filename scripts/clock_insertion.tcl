@@ -1,10 +1,7 @@
-# clock insertion delay of the routed top at one corner, in func
-# run from the repository root, one corner a session:
+# usage, from the repository root, one corner a session:
 #   INSERTION_LIBS="..." INSERTION_DB=... INSERTION_SPEF=... INSERTION_SLICE=fsu_slice_slow.insertion \
 #     openroad -exit -no_init -threads 1 scripts/clock_insertion.tcl
-# INSERTION_LIBS holds the corner's cell and memory Liberty and the slice's timing view of the same
-# corner. Arrivals are those of the func constraints, early with the 0.95 derate and late with 1.05.
-# A register clocked on the falling edge counts from that edge.
+# INSERTION_LIBS holds the corner's cell and memory Liberty and the slice's timing view of that corner
 
 proc fail { message } {
   puts "CLOCK INSERTION FAIL: $message"
@@ -87,9 +84,9 @@ proc summary { label pins half } {
     $label [llength $late] [lindex [lsort -real $early] 0] $mean [lindex [lsort -real $late] end]]
 }
 
-# the top's own registers, latches and memories, by clock, without the slices; all_registers
-# -clock clk also returns the register port's registers behind the clock mux, which only reg_clk
-# reaches in func
+# the top's own registers, latches and memories, by clock. all_registers -clock clk also returns the
+# register port's registers behind the clock mux, which only reg_clk reaches in func, so each pin is
+# kept only if its own clocks hold the one asked for
 foreach clock {clk reg_clk tap_tck} {
   set half [expr { [get_property [get_clocks $clock] period] / 2.0 }]
   set pins {}

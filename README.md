@@ -42,7 +42,7 @@ typical-only views.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface (ports, registers, TAP codes) and the design review |
+| `doc/` | the specification, the interface (ports, registers, TAP codes), the integration notes (pins, clocks, budgets, power and IR, views), the test document (MBIST and scan sequences, chains, 1149.1 deviations) and the design review |
 | `rtl/` | SystemVerilog of both levels, one module per file; macros and synchronizers behind wrappers |
 | `models/` | simulation models of the three macros (the kit's models differ from their Liberty, or merge writes) |
 | `model/` | the Python reference model, its self-test and the generator of `tests/cases/` |
