@@ -86,7 +86,7 @@ First review
    * - R14
      - minor
      - The TAP lacks SAMPLE, PRELOAD, EXTEST and a boundary register.
-     - The deviation is stated in the specification.
+     - The deviation is stated in the test document, section Deviations from IEEE 1149.1.
      - ``test=tap``: reset by TMS and TRST, IR capture, BYPASS, IDCODE
    * - R15
      - minor

@@ -50,7 +50,7 @@ typical-only views.
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) per level |
 | `flow/` | OpenROAD-flow-scripts configurations and the hook scripts (floorplan, pins, grid, scan, clock tree, ECOs) |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the MBIST-load configurations, the design files and the pending list |
-| `scripts/` | CI, the project's own checks (floorplan and scan, targets, flat timing, scan shift), memory views and bump feed points |
+| `scripts/` | CI, the project's own checks (floorplan and scan, targets, flat timing, scan shift), memory views, bump feed points, and the pin map and clock insertion of the integration notes |
 | `runs/` | run records, `signoff.csv` and layout pictures |
 
 ## Use
