@@ -42,7 +42,7 @@ typical-only views.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface (ports, registers, TAP codes) and the design review |
+| `doc/` | the specification, the interface (ports, registers, TAP codes), the integration notes (pins, clocks, budgets, power and IR, views), the test document (MBIST and scan sequences, chains, 1149.1 deviations) and the design review |
 | `rtl/` | SystemVerilog of both levels, one module per file; macros and synchronizers behind wrappers |
 | `models/` | simulation models of the three macros (the kit's models differ from their Liberty, or merge writes) |
 | `model/` | the Python reference model, its self-test and the generator of `tests/cases/` |
@@ -50,7 +50,7 @@ typical-only views.
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) per level |
 | `flow/` | OpenROAD-flow-scripts configurations and the hook scripts (floorplan, pins, grid, scan, clock tree, ECOs) |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the MBIST-load configurations, the design files and the pending list |
-| `scripts/` | CI, the project's own checks (floorplan and scan, targets, flat timing, scan shift), memory views and bump feed points |
+| `scripts/` | CI, the project's own checks (floorplan and scan, targets, flat timing, scan shift), memory views, bump feed points, and the pin map and clock insertion of the integration notes |
 | `runs/` | run records, `signoff.csv` and layout pictures |
 
 ## Use
