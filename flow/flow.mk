@@ -30,101 +30,203 @@ SLICE_RESULTS = $(WORK_ROOT)/slice/results/asap7/fsu_slice/eco
 TOP_BASE = $(WORK_ROOT)/top/results/asap7/fsu_top/base
 TOP_RESULTS = $(WORK_ROOT)/top/results/asap7/fsu_top/eco
 
-# later stages never resynthesize (that would map without the synthesis
-# don't-use list): the synth targets bring the netlists up to date
-SYNTH_OUTPUTS = 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc
-SLICE_AFTER_SYNTH = $(SLICE) DONT_USE_CELLS='$(DONT_USE)' $(addprefix -o $(SLICE_BASE)/,$(SYNTH_OUTPUTS))
+# ORFS is called only through its do- targets, which run a step without
+# comparing dates, because a fresh checkout gives every configuration and
+# hook script a new date; whether a stage is due is decided here by content
+SLICE_AFTER_SYNTH = $(SLICE) DONT_USE_CELLS='$(DONT_USE)'
 SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco
-TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)' $(addprefix -o $(TOP_BASE)/,$(SYNTH_OUTPUTS))
+TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)'
+
+# stage stamps: the sha256 of every file a stage reads and the settings it
+# takes from its config.mk and from here. A stamp is rewritten on every run
+# but keeps its date while its content stands, and a stage's marker (.done)
+# is touched when the stage has run. The + runs stamps under make -n too.
+STAMPS = $(WORK_ROOT)/stamps
+STAGE_STAMP = FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/stage_stamp.py
+SLICE_STAMP = --config flow/fsu_slice/config.mk --set RTL_DIR=$(RTL_DIR)
+TOP_STAMP = --config flow/fsu_top/config.mk --set RTL_DIR=$(RTL_DIR) --set SLICE_DIR=$(SLICE_RESULTS)
+SYNTH_STAMP = --set 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
+LAYOUT_STAMP = --set 'DONT_USE_CELLS=$(DONT_USE)'
+
+$(STAMPS)/%.sha: FORCE
+	+@$(STAGE_STAMP) $@ $($*-stamp)
+
+.PHONY: FORCE
+FORCE:
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-clean
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
 .PHONY: slice-png top-png slice-report top-report
 
-slice-synth:
-	$(SLICE) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+# slice
+slice-netlist-stamp = $(SLICE_STAMP) --stage netlist $(SYNTH_STAMP)
+$(STAMPS)/slice-netlist.done: $(STAMPS)/slice-netlist.sha
+	$(SLICE) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	cp $< $@
 
-slice-floorplan: slice-synth
-	$(SLICE_AFTER_SYNTH) floorplan
+slice-synth: $(STAMPS)/slice-synth.done
+slice-synth-stamp = $(SLICE_STAMP) --stage synth $(SYNTH_STAMP) $(addprefix $(SLICE_BASE)/,1_2_yosys.v 1_2_yosys.sdc)
+$(STAMPS)/slice-synth.sha: $(STAMPS)/slice-netlist.done
+$(STAMPS)/slice-synth.done: $(STAMPS)/slice-synth.sha $(STAMPS)/slice-netlist.done
+	$(SLICE) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-1_synth
+	cp $< $@
 
-slice-place: slice-floorplan
-	$(SLICE_AFTER_SYNTH) place
+slice-floorplan: $(STAMPS)/slice-floorplan.done
+slice-floorplan-stamp = $(SLICE_STAMP) --stage floorplan $(LAYOUT_STAMP) $(addprefix $(SLICE_BASE)/,1_synth.odb 1_synth.sdc)
+$(STAMPS)/slice-floorplan.sha: $(STAMPS)/slice-synth.done
+$(STAMPS)/slice-floorplan.done: $(STAMPS)/slice-floorplan.sha $(STAMPS)/slice-synth.done
+	$(SLICE_AFTER_SYNTH) do-floorplan
+	cp $< $@
 
-slice-cts: slice-place
-	$(SLICE_AFTER_SYNTH) cts
+# global placement of the slice alone, for CI; the scan chains are stitched
+# here from the synthesized netlist
+.PHONY: slice-gp
+slice-gp: $(STAMPS)/slice-gp.done
+slice-gp-stamp = $(SLICE_STAMP) --stage place --skip POST_DETAIL_PLACE_TCL $(LAYOUT_STAMP) \
+  $(addprefix $(SLICE_BASE)/,2_floorplan.odb 2_floorplan.sdc 1_2_yosys.v)
+$(STAMPS)/slice-gp.sha: $(STAMPS)/slice-floorplan.done
+$(STAMPS)/slice-gp.done: $(STAMPS)/slice-gp.sha $(STAMPS)/slice-floorplan.done
+	$(SLICE_AFTER_SYNTH) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
 
-slice-route: slice-cts
-	$(SLICE_AFTER_SYNTH) grt route
+slice-place: $(STAMPS)/slice-place.done
+slice-place-stamp = $(SLICE_STAMP) --stage place $(LAYOUT_STAMP) $(addprefix $(SLICE_BASE)/,3_3_place_gp.odb 2_floorplan.sdc)
+$(STAMPS)/slice-place.sha: $(STAMPS)/slice-gp.done
+$(STAMPS)/slice-place.done: $(STAMPS)/slice-place.sha $(STAMPS)/slice-gp.done
+	$(SLICE_AFTER_SYNTH) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
 
-slice-final: slice-route
-	$(SLICE_AFTER_SYNTH) finish
+slice-cts: $(STAMPS)/slice-cts.done
+slice-cts-stamp = $(SLICE_STAMP) --stage cts $(LAYOUT_STAMP) $(addprefix $(SLICE_BASE)/,3_place.odb 3_place.sdc)
+$(STAMPS)/slice-cts.sha: $(STAMPS)/slice-place.done
+$(STAMPS)/slice-cts.done: $(STAMPS)/slice-cts.sha $(STAMPS)/slice-place.done
+	$(SLICE_AFTER_SYNTH) do-cts
+	cp $< $@
+
+slice-grt-stamp = $(SLICE_STAMP) --stage grt $(LAYOUT_STAMP) $(addprefix $(SLICE_BASE)/,4_cts.odb 4_cts.sdc)
+$(STAMPS)/slice-grt.sha: $(STAMPS)/slice-cts.done
+$(STAMPS)/slice-grt.done: $(STAMPS)/slice-grt.sha $(STAMPS)/slice-cts.done
+	$(SLICE_AFTER_SYNTH) do-grt
+	cp $< $@
+
+slice-route: $(STAMPS)/slice-route.done
+slice-route-stamp = $(SLICE_STAMP) --stage route $(LAYOUT_STAMP) $(addprefix $(SLICE_BASE)/,5_1_grt.odb 5_1_grt.sdc)
+$(STAMPS)/slice-route.sha: $(STAMPS)/slice-grt.done
+$(STAMPS)/slice-route.done: $(STAMPS)/slice-route.sha $(STAMPS)/slice-grt.done
+	$(SLICE_AFTER_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+slice-final: $(STAMPS)/slice-final.done
+slice-final-stamp = $(SLICE_STAMP) --stage final $(LAYOUT_STAMP) $(addprefix $(SLICE_BASE)/,5_route.odb 5_route.sdc)
+$(STAMPS)/slice-final.sha: $(STAMPS)/slice-route.done
+$(STAMPS)/slice-final.done: $(STAMPS)/slice-final.sha $(STAMPS)/slice-route.done
+	$(SLICE_AFTER_SYNTH) do-finish do-gds
+	cp $< $@
 
 # the last violations of the routed slice are mended by a scripted ECO, whose
 # database is finished by the flow's own report and GDS steps
-SLICE_ECO_ODB = $(SLICE_RESULTS)/6_1_fill.odb
-
-slice-eco: slice-final $(SLICE_RESULTS)/6_final.odb
-
-$(SLICE_ECO_ODB): $(SLICE_BASE)/6_final.odb flow/scripts/slice_eco.tcl flow/scripts/eco_route.tcl
+slice-eco: $(STAMPS)/slice-eco.done
+slice-eco-stamp = $(SLICE_STAMP) --stage eco $(LAYOUT_STAMP) --hook flow/scripts/slice_eco.tcl \
+  $(addprefix $(SLICE_BASE)/,6_final.odb 6_final.sdc 6_final.spef)
+$(STAMPS)/slice-eco.sha: $(STAMPS)/slice-final.done
+$(STAMPS)/slice-eco.done: $(STAMPS)/slice-eco.sha $(STAMPS)/slice-final.done
 	$(SLICE_AFTER_SYNTH) FSU_ECO_RESULTS=$(SLICE_RESULTS) RUN_SCRIPT=flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco run
-
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_ECO_ODB)
 	$(SLICE_ECO) do-6_report do-gds
-
-# made by the flow's own rules in slice-final
-$(SLICE_BASE)/6_final.odb: ;
+	cp $< $@
 
 # the slice's hand-off views from its final database; each timing view in a
 # session of its own, because with both corners loaded the fast view gets the
 # slow clock-to-output
 SLICE_VIEWS = $(SLICE_RESULTS)/fsu_slice.lef $(addprefix $(SLICE_RESULTS)/fsu_slice_,slow.lib typ.lib fast.lib)
 
-slice-abstract: slice-eco $(SLICE_VIEWS)
-
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb
+slice-abstract: $(STAMPS)/slice-abstract.done
+slice-abstract-stamp = $(SLICE_STAMP) --stage abstract $(LAYOUT_STAMP) --hook flow/scripts/slice_views.tcl \
+  $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef)
+$(STAMPS)/slice-abstract.sha: $(STAMPS)/slice-eco.done
+$(STAMPS)/slice-abstract.done: $(STAMPS)/slice-abstract.sha $(STAMPS)/slice-eco.done
 	$(SLICE_ECO) ABSTRACT_SOURCE=6_final CORNERS=slow RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_slow run
 	$(SLICE_ECO) ABSTRACT_SOURCE=6_final CORNERS=typ RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_typ run
 	$(SLICE_ECO) ABSTRACT_SOURCE=6_final CORNERS=fast RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_fast run
+	cp $< $@
 
 slice-clean:
-	rm -rf $(WORK_ROOT)/slice
+	rm -rf $(WORK_ROOT)/slice $(STAMPS)/slice-*
 
-# the top reads the slice as its abstract
-top-synth: $(SLICE_VIEWS)
-	$(TOP) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+# top; its stamps name the slice views that each stage reads (LEF and Liberty
+# in synthesis, Liberty in every later stage, the insertion delay in the clock
+# tree, GDS and LEF in the final stage), so a new slice reruns the top from
+# the first stage whose view changed
 
-top-floorplan: top-synth
-	$(TOP_AFTER_SYNTH) floorplan
+# the top's synthesized netlist alone, which needs no slice views, for CI
+.PHONY: top-netlist
+top-netlist: $(STAMPS)/top-netlist.done
+top-netlist-stamp = $(TOP_STAMP) --stage netlist $(SYNTH_STAMP)
+$(STAMPS)/top-netlist.done: $(STAMPS)/top-netlist.sha
+	$(TOP) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	cp $< $@
 
-top-place: top-floorplan
-	$(TOP_AFTER_SYNTH) place
+top-synth: $(STAMPS)/top-synth.done
+top-synth-stamp = $(TOP_STAMP) --stage synth $(SYNTH_STAMP) $(addprefix $(TOP_BASE)/,1_2_yosys.v 1_2_yosys.sdc)
+$(STAMPS)/top-synth.sha: $(STAMPS)/top-netlist.done $(STAMPS)/slice-abstract.done
+$(STAMPS)/top-synth.done: $(STAMPS)/top-synth.sha $(STAMPS)/top-netlist.done
+	$(TOP) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-1_synth
+	cp $< $@
 
-top-cts: top-place
-	$(TOP_AFTER_SYNTH) cts
+top-floorplan: $(STAMPS)/top-floorplan.done
+top-floorplan-stamp = $(TOP_STAMP) --stage floorplan $(LAYOUT_STAMP) $(addprefix $(TOP_BASE)/,1_synth.odb 1_synth.sdc)
+$(STAMPS)/top-floorplan.sha: $(STAMPS)/top-synth.done
+$(STAMPS)/top-floorplan.done: $(STAMPS)/top-floorplan.sha $(STAMPS)/top-synth.done
+	$(TOP_AFTER_SYNTH) do-floorplan
+	cp $< $@
+
+top-place: $(STAMPS)/top-place.done
+top-place-stamp = $(TOP_STAMP) --stage place $(LAYOUT_STAMP) $(addprefix $(TOP_BASE)/,2_floorplan.odb 2_floorplan.sdc 1_2_yosys.v)
+$(STAMPS)/top-place.sha: $(STAMPS)/top-floorplan.done
+$(STAMPS)/top-place.done: $(STAMPS)/top-place.sha $(STAMPS)/top-floorplan.done
+	$(TOP_AFTER_SYNTH) do-place
+	cp $< $@
+
+top-cts: $(STAMPS)/top-cts.done
+top-cts-stamp = $(TOP_STAMP) --stage cts $(LAYOUT_STAMP) $(addprefix $(TOP_BASE)/,3_place.odb 3_place.sdc)
+$(STAMPS)/top-cts.sha: $(STAMPS)/top-place.done
+$(STAMPS)/top-cts.done: $(STAMPS)/top-cts.sha $(STAMPS)/top-place.done
+	$(TOP_AFTER_SYNTH) do-cts
+	cp $< $@
 
 # global route alone, where layout ideas are judged before detailed routing
-top-grt: top-cts
-	$(TOP_AFTER_SYNTH) grt
+top-grt: $(STAMPS)/top-grt.done
+top-grt-stamp = $(TOP_STAMP) --stage grt $(LAYOUT_STAMP) $(addprefix $(TOP_BASE)/,4_cts.odb 4_cts.sdc)
+$(STAMPS)/top-grt.sha: $(STAMPS)/top-cts.done
+$(STAMPS)/top-grt.done: $(STAMPS)/top-grt.sha $(STAMPS)/top-cts.done
+	$(TOP_AFTER_SYNTH) do-grt
+	cp $< $@
 
-top-route: top-cts
-	$(TOP_AFTER_SYNTH) grt route
+top-route: $(STAMPS)/top-route.done
+top-route-stamp = $(TOP_STAMP) --stage route $(LAYOUT_STAMP) $(addprefix $(TOP_BASE)/,5_1_grt.odb 5_1_grt.sdc)
+$(STAMPS)/top-route.sha: $(STAMPS)/top-grt.done
+$(STAMPS)/top-route.done: $(STAMPS)/top-route.sha $(STAMPS)/top-grt.done
+	$(TOP_AFTER_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
 
-top-final: top-route
+top-final: $(STAMPS)/top-final.done
+top-final-stamp = $(TOP_STAMP) --stage final $(LAYOUT_STAMP) $(addprefix $(TOP_BASE)/,5_route.odb 5_route.sdc)
+$(STAMPS)/top-final.sha: $(STAMPS)/top-route.done
+$(STAMPS)/top-final.done: $(STAMPS)/top-final.sha $(STAMPS)/top-route.done
 	$(TOP_AFTER_SYNTH) do-finish do-gds
+	cp $< $@
 
 # the routed top's own ECO, finished by the flow's report and GDS steps
-top-eco: top-final $(TOP_RESULTS)/6_final.odb
-
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_BASE)/6_final.odb flow/scripts/top_eco.tcl flow/scripts/eco_route.tcl
+top-eco: $(STAMPS)/top-eco.done
+top-eco-stamp = $(TOP_STAMP) --stage eco $(LAYOUT_STAMP) --hook flow/scripts/top_eco.tcl \
+  $(addprefix $(TOP_BASE)/,6_final.odb 6_final.sdc 6_final.spef)
+$(STAMPS)/top-eco.sha: $(STAMPS)/top-final.done
+$(STAMPS)/top-eco.done: $(STAMPS)/top-eco.sha $(STAMPS)/top-final.done
 	$(TOP_AFTER_SYNTH) FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
-
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_AFTER_SYNTH) FLOW_VARIANT=eco do-6_report do-gds
-
-$(TOP_BASE)/6_final.odb: ;
+	cp $< $@
 
 top-clean:
-	rm -rf $(WORK_ROOT)/top
+	rm -rf $(WORK_ROOT)/top $(STAMPS)/top-*
 
 # layout pictures of the placed levels
 slice-png:
@@ -146,13 +248,3 @@ slice-report:
 top-report:
 	$(TOP_AFTER_SYNTH) STAGE_DB=3_place.odb RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 	$(TOP_AFTER_SYNTH) RUN_SCRIPT=flow/scripts/report_congestion.tcl RUN_LOG_NAME_STEM=3_congestion run
-
-# global placement of the slice alone, for CI
-.PHONY: slice-gp
-slice-gp: slice-floorplan
-	$(SLICE_AFTER_SYNTH) 3_3_place_gp
-
-# the top's synthesized netlist alone, which needs no slice views, for CI
-.PHONY: top-netlist
-top-netlist:
-	$(TOP) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
