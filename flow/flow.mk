@@ -37,10 +37,11 @@ SLICE_AFTER_SYNTH = $(SLICE) DONT_USE_CELLS='$(DONT_USE)'
 SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco
 TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)'
 
-# stage stamps: the sha256 of every file a stage reads and the settings it
-# takes from its config.mk and from here. A stamp is rewritten on every run
-# but keeps its date while its content stands, and a stage's marker (.done)
-# is touched when the stage has run. The + runs stamps under make -n too.
+# stage stamps: the sha256 of every file that a stage reads and the settings
+# it takes from its config.mk and from here. A stamp is written on every run
+# but keeps its date while its content stands, and the stage's marker (.done)
+# is a copy of it made when the stage has run. The + writes stamps under
+# make -n too, so that -n lists the stages that are due.
 STAMPS = $(WORK_ROOT)/stamps
 STAGE_STAMP = FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/stage_stamp.py
 SLICE_STAMP = --config flow/fsu_slice/config.mk --set RTL_DIR=$(RTL_DIR)
@@ -48,23 +49,24 @@ TOP_STAMP = --config flow/fsu_top/config.mk --set RTL_DIR=$(RTL_DIR) --set SLICE
 SYNTH_STAMP = --set 'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 LAYOUT_STAMP = --set 'DONT_USE_CELLS=$(DONT_USE)'
 
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
+.PHONY: slice-png top-png slice-report top-report
+
+# slice
+slice-synth: $(STAMPS)/slice-synth.done
+
 $(STAMPS)/%.sha: FORCE
 	+@$(STAGE_STAMP) $@ $($*-stamp)
 
 .PHONY: FORCE
 FORCE:
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-clean
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
-.PHONY: slice-png top-png slice-report top-report
-
-# slice
 slice-netlist-stamp = $(SLICE_STAMP) --stage netlist $(SYNTH_STAMP)
 $(STAMPS)/slice-netlist.done: $(STAMPS)/slice-netlist.sha
 	$(SLICE) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
 	cp $< $@
 
-slice-synth: $(STAMPS)/slice-synth.done
 slice-synth-stamp = $(SLICE_STAMP) --stage synth $(SYNTH_STAMP) $(addprefix $(SLICE_BASE)/,1_2_yosys.v 1_2_yosys.sdc)
 $(STAMPS)/slice-synth.sha: $(STAMPS)/slice-netlist.done
 $(STAMPS)/slice-synth.done: $(STAMPS)/slice-synth.sha $(STAMPS)/slice-netlist.done

@@ -67,7 +67,12 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and chain lengths in `build/handoff/` |
 
-`build/` may be a link to a cache folder; every result is rebuilt from committed files.
+`build/` may be a link to a cache folder; every result is rebuilt from committed files. Each flow stage
+keeps a stamp in `build/flow/stamps/` that holds the sha256 of every file it reads (RTL, SDCs, hook scripts,
+the slice views, the previous stage's results) and the settings it takes from its `config.mk` and
+`flow/flow.mk`, and it is rerun only when that stamp changes, so a fresh checkout over an old cache reruns
+only the stages whose inputs differ. `make -n -f flow/flow.mk top-eco` lists the stages that are due, and
+`python3 scripts/check_staleness.py` checks the scheme on fake results (runs/staleness.rst).
 
 The project's own checks stand beside `signoff` for what it does not measure: the scan shift
 (`scripts/scan_shift.sh`), flat timing across the hierarchy (`scripts/flat_sta.sh`), the floorplan, scan
