@@ -22,6 +22,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
    slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
    top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
+   flow stamps, fake results   stage graph      --        --        --     --        --    47 of 47 checks pass, 0 on the date-based flow.mk
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -31,7 +32,8 @@ routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of 
 timing and the scan shift) and ``own_checks.rst`` (the project's own checks and their failures on bad
 inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs) and
 ``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
-both new layouts). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+both new layouts) and ``staleness.rst`` (stages judged due by the content of their inputs, checked on fake
+results). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 Bench and mutants
 -----------------
