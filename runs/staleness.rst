@@ -120,11 +120,17 @@ top), the second 3 (a new floorplan schedules no placement)::
    FAIL slice floorplan hook slice_pdn.tcl: scheduled slice-abstract slice-eco slice-floorplan
         expected slice-abstract slice-cts slice-eco slice-final slice-floorplan slice-gp slice-grt slice-place slice-route
 
+With the real ORFS, ``make -f flow/flow.mk top-netlist NUM_CORES=1`` on an empty ``build/`` ran Yosys
+(25 s, 304 MB peak) and wrote the stamp. A second call, and a call after touching every file of the
+tree, ran nothing (0.1 s). After a comment was added to ``constraints/fsu_top.ports.sdc``, ``make -n``
+printed ``stamp build/flow/stamps/top-netlist.sha: changed constraints/fsu_top.ports.sdc`` and the
+ORFS call for ``do-yosys-canonicalize do-yosys``.
+
 Not checked
 -----------
 
-The real flow was not run: ORFS was replaced by ``echo``, and that each ``do-`` target runs the same
-steps as the ORFS target it replaces was read from ORFS's Makefile. The stamps hash no file of the
+No other stage was run with the real ORFS. Elsewhere ORFS was replaced by ``echo``, and that each
+``do-`` target runs the same steps as the ORFS target it replaces was read from ORFS's Makefile. The stamps hash no file of the
 kit or of ORFS and no tool version, so a new installation is not seen. ``NUM_CORES`` is left out, so a
 different core count reruns nothing. Within a level a stage's marker still follows the marker of the
 stage before it by date (both are written by the flow in ``build/``), so a rerun stage reruns every stage

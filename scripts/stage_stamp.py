@@ -57,7 +57,7 @@ def read_config(path):
     return definitions, order
 
 
-def matching_paren(text, start):
+def matching_parenthesis(text, start):
     depth = 0
     for index in range(start, len(text)):
         if text[index] == "(":
@@ -85,9 +85,8 @@ def split_arguments(text):
     return arguments
 
 
+# make text expanded far enough to find the files that it names
 class Expander:
-    """Expands the make text of a configuration far enough to find the files it names."""
-
     def __init__(self, definitions, overrides):
         self.definitions = definitions
         self.overrides = overrides
@@ -116,7 +115,7 @@ class Expander:
         index = 0
         while index < len(text):
             if text.startswith("$(", index):
-                end = matching_paren(text, index + 1)
+                end = matching_parenthesis(text, index + 1)
                 result += self.function(text[index + 2:end])
                 index = end + 1
             elif text.startswith("${", index):
