@@ -139,6 +139,17 @@ class Expander:
         if name == "filter-out" and len(arguments) == 2:
             removed = self.expand(arguments[0]).split()
             return " ".join(word for word in self.expand(arguments[1]).split() if word not in removed)
+        if name in ("addprefix", "addsuffix") and len(arguments) == 2:
+            affix = self.expand(arguments[0]).strip()
+            words = self.expand(arguments[1]).split()
+            return " ".join(affix + word if name == "addprefix" else word + affix for word in words)
+        if name == "subst" and len(arguments) == 3:
+            return self.expand(arguments[2]).replace(self.expand(arguments[0]), self.expand(arguments[1]))
+        if name == "strip":
+            return " ".join(self.expand(rest).split())
+        if name in ("dir", "notdir"):
+            words = self.expand(rest).split()
+            return " ".join((os.path.dirname(word) + "/" if name == "dir" else os.path.basename(word)) for word in words)
         if name == "foreach" and len(arguments) == 3:
             variable = arguments[0].strip()
             words = []
