@@ -24,6 +24,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
    slice rtl proof (e1 to e4)  synthesis        --        --        --     --        --    e1 65,926, e3 58,508, e4 66,229 cells (synthesized)
    t7 read for integration     GDS, ECO         --        --        --     --        --    clk insertion 362.7 to 535.6 ps (SS)
+   flow stamps, fake results   stage graph      --        --        --     --        --    47 of 47 checks pass, 0 on the date-based flow.mk
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -35,7 +36,8 @@ inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixe
 ``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
 both new layouts) and ``equivalence.rst`` (the slice's 22 ``rtl`` points left to random simulation, their
 cause and the change that proves them) and ``integration_figures.rst`` (pins, clock insertion at each corner
-and chain domains read from t7 and s4b for the integration and test documents). ``signoff.csv`` holds the
+and chain domains read from t7 and s4b for the integration and test documents) and ``staleness.rst``
+(stages judged due by the content of their inputs, checked on fake results). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote.
 
 Bench and mutants
