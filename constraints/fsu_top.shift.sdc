@@ -31,16 +31,6 @@ source constraints/fsu_top.ports.sdc
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_domain_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_domain_clk]
 
-# Both trees come from clk here, so a hold exception on those crossings lies inside one clock. It holds
-# because scan_en is 1 in this mode and, once scan is inserted, every flop of both sets is a scan flop,
-# whose D pin is then not sampled: the scan shift simulation (scripts/scan_shift.sh) shifts all 40
-# chains with scan_en high and compares every chain's contents, which a sampled D pin would corrupt.
-# The chains' own steps between the two trees pass lockup latches and keep their hold checks on the
-# scan inputs. Before scan insertion (a netlist whose flops have no SI pin) there is no shift, and the
-# exception is not made
-set register_flops [all_registers -cells -clock reg_domain_clk]
-set core_flops [all_registers -cells -clock clk]
-if { [llength [get_pins -quiet -of_objects $register_flops -filter "name == SI"]] > 0 } {
-  set_false_path -hold -from $core_flops -to [get_pins -of_objects $register_flops -filter "name == D"]
-  set_false_path -hold -from $register_flops -to [get_pins -of_objects $core_flops -filter "name == D"]
-}
+# Both trees come from clk here, so the hold checks on those crossings stand as on any path inside
+# one clock. They are met by the top ECO's shift session (flow/scripts/top_eco_shift.tcl), which
+# repairs hold with these constraints loaded, and they cover the capture cycle as well as shift

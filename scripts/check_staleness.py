@@ -50,7 +50,7 @@ TARGETS = {
     "finish": "final",
     "do-6_report do-gds": "eco",
 }
-RUN_SCRIPTS = {"slice_eco.tcl": "eco", "top_eco.tcl": "eco", "slice_views.tcl": "abstract"}
+RUN_SCRIPTS = {"slice_eco.tcl": "eco", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "slice_views.tcl": "abstract"}
 LEVELS = {"flow/fsu_slice/config.mk": "slice", "flow/fsu_top/config.mk": "top"}
 
 RESULTS = ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc",

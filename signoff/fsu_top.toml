@@ -122,13 +122,6 @@ reason = "scan mode is set through the tap before a test and held by case analys
 
 [[crossing]]
 scheme = "other"
-from = ["scan_tail_3"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "top chain 3 ends in the reg_clk domain; its tail latch drives scan_out[3] only in shift, where the scan clock mux gives that domain clk"
-
-[[crossing]]
-scheme = "other"
 from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func", "mbist"]

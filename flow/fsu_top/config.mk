@@ -60,6 +60,10 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT  = 100
 
+# routing: nets that would cross a slice are buffered along the spine first
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_corridors.tcl
+export FSU_CORRIDOR_BUFFER = BUFx4_ASAP7_75t_L
+
 # reports: M8 and M9 carry the grid but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
 
@@ -84,3 +88,5 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 export FSU_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export FSU_ECO_HOLD_MARGIN = 8
+# hold in scan shift is repaired in a session of its own, with this SDC alone
+export FSU_SHIFT_SDC    = constraints/fsu_top.shift.sdc

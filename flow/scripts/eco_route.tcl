@@ -1,17 +1,49 @@
-# global and detailed routing of an ECO on a routed database. The detailed
-# router can stop on a pin of an untouched cell that has lost its access
-# point (DRT-1231); that cell's nets are then unrouted too and routing starts
-# again. Where the router ends with violations, the signal nets named in them
-# lose their wires and are routed again, up to three rounds, since a fresh
-# route around the new cells can clear what the repair loop could not; where
-# it does not, the whole level is routed again.
+# global and detailed routing of an ECO on a routed database. The global
+# route is incremental: eco_route_start keeps the guides of every net that
+# the edits leave alone, and eco_route routes globally only the nets changed
+# since, so that untouched wires and their guides still agree. The window
+# opens after the repairs, since the resizer would time the changed nets on
+# global routes while it is open. The
+# detailed router can stop on a pin of an untouched cell that has lost its
+# access point (DRT-1231); that cell's nets are then unrouted too and routing
+# starts again. Where the router ends with violations, the signal nets named
+# in them lose their wires and are routed again, up to three rounds; where
+# that does not gain, the whole level is routed again from a new global route.
 # The level's own routing layer settings, if any, are read before each step
-proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
-  for { set attempt 1 } { 1 } { incr attempt } {
-    if { $before_global != "" } {
-      source $before_global
+proc eco_route_start { {before_global ""} } {
+  if { $before_global != "" } {
+    source $before_global
+  }
+  global_route -start_incremental
+}
+
+# nets edited before the incremental window are connected again inside it,
+# so that the global router takes them up as changed
+proc eco_route_mark { nets } {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
     }
-    global_route
+  }
+}
+
+proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
+  set ::eco_route_cleanups 0
+  set ::eco_route_last ""
+  set ::eco_route_full 0
+  if { $before_global != "" } {
+    source $before_global
+  }
+  global_route -end_incremental
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { $::eco_route_full == 1 } {
+      if { $before_global != "" } {
+        source $before_global
+      }
+      global_route
+      set ::eco_route_full 2
+    }
     if { $before_detail != "" } {
       source $before_detail
     }
@@ -48,9 +80,6 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
 # violations as the one before, or after three rounds, every signal and clock
 # net loses its wires once and the whole level is routed again from a new
 # global route, as the flow's own routing stage does on a clean placement
-set ::eco_route_cleanups 0
-set ::eco_route_last ""
-set ::eco_route_full 0
 proc eco_route_cleanup { block drc_report } {
   if { ![file exists $drc_report] } {
     error "no violation report $drc_report from the detailed router"
@@ -62,7 +91,7 @@ proc eco_route_cleanup { block drc_report } {
   if { $violations == 0 } {
     return 0
   }
-  if { $::eco_route_full } {
+  if { $::eco_route_full == 2 } {
     utl::warn FLW 991 "$violations routing violations left after the whole level was routed again"
     return 0
   }

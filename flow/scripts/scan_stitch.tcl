@@ -2,9 +2,13 @@
 #
 # The flops are cut into eight strips of equal count from west to east, chain i
 # taking strip i. Each chain runs away from the scan pins' edge along the west
-# half of its strip and back along the east half. A DLLx1 lockup latch ends
-# every chain and sits wherever a chain passes from one clock tree to another
-# (clk and the reg_clk domain behind fsu_clock_mux).
+# half of its strip and back along the east half. A chain starts and ends on
+# the clk tree, which times its scan ports, and takes the flops of any other
+# tree (the reg_clk domain behind fsu_clock_mux) as one group in between, at
+# the place where the first of them comes in placement order. A DLLx1 lockup
+# latch ends every chain and sits wherever a chain passes from one tree to
+# another. A synchronizer's first stage is stitched straight ahead of its own
+# second stage, so that it feeds no other flop and never ends a chain.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -44,10 +48,10 @@ proc clock_root { inst } {
   utl::error FLW 920 "clock of [$inst getName] not traced"
 }
 
-# synchronizer first stages, which no chain may end on: the flops of an
+# synchronizer first stages with their second stages: the flops of an
 # fsu_sync instance whose D does not come, through inverters or buffers, from
-# a flop of the same instance
-proc sync_first_stages { block } {
+# a flop of the same instance, each paired with the member that it drives
+proc sync_stage_pairs { block } {
   set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
   set paths {}
   while { [gets $netlist line] >= 0 } {
@@ -56,7 +60,7 @@ proc sync_first_stages { block } {
     }
   }
   close $netlist
-  set stages {}
+  set pairs {}
   foreach path $paths {
     set members {}
     foreach inst [$block getInsts] {
@@ -64,17 +68,35 @@ proc sync_first_stages { block } {
         lappend members $inst
       }
     }
+    set sources {}
     foreach inst $members {
       set driver [[flop_input_net $inst D] getFirstOutput]
       while { $driver != "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
         set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
       }
-      if { $driver == "NULL" || [lsearch $members [$driver getInst]] < 0 } {
-        lappend stages $inst
+      if { $driver == "NULL" } {
+        dict set sources $inst ""
+      } else {
+        dict set sources $inst [$driver getInst]
       }
     }
+    foreach inst $members {
+      if { [lsearch $members [dict get $sources $inst]] >= 0 } {
+        continue
+      }
+      set second ""
+      foreach other $members {
+        if { [dict get $sources $other] == $inst } {
+          set second $other
+        }
+      }
+      if { $second == "" } {
+        utl::error FLW 925 "synchronizer first stage [$inst getName] drives no second stage"
+      }
+      lappend pairs [list $inst $second]
+    }
   }
-  return $stages
+  return $pairs
 }
 
 proc port_net { block name } {
@@ -117,13 +139,40 @@ set core [$block getCoreArea]
 set pin_box [[$block findBTerm {scan_in[0]}] getBBox]
 set from_north [expr { [$pin_box yMin] > ([$core yMin] + [$core yMax]) / 2 }]
 
-set ends [sync_first_stages $block]
+# first stages leave the strips and come back ahead of their second stages
+set pairs [sync_stage_pairs $block]
+set first_stages {}
+set second_stages {}
+foreach pair $pairs {
+  lassign $pair first second
+  lappend first_stages $first
+  dict set second_stages $second $first
+}
+set placed {}
+set waiting {}
+foreach flop $flops {
+  if { [lsearch $first_stages [lindex $flop 0]] >= 0 } {
+    dict set waiting [lindex $flop 0] $flop
+  } else {
+    lappend placed $flop
+  }
+}
+set flops $placed
+
+# the tree that most flops hang on is clk's
+set roots {}
+foreach flop $flops {
+  dict incr roots [lindex $flop 3]
+}
+set main_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+
+set strip_count [llength $flops]
 set sorted [lsort -integer -index 1 $flops]
 set lengths {}
 set latch_count 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set first [expr { $chain * $flop_count / $chain_count }]
-  set last [expr { ($chain + 1) * $flop_count / $chain_count - 1 }]
+  set first [expr { $chain * $strip_count / $chain_count }]
+  set last [expr { ($chain + 1) * $strip_count / $chain_count - 1 }]
   set strip [lrange $sorted $first $last]
   set half [expr { [llength $strip] / 2 }]
   if { $from_north } {
@@ -137,25 +186,49 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set back_leg [lsort -integer -index 2 $back_direction [lrange $strip $half end]]
   set order [concat $out_leg $back_leg]
 
-  # keep each clock tree's flops together, the larger tree first
-  set roots {}
+  # the other trees' flops as one group, each tree together and the larger
+  # first, between two runs of clk flops
+  set main {}
+  set others {}
+  set split -1
   foreach flop $order {
-    dict incr roots [lindex $flop 3]
-  }
-  set grouped {}
-  foreach { root count } [lsort -stride 2 -index 1 -integer -decreasing $roots] {
-    foreach flop $order {
-      if { [lindex $flop 3] == $root } {
-        lappend grouped $flop
+    if { [lindex $flop 3] == $main_root } {
+      lappend main $flop
+    } else {
+      if { $split < 0 } {
+        set split [llength $main]
       }
+      dict incr others [lindex $flop 3]
     }
   }
-  set order $grouped
-
-  # never end on a synchronizer's first stage
-  if { [lsearch $ends [lindex $order end 0]] >= 0 } {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  if { [llength $others] > 0 } {
+    if { [llength $main] < 2 } {
+      utl::error FLW 926 "chain $chain has too few clk flops to start and end on"
+    }
+    set split [expr { min(max($split, 1), [llength $main] - 1) }]
+    set grouped [lrange $main 0 [expr { $split - 1 }]]
+    foreach { root count } [lsort -stride 2 -index 1 -integer -decreasing $others] {
+      foreach flop $order {
+        if { [lindex $flop 3] == $root } {
+          lappend grouped $flop
+        }
+      }
+    }
+    set order [concat $grouped [lrange $main $split end]]
   }
+
+  # each first stage straight ahead of its second stage
+  set stitched {}
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    if { [dict exists $second_stages $inst] } {
+      set first [dict get $second_stages $inst]
+      lappend stitched [dict get $waiting $first]
+      dict unset waiting $first
+    }
+    lappend stitched $flop
+  }
+  set order $stitched
 
   set net [port_net $block "scan_in\[$chain\]"]
   set previous ""
@@ -203,7 +276,10 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lappend lengths [llength $order]
 }
 
+if { [dict size $waiting] > 0 } {
+  utl::error FLW 927 "[dict size $waiting] synchronizer first stages were not stitched"
+}
 set mean [expr { double($flop_count) / $chain_count }]
 set longest [tcl::mathfunc::max {*}$lengths]
-utl::info FLW 924 [format "scan chains: %d flops, lengths %s, longest %.1f%% over the mean, %d lockup latches between trees, %d at tails, %d synchronizer first stages kept off the ends" \
-  $flop_count [join $lengths " "] [expr { 100.0 * ($longest - $mean) / $mean }] $latch_count $chain_count [llength $ends]]
+utl::info FLW 924 [format "scan chains: %d flops, lengths %s, longest %.1f%% over the mean, %d lockup latches between trees, %d at tails, %d synchronizer first stages ahead of their second stages" \
+  $flop_count [join $lengths " "] [expr { 100.0 * ($longest - $mean) / $mean }] $latch_count $chain_count [llength $pairs]]

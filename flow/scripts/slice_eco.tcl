@@ -14,6 +14,18 @@ foreach corner [sta::get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+source [file dirname [info script]]/eco_route.tcl
+
+# the router's own extraction after each routing pass, read for each corner
+define_process_corner -ext_model_index 0 X
+proc eco_extract { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner [sta::get_scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
 # existing cells stay where they are; only cells added here are legalized
 remove_fillers
 set locked {}
@@ -97,6 +109,39 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "$count memories given a clock buffer of their own"
 
+# the new clock nets are routed and extracted before any repair, so that the
+# memories' capture clock is timed on its wires
+detailed_placement
+proc reroute { block names } {
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      lappend nets $net
+    }
+  }
+  eco_route_start
+  eco_route_mark $nets
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+reroute $block $touched
+eco_route $block $::env(REPORTS_DIR)/6_eco_clock_drc.rpt
+eco_extract 6_eco_clock
+report_worst_slack -max
+report_worst_slack -min
+set touched {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
 # setup
 # paths short of the margin with the extracted wires are mended by sizing and
 # buffering; resized cells are free to move. Pin swaps would rewire cells that
@@ -179,7 +224,7 @@ foreach name $short {
 }
 utl::info FLW 974 "$hold_buffers hold buffers added"
 
-# the new cells keep a site free on each side, so that the router reaches
+# the new cells keep two sites free on each side, so that the router reaches
 # their pins among the locked cells
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -188,7 +233,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { [llength $new_cells] > 0 } {
-  set_placement_padding -instances $new_cells -left 1 -right 1
+  set_placement_padding -instances $new_cells -left 2 -right 2
 }
 detailed_placement
 foreach inst $locked {
@@ -210,19 +255,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+reroute $block $touched
 utl::info FLW 972 "[llength [lsort -unique $touched]] nets rerouted"
-source [file dirname [info script]]/eco_route.tcl
 eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# judged on the extracted wires of the final route
+eco_extract 6_eco_final
 report_worst_slack -max
 report_worst_slack -min
 file mkdir $::env(FSU_ECO_RESULTS)

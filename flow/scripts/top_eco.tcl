@@ -1,6 +1,6 @@
 # ECO on the routed top, written as the eco variant's 6_1_fill stage
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_eco_shift.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # rows on the die's south edge
@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 # via, so its cells have no ground. The floorplan makes no such row
 # (top_macros.tcl); should a database have one, its cells move one row up, and
 # the edge rows and their rails are removed
+source [file dirname [info script]]/eco_route.tcl
 remove_fillers
+set ::touched {}
 set edge_y [[$block getDieArea] yMin]
 set ::moved {}
-set ::touched {}
 set removed 0
 foreach inst [$block getInsts] {
   if { [$inst getMaster] == "NULL" || [[$inst getMaster] isBlock] } {
@@ -84,6 +85,13 @@ set_propagated_clock [all_clocks]
 foreach corner [sta::get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# the port budgets are referred again to the mean register arrival of the
+# extracted tree, as sign-off refers them; the database's copy of the SDC
+# holds the reference picked on the tree's estimated wires
+set ::clock_tree_built 1
+read_sdc $::env(FSU_FLOW_SDC)
+set_propagated_clock [all_clocks]
 set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -105,39 +113,48 @@ foreach inst [$block getInsts] {
 
 # hold
 # endpoints that the extracted wires leave short of the margin at either
-# corner get a buffer in front of them
-# the endpoints are listed first, because an edit frees the paths
-set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO_HOLD_MARGIN) \
-    -group_path_count 200 -endpoint_path_count 1] {
-  lappend short [get_full_name [get_property $path_end endpoint]]
-}
+# corner get a buffer in front of them, in up to three passes for those
+# that one buffer leaves short; the endpoints are listed first, because an
+# edit frees the paths
 set hold_buffers 0
-foreach name $short {
-  set pin [get_pins -quiet $name]
-  if { $pin == "" } {
-    continue
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO_HOLD_MARGIN) \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $path_end endpoint]]
   }
-  set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-  if { [llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < 50 } {
-    utl::warn FLW 985 "$name has too little setup slack for a hold buffer"
-    continue
+  set added 0
+  foreach name [lsort -unique $short] {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if { [llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < 50 } {
+      utl::warn FLW 985 "$name has too little setup slack for a hold buffer"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] eco_hold_$hold_buffers]
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set hold_net [odb::dbNet_create $block eco_hold_net_$hold_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $hold_net
+    $iterm disconnect
+    $iterm connect $hold_net
+    lappend ::touched $net $hold_net
+    lappend ::moved $buffer
+    incr hold_buffers
+    incr added
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] eco_hold_$hold_buffers]
-  set box [$iterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set hold_net [odb::dbNet_create $block eco_hold_net_$hold_buffers]
-  [$buffer findITerm A] connect $net
-  [$buffer getFirstOutput] connect $hold_net
-  $iterm disconnect
-  $iterm connect $hold_net
-  lappend ::touched $net $hold_net
-  lappend ::moved $buffer
-  incr hold_buffers
+  utl::info FLW 986 "hold pass $pass: [llength [lsort -unique $short]] endpoints short, $added buffers"
+  if { $added == 0 } {
+    break
+  }
 }
 utl::info FLW 984 "$hold_buffers hold buffers added"
 
@@ -158,6 +175,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# hold buffers keep two sites free on each side for the router's pin access
+set new_cells {}
+foreach inst $::moved {
+  if { [string match eco_hold_* [$inst getName]] } {
+    lappend new_cells [$inst getName]
+  }
+}
+if { [llength $new_cells] > 0 } {
+  set_placement_padding -instances $new_cells -left 2 -right 2
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" } {
@@ -165,18 +192,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-# reroute what changed
+# reroute what changed, with the shift session's buffers: their nets and
+# the nets they were cut from
+set stream [open $::env(RESULTS_DIR)/6_eco_shift.nets]
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 988 "no net $name from the shift session"
+  }
+  lappend ::touched $net
+}
+close $stream
+eco_route_start $::env(FASTROUTE_TCL)
+eco_route_mark [lsort -unique $::touched]
 foreach net [lsort -unique $::touched] {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
 utl::info FLW 981 "[llength [lsort -unique $::touched]] nets rerouted"
-source [file dirname [info script]]/eco_route.tcl
 eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(FASTROUTE_TCL) $::env(PRE_DETAIL_ROUTE_TCL)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# judged on the extracted wires of the final route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_final.spef
+foreach corner [sta::get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
 
 file mkdir $::env(FSU_ECO_RESULTS)
 write_db $::env(FSU_ECO_RESULTS)/6_1_fill.odb

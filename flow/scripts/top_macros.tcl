@@ -46,8 +46,49 @@ foreach name {x1 y1 x2 y2} {
   set $name [expr { round([set $name] * $geometry_dbu) }]
 }
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+
+# each layer's obstruction edges lie half a pitch outside its own tracks and
+# those of the layers next to it, so that a wire or via on a track never ends
+# closer to the obstruction than a wire beside it would run (an M6 wire end
+# stood at the west edge in run t7)
+proc half_pitch_out { grid low high } {
+  set below ""
+  set above ""
+  for { set i 0 } { $i < [llength $grid] - 1 } { incr i } {
+    set a [lindex $grid $i]
+    set b [lindex $grid [expr { $i + 1 }]]
+    set middle [expr { ($a + $b) / 2 }]
+    if { $middle <= $low } {
+      set below $middle
+    }
+    if { $middle >= $high && $above == "" } {
+      set above $middle
+    }
+  }
+  if { $below == "" } {
+    set below $low
+  }
+  if { $above == "" } {
+    set above $high
+  }
+  return [list $below $above]
+}
+set layers {M1 M2 M3 M4 M5 M6 M7}
 foreach layer {M1 M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+  set box_x1 $x1
+  set box_x2 $x2
+  set box_y1 $y1
+  set box_y2 $y2
+  set index [lsearch $layers $layer]
+  foreach neighbour [lrange $layers [expr { max($index - 1, 0) }] [expr { $index + 1 }]] {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $neighbour]]
+    if { $grid == "NULL" } {
+      continue
+    }
+    lassign [half_pitch_out [$grid getGridX] $box_x1 $box_x2] box_x1 box_x2
+    lassign [half_pitch_out [$grid getGridY] $box_y1 $box_y2] box_y1 box_y2
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $box_x1 $box_y1 $box_x2 $box_y2
 }
 
 # no row on the die's south edge: the ground rail there would lie half outside

@@ -1,0 +1,174 @@
+# buffers along the routable path of nets that cross a slice
+#
+# The slices block M2 to M6, and over them the top has only vertical M7, so a
+# connection whose two L-shaped paths both cross a slice is routed round it:
+# up or down its own vertical channel (the one between the slice columns or
+# the east strip) to the spine, along the spine and into the other end's
+# channel. Repair sizes such nets on their straight length and places their
+# buffers where the straight path leaves the channels, and the routed wire
+# then breaks the slew limit (the east strip's scan and register port nets,
+# 662 ps in run t7). Each such connection is buffered here along the spine
+# path instead, before global routing, and the buffers are kept from repair
+source [file dirname [info script]]/top_geometry.tcl
+
+# the flow sources hooks inside a procedure: what the procedures below read
+# is global
+set block [ord::get_db_block]
+set ::dbu [expr { double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+set dbu $::dbu
+set ::corridor_step 60.0
+set ::spine_bottom $spine_bottom
+set ::spine_top $spine_top
+set corridor_buffer [[ord::get_db] findMaster $::env(FSU_CORRIDOR_BUFFER)]
+
+set ::slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fsu_slice" } {
+    set box [$inst getBBox]
+    lappend ::slices [list [expr { [$box xMin] / $dbu + 1 }] [expr { [$box yMin] / $dbu + 1 }] \
+      [expr { [$box xMax] / $dbu - 1 }] [expr { [$box yMax] / $dbu - 1 }]]
+  }
+}
+
+proc crosses_slice { x1 y1 x2 y2 } {
+  foreach box $::slices {
+    lassign $box bx1 by1 bx2 by2
+    if { max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc blocked { x1 y1 x2 y2 } {
+  set horizontal_first [expr { [crosses_slice $x1 $y1 $x2 $y1] || [crosses_slice $x2 $y1 $x2 $y2] }]
+  set vertical_first [expr { [crosses_slice $x1 $y1 $x1 $y2] || [crosses_slice $x1 $y2 $x2 $y2] }]
+  return [expr { $horizontal_first && $vertical_first }]
+}
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
+}
+
+proc bterm_center { bterm } {
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
+}
+
+# points every corridor_step along the path through the spine, which runs
+# clear of the keep-out along the spine's edge on the south ends' side
+proc corridor_points { x1 y1 x2 y2 } {
+  if { min($y1, $y2) < $::spine_bottom } {
+    set lane [expr { $::spine_bottom + 4.0 }]
+  } else {
+    set lane [expr { $::spine_top - 4.0 }]
+  }
+  set corners [list [list $x1 $y1] [list $x1 $lane] [list $x2 $lane] [list $x2 $y2]]
+  set points {}
+  set start 0.0
+  set next $::corridor_step
+  for { set i 0 } { $i < 3 } { incr i } {
+    lassign [lindex $corners $i] ax ay
+    lassign [lindex $corners [expr { $i + 1 }]] bx by
+    set length [expr { abs($bx - $ax) + abs($by - $ay) }]
+    while { $next < $start + $length } {
+      set fraction [expr { ($next - $start) / $length }]
+      lappend points [list [expr { $ax + ($bx - $ax) * $fraction }] [expr { $ay + ($by - $ay) * $fraction }]]
+      set next [expr { $next + $::corridor_step }]
+    }
+    set start [expr { $start + $length }]
+  }
+  return $points
+}
+
+# connections from each net's driver to its sinks
+set connections {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] getMaster] == "NULL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver [pin_center $iterm]
+    } elseif { [$iterm isInputSignal] } {
+      lappend sinks [list iterm $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      set driver [bterm_center $bterm]
+    } else {
+      lappend sinks [list bterm $bterm]
+    }
+  }
+  if { $driver == "" } {
+    continue
+  }
+  foreach sink $sinks {
+    lassign $sink kind term
+    if { $kind == "iterm" } {
+      set point [pin_center $term]
+    } else {
+      set point [bterm_center $term]
+    }
+    if { [blocked {*}$driver {*}$point] } {
+      lappend connections [list $net $driver $sink $point]
+    }
+  }
+}
+
+# each blocked sink is cut from its net and fed through a buffer chain
+set count 0
+set added {}
+foreach connection $connections {
+  lassign $connection net driver sink point
+  lassign $sink kind term
+  set points [corridor_points {*}$driver {*}$point]
+  if { [llength $points] == 0 } {
+    continue
+  }
+  $term disconnect
+  set input $net
+  foreach spot $points {
+    lassign $spot x y
+    set buffer [odb::dbInst_create $block $corridor_buffer corridor_buffer_$count]
+    $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block corridor_net_$count]
+    [$buffer findITerm A] connect $input
+    [$buffer getFirstOutput] connect $output
+    lappend added $buffer
+    set input $output
+    incr count
+  }
+  $term connect $input
+}
+utl::info FLW 940 "[llength $connections] connections cross a slice: $count buffers along the spine"
+if { [info exists ::env(FSU_CORRIDOR_DRY)] } {
+  foreach connection $connections {
+    lassign $connection net driver sink point
+    puts "  [$net getName] from $driver to $point"
+  }
+  return
+}
+
+if { $count > 0 } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $added $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set_dont_touch [get_cells corridor_buffer_*]
+}
