@@ -584,6 +584,17 @@ mux input to the flip-flops' own insertion delay, so the port's flip-flops, with
 mux, came about 250 ps late at the slow corner against the other flip-flops in shift. Delay buffers ahead of
 the mux are removed until the two agree within half a buffer's delay.
 
+The trees still differ by some tens of picoseconds at the fast corner, so in shift the crossings between the
+register port's flip-flops and the core's have hold checks inside one clock. The shift constraints keep these
+checks, with no exception, and the top's ECO repairs them in a session that reads the shift constraints alone
+with the fast corner loaded. A repaired path also holds in the capture cycle, where the same flip-flops sample
+their D pins. With both corners loaded, the generated clock at the mux took the slow corner's latency and read
+these paths about 80 ps worse than sign-off does.
+
+Scan chains start and end on the ``clk`` tree, which times the scan ports. The flip-flops of the register port's
+tree form one group in the middle of a chain, with a lockup latch at each change of tree, and each synchronizer
+first stage is stitched straight ahead of its own second stage, so that it feeds no other flip-flop.
+
 The lockup latches must stay ``DLLx1``, so the larger latches are not available to repair. Hold is repaired
 with a margin of 10 ps at both levels, which in the slice covers the few picoseconds by which flat timing reads
 hold worse than the slice alone. At the top, flat timing reads the slices' clock-to-output about 5% earlier at
