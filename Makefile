@@ -4,7 +4,7 @@ include flow/flow.mk
 SIGNOFF_OUT = build/signoff-runs
 PYTHON ?= python3
 
-.PHONY: bumps macro-views ci cases model-test reset-check bench early floorplan-check signoff handoff flat-sta scan-shift
+.PHONY: bumps macro-views ci cases model-test reset-check bench early floorplan-check signoff handoff handoff-views flat-sta scan-shift
 
 # the checks that run on every landing
 ci:
@@ -67,12 +67,34 @@ scan-shift: slice-abstract top-eco
 flat-sta: top-eco
 	bash scripts/flat_sta.sh SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS)
 
-# hand-off views for chip integration
+# hand-off views for chip integration, from the released databases as they stand
+# (make signoff builds them, and the chain lengths of its scan shift). The ECO
+# databases count as old, so nothing ahead of the final databases is remade
+RELEASED = -o $(SLICE_ECO_ODB) -o $(TOP_RESULTS)/6_1_fill.odb
+SLICE_HANDOFF = $(HANDOFF)/fsu_slice
+TOP_HANDOFF = $(HANDOFF)/fsu_top
 
-handoff: slice-abstract top-eco
-	mkdir -p $(HANDOFF)/fsu_slice $(HANDOFF)/fsu_top
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef \
-	  $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS) $(HANDOFF)/fsu_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/fsu_top/
-	cp constraints/*.sdc $(HANDOFF)/
+handoff:
+	@for file in $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_HANDOFF)/scan_chains.txt $(TOP_HANDOFF)/scan_chains.txt; do \
+	  [ -s $$file ] || { echo "HANDOFF FAIL: no $$file (make signoff builds it)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory $(RELEASED) handoff-views
+	mkdir -p $(SLICE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/constraints
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/fsu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/fsu_slice.v
+	cp $(SLICE_VIEWS) $(SLICE_RESULTS)/fsu_slice_*.insertion $(SLICE_HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SLICE_RESULTS)/6_final_$$corner.spef $(SLICE_HANDOFF)/fsu_slice_$$corner.spef || exit 1; \
+	  cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_HANDOFF)/fsu_top_$$corner.spef || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/fsu_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/fsu_top.v
+	cp $(TOP_VIEWS) $(TOP_RESULTS)/fsu_top_*.insertion $(TOP_HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	openroad -exit -no_init -python scripts/chain_list.py $(SLICE_HANDOFF)/chain_list.txt $(SLICE_FINAL) \
+	  --lengths $(SLICE_HANDOFF)/scan_chains.txt
+	openroad -exit -no_init -python scripts/chain_list.py $(TOP_HANDOFF)/chain_list.txt $(SLICE_FINAL) $(TOP_FINAL) \
+	  --lengths $(TOP_HANDOFF)/scan_chains.txt
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+
+handoff-views: $(SLICE_VIEWS) $(SLICE_SPEFS) $(TOP_VIEWS) $(TOP_SPEFS)

@@ -123,6 +123,30 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 
 $(TOP_BASE)/6_final.odb: ;
 
+# hand-off parasitics of both final databases, and the top's views at each
+# corner in every mode that the chip times, one corner and mode a session
+HANDOFF_CORNERS = slow typ fast
+TOP_VIEW_MODES = func mbist shift
+SLICE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_RESULTS)/6_final_$(corner).spef)
+TOP_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/6_final_$(corner).spef)
+TOP_VIEWS = $(TOP_RESULTS)/fsu_top.lef \
+  $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/fsu_top_$(mode)_$(corner).lib))
+
+$(SLICE_RESULTS)/6_final_%.spef: $(SLICE_RESULTS)/6_final.odb flow/scripts/extract_corner.tcl
+	$(SLICE_ECO) CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
+
+$(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.odb flow/scripts/extract_corner.tcl
+	$(TOP_AFTER_SYNTH) FLOW_VARIANT=eco CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_SPEFS) $(SLICE_VIEWS) flow/scripts/top_views.tcl \
+  $(foreach mode,$(TOP_VIEW_MODES),constraints/fsu_top.$(mode).sdc) constraints/fsu_top.common.sdc constraints/fsu_top.ports.sdc
+	for mode in $(TOP_VIEW_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco CORNERS=$$corner FSU_VIEW_MODE=$$mode \
+	      RUN_SCRIPT=flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
+	  done; \
+	done
+
 top-clean:
 	rm -rf $(WORK_ROOT)/top
 

@@ -33,6 +33,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/fsu_slice_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/fsu_slice_fast.lib
+# typical, for the top's hand-off views only
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/fsu_slice_typ.lib
 
 # floorplan
 export PLACE_SITE       = asap7sc7p5t
