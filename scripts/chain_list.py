@@ -102,7 +102,7 @@ def walk(block, net, prefix, chain, steps, enter):
         found = sinks(net, inverted, set())
         if len(found) != 1:
             names = ", ".join(prefix + name for _, name, _, _ in found[:4])
-            raise Untraced(f"chain {chain}: net {prefix}{net.getName()} reaches {len(found)} scan sinks" + (f" ({names})" if found else ""))
+            raise Untraced(f"{block.getName()} chain {chain}: net {prefix}{net.getName()} reaches {len(found)} scan sinks" + (f" ({names})" if found else ""))
         kind, name, inst, inverted = found[0]
         if kind == "port":
             return name, inverted
@@ -110,15 +110,15 @@ def walk(block, net, prefix, chain, steps, enter):
             out_pin, inverted = enter(inst, name, inverted, steps)
             iterm = inst.findITerm(out_pin)
             if iterm is None or iterm.getNet() is None:
-                raise Untraced(f"chain {chain}: {inst.getName()}/{out_pin} drives nothing")
+                raise Untraced(f"{block.getName()} chain {chain}: {inst.getName()}/{out_pin} drives nothing")
             net = iterm.getNet()
             continue
         if any(step[1] == prefix + name for step in steps):
-            raise Untraced(f"chain {chain}: loop at {prefix}{name}")
+            raise Untraced(f"{block.getName()} chain {chain}: loop at {prefix}{name}")
         steps.append((kind, prefix + name, clock_domain(inst)))
         net, inverting = output(inst)
         inverted ^= inverting
-    raise Untraced(f"chain {chain}: longer than the design")
+    raise Untraced(f"{block.getName()} chain {chain}: longer than the design")
 
 
 def slice_chains(block):

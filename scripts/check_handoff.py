@@ -102,17 +102,19 @@ def check_gds(report, folder):
         return sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
 
     tops = [cell.name for cell in slice_layout.top_cells()]
+    listed = ", ".join(tops[:3]) + (f" and {len(tops) - 3} more" if len(tops) > 3 else "")
     slice_cell = slice_layout.cell("fsu_slice")
     report.item("fsu_slice/gds", tops == ["fsu_slice"] and slice_cell is not None and shapes(slice_layout, slice_cell) > 0,
-                f"top cells {tops}, {shapes(slice_layout, slice_cell) if slice_cell else 0} shapes in fsu_slice")
+                f"top cells {listed}, {shapes(slice_layout, slice_cell) if slice_cell else 0} shapes in fsu_slice")
 
     tops = [cell.name for cell in top_layout.top_cells()]
+    listed = ", ".join(tops[:3]) + (f" and {len(tops) - 3} more" if len(tops) > 3 else "")
     merged = top_layout.cell("fsu_slice")
     placed = sum(1 for inst in top_layout.cell("fsu_top").each_inst() if inst.cell.name == "fsu_slice") if "fsu_top" in tops else 0
     own = shapes(top_layout, merged) if merged else 0
     wanted = shapes(slice_layout, slice_cell) if slice_cell else -1
     report.item("fsu_top/gds", tops == ["fsu_top"] and placed == 4 and own == wanted,
-                f"top cells {tops}, {placed} of 4 fsu_slice placed, {own} shapes in its fsu_slice against {wanted} in the slice's GDS")
+                f"top cells {listed}, {placed} of 4 fsu_slice placed, {own} shapes in its fsu_slice against {wanted} in the slice's GDS")
 
 
 def main():
