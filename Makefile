@@ -82,7 +82,7 @@ handoff:
 	mkdir -p $(SLICE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/constraints
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF)/fsu_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF)/fsu_slice.v
-	cp $(SLICE_VIEWS) $(SLICE_RESULTS)/fsu_slice_*.insertion $(SLICE_HANDOFF)/
+	cp $(SLICE_VIEWS) $(SLICE_MODE_VIEWS) $(SLICE_RESULTS)/fsu_slice_*.insertion $(SLICE_HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SLICE_RESULTS)/6_final_$$corner.spef $(SLICE_HANDOFF)/fsu_slice_$$corner.spef || exit 1; \
 	  cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_HANDOFF)/fsu_top_$$corner.spef || exit 1; \
@@ -97,4 +97,4 @@ handoff:
 	  --lengths $(TOP_HANDOFF)/scan_chains.txt
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
 
-handoff-views: $(SLICE_VIEWS) $(SLICE_SPEFS) $(TOP_VIEWS) $(TOP_SPEFS)
+handoff-views: $(SLICE_VIEWS) $(SLICE_SPEFS) $(SLICE_MODE_VIEWS) $(TOP_VIEWS) $(TOP_SPEFS)

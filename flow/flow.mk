@@ -123,14 +123,17 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 
 $(TOP_BASE)/6_final.odb: ;
 
-# hand-off parasitics of both final databases, and the top's views at each
-# corner in every mode that the chip times, one corner and mode a session
+# hand-off parasitics of both final databases, and the views of both levels at
+# each corner in every mode, one corner and mode a session. The top's view of a
+# mode reads the slice's view of that mode; the slice's flow views above come
+# from the flow constraints, where the scan pins have no setup check
 HANDOFF_CORNERS = slow typ fast
-TOP_VIEW_MODES = func mbist shift
+VIEW_MODES = func mbist shift
 SLICE_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_RESULTS)/6_final_$(corner).spef)
 TOP_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/6_final_$(corner).spef)
-TOP_VIEWS = $(TOP_RESULTS)/fsu_top.lef \
-  $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP_RESULTS)/fsu_top_$(mode)_$(corner).lib))
+mode_views = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(mode)_$(corner).lib))
+SLICE_MODE_VIEWS = $(call mode_views,$(SLICE_RESULTS),fsu_slice)
+TOP_VIEWS = $(TOP_RESULTS)/fsu_top.lef $(call mode_views,$(TOP_RESULTS),fsu_top)
 
 $(SLICE_RESULTS)/6_final_%.spef: $(SLICE_RESULTS)/6_final.odb flow/scripts/extract_corner.tcl
 	$(SLICE_ECO) CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
@@ -138,12 +141,19 @@ $(SLICE_RESULTS)/6_final_%.spef: $(SLICE_RESULTS)/6_final.odb flow/scripts/extra
 $(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.odb flow/scripts/extract_corner.tcl
 	$(TOP_AFTER_SYNTH) FLOW_VARIANT=eco CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
 
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_SPEFS) $(SLICE_VIEWS) flow/scripts/top_views.tcl \
-  $(foreach mode,$(TOP_VIEW_MODES),constraints/fsu_top.$(mode).sdc) constraints/fsu_top.common.sdc constraints/fsu_top.ports.sdc
-	for mode in $(TOP_VIEW_MODES); do \
+$(SLICE_MODE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb $(SLICE_SPEFS) flow/scripts/mode_views.tcl $(wildcard constraints/fsu_slice.*.sdc)
+	for mode in $(VIEW_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco CORNERS=$$corner FSU_VIEW_MODE=$$mode \
-	      RUN_SCRIPT=flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
+	    $(SLICE_ECO) CORNERS=$$corner FSU_VIEW_MODE=$$mode \
+	      RUN_SCRIPT=flow/scripts/mode_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
+	  done; \
+	done
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_SPEFS) $(SLICE_MODE_VIEWS) flow/scripts/mode_views.tcl $(wildcard constraints/fsu_top.*.sdc)
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco SLICE_VIEW=fsu_slice_$$mode CORNERS=$$corner FSU_VIEW_MODE=$$mode FSU_VIEW_ABSTRACT=1 \
+	      RUN_SCRIPT=flow/scripts/mode_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
 	  done; \
 	done
 

@@ -27,8 +27,7 @@ def views(level):
     files += [f"{level}_{corner}.spef" for corner in CORNERS]
     if level == "fsu_slice":
         files += [f"{level}_{corner}.lib" for corner in CORNERS]
-    else:
-        files += [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    files += [f"{level}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     return files
 
 
@@ -47,7 +46,8 @@ def check_liberty(report, path, level):
     found_voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", text, re.M)
     found_temperature = re.search(r"^\s*nom_temperature\s*:\s*(-?[\d.]+)", text, re.M)
     arcs = len(re.findall(r'related_pin\s*:\s*"clk"', text))
-    wanted_library = name if level == "fsu_top" else level
+    # the slice's flow views keep the library name that the top was built with
+    wanted_library = level if name == f"{level}_{corner}" else name
     problems = []
     if library is None or library.group(1) != wanted_library:
         problems.append(f"library {library.group(1) if library else 'missing'}, wanted {wanted_library}")

@@ -29,12 +29,14 @@ export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128
 export ADDITIONAL_GDS   = $(SLICE_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY  = fake.*
 
-# corners
+# corners; the flow reads the slice's flow views, and the hand-off views of
+# each mode the slice's view of that mode (SLICE_VIEW = fsu_slice_MODE)
+SLICE_VIEW ?= fsu_slice
 export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/fsu_slice_slow.lib
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/fsu_slice_fast.lib
-# typical, for the top's hand-off views only
-export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/fsu_slice_typ.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/$(SLICE_VIEW)_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/$(SLICE_VIEW)_fast.lib
+# typical, for the hand-off views only
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_DIR)/$(SLICE_VIEW)_typ.lib
 
 # floorplan
 export PLACE_SITE       = asap7sc7p5t
