@@ -69,7 +69,8 @@ flat-sta: top-eco
 
 # hand-off views for chip integration, from the released databases as they stand
 # (make signoff builds them, and the chain lengths of its scan shift). The ECO
-# databases count as old, so nothing ahead of the final databases is remade
+# databases count as old, so nothing ahead of the final databases is remade.
+# The interface specification goes along for the TAP's instruction codes
 RELEASED = -o $(SLICE_ECO_ODB) -o $(TOP_RESULTS)/6_1_fill.odb
 SLICE_HANDOFF = $(HANDOFF)/fsu_slice
 TOP_HANDOFF = $(HANDOFF)/fsu_top
@@ -91,6 +92,7 @@ handoff:
 	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/fsu_top.v
 	cp $(TOP_VIEWS) $(TOP_RESULTS)/fsu_top_*.insertion $(TOP_HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp doc/interface.rst $(HANDOFF)/
 	openroad -exit -no_init -python scripts/chain_list.py $(SLICE_HANDOFF)/chain_list.txt $(SLICE_FINAL) \
 	  --lengths $(SLICE_HANDOFF)/scan_chains.txt
 	openroad -exit -no_init -python scripts/chain_list.py $(TOP_HANDOFF)/chain_list.txt $(SLICE_FINAL) $(TOP_FINAL) \

@@ -22,16 +22,18 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
    slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
    top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
+   hand-off of s4b and t7      hand-off views   --        --        --     --        --    48 of 48 folder checks, 40 chains traced
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
 parasitics and propagated clocks. Records: ``sizing.rst`` (first synthesis and the choice of ``LANES``),
 ``placement.rst`` (both levels placed at 943 ps), ``clock_tree.rst`` (the slice's tree, hold margin and
 routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of both levels, the top, flat
-timing and the scan shift) and ``own_checks.rst`` (the project's own checks and their failures on bad
-inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs) and
+timing and the scan shift), ``own_checks.rst`` (the project's own checks and their failures on bad
+inputs), ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs),
 ``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
-both new layouts). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+both new layouts) and ``handoff.rst`` (the hand-off views of s4b and t7, the chain list and their checks).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 Bench and mutants
 -----------------

@@ -135,6 +135,9 @@ def main():
             path = folder / "constraints" / f"{level}.{part}.sdc"
             report.item(f"constraints/{path.name}", path.is_file() and path.stat().st_size > 0,
                         "present" if path.is_file() and path.stat().st_size > 0 else "missing or empty")
+    path = folder / "interface.rst"
+    good = path.is_file() and "IDCODE" in path.read_text()
+    report.item("interface.rst", good, "TAP instructions present" if good else "missing, or without the TAP's instructions")
     if all((folder / level / f"{level}.gds").is_file() for level in ("fsu_slice", "fsu_top")):
         check_gds(report, folder)
     print(f"handoff: {report.passed} passed, {report.failed} failed")

@@ -65,7 +65,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks; hours |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and chain lengths in `build/handoff/` |
+| `make handoff` | from the final databases: GDS, LEF, Liberty of every mode at SS, TT and FF, netlists, SPEF at each corner, the SDC of each mode and the chain list in `build/handoff/`, then `scripts/check_handoff.py` (runs/handoff.rst) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
