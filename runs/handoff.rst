@@ -25,7 +25,8 @@ values of the flow's final report (``layer_rc.tcl``, and ``top_layer_rc.tcl`` at
 hold one process corner, so the three files of a level are one extraction. They equal the flow's
 ``6_final.spef`` apart from the date line (``diff`` on the top at SS and the slice at FF).
 
-The top's ``6_final.gds`` already holds the slice. ``scripts/check_handoff.py`` finds four instances of
+Each level's LEF, netlist and Liberty views name the same 227 (slice) or 603 (top) signal pins, and every
+Liberty file reads into OpenSTA without an error. The top's ``6_final.gds`` already holds the slice. ``scripts/check_handoff.py`` finds four instances of
 ``fsu_slice`` in it, and its ``fsu_slice`` cell carries 676,596 shapes, the same count as the slice's own
 GDS.
 
@@ -103,14 +104,15 @@ The record's run, with no view or SPEF present beforehand, on cores 7 and 8 with
 
 It took 15 minutes 43 seconds (990 s user, 216 s system) at a peak of 1.15 GB. Each slice session took
 about 30 s for its SPEF and 50 to 65 s for a timing view, and each top session 15 s and 30 s. A second
-``make handoff`` with every view current copies the files and runs the chain list and the check in 20 s.
-The last lines of the run::
+``make handoff`` with every view current copies the files and runs the chain list and the check in 28 s.
+The last lines of that second run, after the pin comparison joined the check::
 
    CHAIN LIST PASS: 8 chains, 8 lockup latches, lengths and inversions match build/handoff/fsu_slice/scan_chains.txt
    CHAIN LIST PASS: 40 chains, 43 lockup latches, lengths and inversions match build/handoff/fsu_top/scan_chains.txt
    PASS fsu_top/fsu_top_shift_fast.lib: cell fsu_top at fast (0.77 V, 0 C), 767 arcs on clk
+   PASS fsu_top/pins: 603 signal pins alike in the LEF, the netlist and 9 Liberty views
    PASS fsu_top/gds: top cells fsu_top, 4 of 4 fsu_slice placed, 676596 shapes in its fsu_slice against 676596 in the slice's GDS
-   handoff: 48 passed, 0 failed
+   handoff: 50 passed, 0 failed
    HANDOFF CHECK PASS
 
 The scan shift was not run again here. Its lengths files are those of the whole run on s4b and t7
@@ -119,7 +121,7 @@ The scan shift was not run again here. Its lengths files are those of the whole 
 Failures on bad inputs
 ----------------------
 
-``tests/cases/handoff/bad_folders.py`` writes three bad copies of the folder to ``build/checks/handoff``,
+``tests/cases/handoff/bad_folders.py`` writes four bad copies of the folder to ``build/checks/handoff``,
 and ``tests/cases/checks/bad_databases.py`` wrote the broken slice databases from s4b's
 ``6_final.odb``. Each failure below is the script's own line, with exit status 1.
 
@@ -136,6 +138,9 @@ and ``tests/cases/checks/bad_databases.py`` wrote the broken slice databases fro
    * - the top's GDS with its ``fsu_slice`` cell emptied
      - ``FAIL fsu_top/gds: top cells fsu_top, SDFHx4_ASAP7_75t_L, XOR2x1_ASAP7_75t_L and 71 more, 4 of 4
        fsu_slice placed, 0 shapes in its fsu_slice against 676596 in the slice's GDS``
+   * - ``tap_tdo`` named ``tap_tdo_out`` in the top's LEF
+     - ``FAIL fsu_top/pins: the netlist lacks tap_tdo_out and adds tap_tdo; 9 Liberty views differ, first
+       fsu_top_func_slow.lib lacks tap_tdo_out and adds tap_tdo``
    * - slice, scan input of the middle flop of chain 2 left open
      - ``CHAIN LIST FAIL: fsu_slice chain 2: net u_gather/_02841_ reaches 0 scan sinks`` (alone, and under
        the good top)
@@ -161,7 +166,7 @@ Not built or not checked
   by a chip-level session, and the flat timing of ``scripts/flat_sta.sh`` covers the top with the slices'
   netlists only.
 * The timing views carry no power, and no CDL or power-intent file is written.
-* ``check_handoff.py`` holds each file's presence, its level and corner, and the GDS merge. It does not
-  judge the contents of a Liberty or SPEF beyond their headers.
+* ``check_handoff.py`` holds each file's presence, its level and corner, the pin names and the GDS merge.
+  It does not judge the arcs of a Liberty view or the contents of a SPEF beyond its header.
 * The chain list knows scan flops by ``SDF*`` masters and lockup latches by ``DLL*``, and the register port's
   tree by its mux (``u_clock_mux/u_cell``). A chain through any other cell kind fails as untraced.

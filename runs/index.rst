@@ -22,7 +22,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
    slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
    top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
-   hand-off of s4b and t7      hand-off views   --        --        --     --        --    48 of 48 folder checks, 40 chains traced
+   hand-off of s4b and t7      hand-off views   --        --        --     --        --    50 of 50 folder checks, 40 chains traced
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted

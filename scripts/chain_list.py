@@ -192,6 +192,7 @@ def main():
     parser.add_argument("top_db", nargs="?")
     parser.add_argument("--lengths", help="the scan shift's lengths file, which every chain must match")
     args = parser.parse_args()
+    Path(args.out).unlink(missing_ok=True)
 
     try:
         slice_block = load(args.slice_db)

@@ -87,6 +87,41 @@ def check_text(report, path, level):
     report.item(f"{level}/{path.name}", bool(good), detail if good else f"not found: {detail}")
 
 
+def verilog_ports(path, level):
+    ports = set()
+    text = path.read_text()
+    module = re.search(rf"^module {level}\s*\(.*?^endmodule", text, re.M | re.S)
+    for match in re.finditer(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?);", module.group(0) if module else "", re.M):
+        high, low, name = match.groups()
+        if high is None:
+            ports.add(name)
+        else:
+            ports.update(f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1))
+    return ports
+
+
+def check_pins(report, folder, level, libraries):
+    """The abstract, the netlist and every timing view of a level name the same pins, against the LEF."""
+    supplies = {"VDD", "VSS"}
+    lef = set(re.findall(r"^\s*PIN (\S+)", (folder / level / f"{level}.lef").read_text(), re.M)) - supplies
+    netlist = verilog_ports(folder / level / f"{level}.v", level)
+    def differ(name, pins):
+        return f"{name} lacks {', '.join(sorted(lef - pins)[:3]) or 'nothing'} and adds {', '.join(sorted(pins - lef)[:3]) or 'nothing'}"
+
+    problems = []
+    if netlist != lef:
+        problems.append(differ("the netlist", netlist))
+    differing = []
+    for path in libraries:
+        pins = set(re.findall(r'^\s*pin\("([^"]+)"\)', path.read_text(), re.M)) - supplies
+        if pins != lef:
+            differing.append(differ(path.name, pins))
+    if differing:
+        problems.append(f"{len(differing)} Liberty views differ, first {differing[0]}")
+    report.item(f"{level}/pins", bool(lef) and not problems,
+                "; ".join(problems) if problems else f"{len(lef)} signal pins alike in the LEF, the netlist and {len(libraries)} Liberty views")
+
+
 def check_gds(report, folder):
     try:
         import klayout.db
@@ -130,6 +165,9 @@ def main():
                 check_liberty(report, path, level)
             else:
                 check_text(report, path, level)
+        libraries = [folder / level / name for name in views(level) if name.endswith(".lib")]
+        if all((folder / level / name).is_file() for name in (f"{level}.lef", f"{level}.v")) and all(path.is_file() for path in libraries):
+            check_pins(report, folder, level, libraries)
         # the mode files source the common and port files
         for part in MODES + ["common", "ports"]:
             path = folder / "constraints" / f"{level}.{part}.sdc"

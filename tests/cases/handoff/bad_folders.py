@@ -44,3 +44,10 @@ for child in list(merged.each_inst()):
 target.unlink()
 layout.write(str(target))
 print(f"{folder}: fsu_top.gds with an empty fsu_slice cell")
+
+folder = copy("pin")
+target = folder / "fsu_top" / "fsu_top.lef"
+text = (source / "fsu_top" / "fsu_top.lef").read_text()
+target.unlink()
+target.write_text(text.replace("PIN tap_tdo\n", "PIN tap_tdo_out\n").replace("END tap_tdo\n", "END tap_tdo_out\n"))
+print(f"{folder}: tap_tdo named tap_tdo_out in fsu_top.lef")
