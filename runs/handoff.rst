@@ -17,18 +17,18 @@ with ``port_drivers`` set to 0, since ``write_timing_model`` counts an input's d
 and sets the source latency to 0 before writing the model. The top's view of a mode reads the slice's view
 of the same mode. The slice's flow views (``fsu_slice_{slow,typ,fast}.lib``), which the top was built and
 signed off with, come from the flow constraints, in which the scan pins have no setup check. A top shift
-view written on them had only hold on ``scan_in[8]`` to ``scan_in[39]``. On the slice's shift views it has
-both (SS: setup -20.6 ps and hold 53.4 ps at ``scan_in[8]``).
+view written on them had only hold on ``scan_in[8]`` to ``scan_in[39]``. Written on the slice's shift
+views, it has both (SS at ``scan_in[8]``: setup -20.6 ps, hold 53.4 ps).
 
 ``flow/scripts/extract_corner.tcl`` extracts each level once a corner with the kit's rules and the layer
 values of the flow's final report (``layer_rc.tcl``, and ``top_layer_rc.tcl`` at the top). The kit's rules
 hold one process corner, so the three files of a level are one extraction. They equal the flow's
 ``6_final.spef`` apart from the date line (``diff`` on the top at SS and the slice at FF).
 
-Each level's LEF, netlist and Liberty views name the same 227 (slice) or 603 (top) signal pins, and every
-Liberty file reads into OpenSTA without an error. The top's ``6_final.gds`` already holds the slice. ``scripts/check_handoff.py`` finds four instances of
-``fsu_slice`` in it, and its ``fsu_slice`` cell carries 676,596 shapes, the same count as the slice's own
-GDS.
+Each level's LEF, netlist and Liberty views name the same 227 (slice) or 603 (top) signal pins. Every
+Liberty file was also read alone into ``sta`` without an error, by hand and outside the check. The top's
+``6_final.gds`` already holds the slice: ``scripts/check_handoff.py`` finds four instances of ``fsu_slice``
+in it, and its ``fsu_slice`` cell carries 676,596 shapes, the same count as the slice's own GDS.
 
 .. table:: ``build/handoff`` from s4b and t7 (CORNER is slow, typ or fast, MODE func, mbist or shift)
 
@@ -156,7 +156,9 @@ Not built or not checked
 
 * The design is not signed off (``signoff/pending``), so these views come from the best routed databases,
   s4b and t7, with their open items: hold at FF at the top's input ports (-21.2 ps) and on five of the
-  slice's memory address pins (-1.96 ps), and the LVS short at the top.
+  slice's memory address pins (-1.96 ps), and the LVS short at the top. t7 was placed and routed on the
+  slice abstract of run s2, whose obstructions differ from s4b's on 10 layers, and its GDS holds s4b's
+  layout.
 * The SPEF of SS, TT and FF is one extraction, because the kit's rules hold a single process corner.
 * The memories have a typical view only, so the timing views at SS and FF rest on it with the doubled
   derate of the constraints. Those arcs are estimates.
