@@ -25,19 +25,21 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    slice rtl proof (e1 to e4)  synthesis        --        --        --     --        --    e1 65,926, e3 58,508, e4 66,229 cells (synthesized)
    t7 read for integration     GDS, ECO         --        --        --     --        --    clk insertion 362.7 to 535.6 ps (SS)
    flow stamps, fake results   stage graph      --        --        --     --        --    47 of 47 checks pass, 0 on the date-based flow.mk
+   hand-off of s4b and t7      hand-off views   --        --        --     --        --    50 of 50 folder checks, 40 chains traced
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
 parasitics and propagated clocks. Records: ``sizing.rst`` (first synthesis and the choice of ``LANES``),
 ``placement.rst`` (both levels placed at 943 ps), ``clock_tree.rst`` (the slice's tree, hold margin and
 routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of both levels, the top, flat
-timing and the scan shift) and ``own_checks.rst`` (the project's own checks and their failures on bad
-inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs) and
+timing and the scan shift), ``own_checks.rst`` (the project's own checks and their failures on bad
+inputs), ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs),
 ``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
 both new layouts) and ``equivalence.rst`` (the slice's 22 ``rtl`` points left to random simulation, their
 cause and the change that proves them) and ``integration_figures.rst`` (pins, clock insertion at each corner
 and chain domains read from t7 and s4b for the integration and test documents) and ``staleness.rst``
-(stages judged due by the content of their inputs, checked on fake results). ``signoff.csv`` holds the
+(stages judged due by the content of their inputs, checked on fake results) and ``handoff.rst`` (the
+hand-off views of s4b and t7, the chain list and their checks). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote.
 
 Bench and mutants
