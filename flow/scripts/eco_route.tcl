@@ -1,9 +1,10 @@
 # global and detailed routing of an ECO on a routed database. The global
 # route is incremental: eco_route_start keeps the guides of every net that
 # the edits leave alone, and eco_route routes globally only the nets changed
-# since, so that untouched wires and their guides still agree. The window
-# opens after the repairs, since the resizer would time the changed nets on
-# global routes while it is open. The
+# since, so that untouched wires and their guides still agree. The router
+# takes up only nets that it knew when the window opened, so new nets are
+# made inside it, and the resizer, which times changed nets on global routes
+# while it is open, works before it. The
 # detailed router can stop on a pin of an untouched cell that has lost its
 # access point (DRT-1231); that cell's nets are then unrouted too and routing
 # starts again. Where the router ends with violations, the signal nets named
@@ -54,6 +55,7 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
       if { [eco_route_cleanup $block $drc_report] } {
         continue
       }
+      eco_route_unrouted $block
       return
     }
     if { $attempt == 5 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $output -> name] } {
@@ -126,4 +128,21 @@ proc eco_route_cleanup { block drc_report } {
   }
   utl::info FLW 992 "round $::eco_route_cleanups: $violations routing violations, $count of their nets routed again"
   return [expr { $count > 0 }]
+}
+
+# a net that the global router never took up gets no guide, and the detailed
+# router then passes it over without a violation
+proc eco_route_unrouted { block } {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] != "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend unrouted [$net getName]
+    }
+  }
+  if { [llength $unrouted] > 0 } {
+    utl::error FLW 994 "[llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+  }
 }

@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 
+# the global router takes up only nets that it knew when its incremental
+# window opened, so every net is made inside the window
+eco_route_start
+
 # scan outputs
 # each chain's tail latch drove its port directly; a buffer now stands at the port
 set buffered 0
@@ -120,7 +124,6 @@ proc reroute { block names } {
       lappend nets $net
     }
   }
-  eco_route_start
   eco_route_mark $nets
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
@@ -143,10 +146,13 @@ foreach inst [$block getInsts] {
 }
 
 # setup
-# paths short of the margin with the extracted wires are mended by sizing and
-# buffering; resized cells are free to move. Pin swaps would rewire cells that
-# are neither new nor resized, so they are left out
-repair_timing -setup -setup_margin $::env(FSU_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+# paths short of the margin with the extracted wires are mended by sizing;
+# resized cells are free to move. The resizer would time changed nets on
+# global routes inside the incremental window, so this comes before it opens
+# and makes no new net. Pin swaps would rewire cells that are neither new nor
+# resized, so they are left out
+repair_timing -setup -setup_margin $::env(FSU_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning
 set resized 0
 foreach inst $locked {
   if { [[$inst getMaster] getName] != [dict get $before [$inst getName]] } {
@@ -155,6 +161,7 @@ foreach inst $locked {
   }
 }
 utl::info FLW 976 "$resized cells resized for setup"
+eco_route_start
 
 # useful skew
 # an endpoint that sizing leaves short has its flip-flop clocked later through

@@ -10,7 +10,22 @@ set block [ord::get_db_block]
 # the edge rows and their rails are removed
 source [file dirname [info script]]/eco_route.tcl
 remove_fillers
+
+# the global router takes up only nets that it knew when its incremental
+# window opened, so every net is made inside the window. The shift session's
+# buffers came with their global routes; their nets and the nets they were
+# cut from are routed here
+eco_route_start $::env(FASTROUTE_TCL)
 set ::touched {}
+set stream [open $::env(RESULTS_DIR)/6_eco_shift.nets]
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 988 "no net $name from the shift session"
+  }
+  lappend ::touched $net
+}
+close $stream
 set edge_y [[$block getDieArea] yMin]
 set ::moved {}
 set removed 0
@@ -192,18 +207,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# reroute what changed, with the shift session's buffers: their nets and
-# the nets they were cut from
-set stream [open $::env(RESULTS_DIR)/6_eco_shift.nets]
-foreach name [split [string trim [read $stream]] "\n"] {
-  set net [$block findNet $name]
-  if { $net == "NULL" } {
-    utl::error FLW 988 "no net $name from the shift session"
-  }
-  lappend ::touched $net
-}
-close $stream
-eco_route_start $::env(FASTROUTE_TCL)
+# reroute what changed
 eco_route_mark [lsort -unique $::touched]
 foreach net [lsort -unique $::touched] {
   if { [$net getWire] != "NULL" } {

@@ -29,7 +29,11 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 20 -format end
 
+# the new nets get their global routes here, inside the router's incremental
+# window, so that the functional ECO's router knows them
+source [file dirname [info script]]/eco_route.tcl
 remove_fillers
+eco_route_start $::env(FASTROUTE_TCL)
 set touched {}
 set moved {}
 set hold_buffers 0
@@ -84,6 +88,7 @@ if { $hold_buffers > 0 } {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental
 report_worst_slack -min
 
 set stream [open $::env(RESULTS_DIR)/6_eco_shift.nets w]
