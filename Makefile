@@ -63,6 +63,16 @@ scan-shift: slice-abstract top-eco
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_slice/scan_chains.txt $(SLICE_FINAL)
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_top/scan_chains.txt $(SLICE_FINAL) $(TOP_FINAL)
 
+# MBIST on the final netlists: started and read back through the TAP, again with one memory's
+# model faulty, and through the register port
+GL_MBIST_FAULT = u_slice2.u_line_t1
+
+.PHONY: gl-mbist
+gl-mbist: slice-abstract top-eco
+	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL)
+	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) fault $(GL_MBIST_FAULT)
+	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) port reg
+
 # timing of the top with its four slices flattened in, every mode and corner
 flat-sta: top-eco
 	bash scripts/flat_sta.sh SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # usage: gl_cell_models.py OUTPUT KIT_DIR NETLIST...
-# Cell models for a two-state, zero-delay simulation (Verilator) of the final netlists. Combinational
+# Cell models for a zero-delay simulation of the final netlists on Verilator or Icarus. Combinational
 # cells are the kit's RVT models with their timing removed, and each LVT and SLVT cell is the RVT model
 # of the same function under its own name. The kit writes its flip-flops and latches as user-defined
 # primitives, which Verilator does not take, so those cells are written here as plain processes and
@@ -19,24 +19,26 @@ KIT_FILES = (
 )
 
 # flip-flops update by non-blocking assignment, so a flop behind a longer clock path still captures the
-# old value of its neighbour without the clock-to-output delay that the Icarus scan models need
+# old value of its neighbour without the clock-to-output delay that the Icarus scan models need. The
+# state is a variable of its own because Verilator gives a random start value (--x-initial unique) to
+# variables but not to an output that it merges with the net outside
 SEQUENTIAL = (
     (r"SDFHx\d+", ("QN", "D", "SE", "SI", "CLK"),
-     "  output reg QN;\n  input D, SE, SI, CLK;\n\n"
-     "  always @(posedge CLK) QN <= ~(SE ? SI : D);\n"),
+     "  output QN;\n  input D, SE, SI, CLK;\n  reg state;\n\n  assign QN = state;\n"
+     "  always @(posedge CLK) state <= ~(SE ? SI : D);\n"),
     (r"DFFHQNx\d+", ("QN", "D", "CLK"),
-     "  output reg QN;\n  input D, CLK;\n\n"
-     "  always @(posedge CLK) QN <= ~D;\n"),
+     "  output QN;\n  input D, CLK;\n  reg state;\n\n  assign QN = state;\n"
+     "  always @(posedge CLK) state <= ~D;\n"),
     # set wins when both are asserted, as in the kit's table
     (r"DFFASRHQNx1", ("QN", "D", "RESETN", "SETN", "CLK"),
-     "  output reg QN;\n  input D, RESETN, SETN, CLK;\n\n"
+     "  output QN;\n  input D, RESETN, SETN, CLK;\n  reg state;\n\n  assign QN = state;\n"
      "  always @(posedge CLK or negedge RESETN or negedge SETN)\n"
-     "    if (!SETN) QN <= 1'b0;\n"
-     "    else if (!RESETN) QN <= 1'b1;\n"
-     "    else QN <= ~D;\n"),
+     "    if (!SETN) state <= 1'b0;\n"
+     "    else if (!RESETN) state <= 1'b1;\n"
+     "    else state <= ~D;\n"),
     (r"DLLx\d+", ("Q", "D", "CLK"),
-     "  output reg Q;\n  input D, CLK;\n\n"
-     "  always_latch if (!CLK) Q = D;\n"),
+     "  output Q;\n  input D, CLK;\n  reg state;\n\n  assign Q = state;\n"
+     "  always_latch if (!CLK) state = D;\n"),
 )
 
 
