@@ -22,6 +22,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
    slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
    top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
+   MBIST, s4b and t7 netlists  simulation       --        --        --     --        --    39 of 39 pass, 10,530 cycles
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -32,6 +33,7 @@ timing and the scan shift) and ``own_checks.rst`` (the project's own checks and 
 inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs) and
 ``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
 both new layouts). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+``gl_mbist.rst`` records the MBIST simulation of the final netlists through the TAP and the register port.
 
 Bench and mutants
 -----------------
