@@ -26,6 +26,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    t7 read for integration     GDS, ECO         --        --        --     --        --    clk insertion 362.7 to 535.6 ps (SS)
    flow stamps, fake results   stage graph      --        --        --     --        --    47 of 47 checks pass, 0 on the date-based flow.mk
    hand-off of s4b and t7      hand-off views   --        --        --     --        --    50 of 50 folder checks, 40 chains traced
+   MBIST, s4b and t7 netlists  simulation       --        --        --     --        --    39 of 39 pass, 10,530 cycles
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -39,7 +40,8 @@ both new layouts) and ``equivalence.rst`` (the slice's 22 ``rtl`` points left to
 cause and the change that proves them) and ``integration_figures.rst`` (pins, clock insertion at each corner
 and chain domains read from t7 and s4b for the integration and test documents) and ``staleness.rst``
 (stages judged due by the content of their inputs, checked on fake results) and ``handoff.rst`` (the
-hand-off views of s4b and t7, the chain list and their checks). ``signoff.csv`` holds the
+hand-off views of s4b and t7, the chain list and their checks) and ``gl_mbist.rst`` (MBIST of the
+final netlists through the TAP and the register port). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote.
 
 Bench and mutants
