@@ -57,6 +57,9 @@ signoff: macro-views slice-abstract top-eco
 	bash scripts/flat_sta.sh SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS)
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_slice/scan_chains.txt $(SLICE_FINAL)
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_top/scan_chains.txt $(SLICE_FINAL) $(TOP_FINAL)
+	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL)
+	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) fault $(GL_MBIST_FAULT)
+	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) port reg
 
 # shift through every chain of the final netlists; the chain lengths go to the hand-off
 scan-shift: slice-abstract top-eco
