@@ -21,12 +21,23 @@ set ::spine_bottom $spine_bottom
 set ::spine_top $spine_top
 set corridor_buffer [[ord::get_db] findMaster $::env(FSU_CORRIDOR_BUFFER)]
 
+# each slice a micrometre inside its outline, so that its own pins stand
+# clear of it, except where it meets the die's edge: no wire passes there
+set die [$block getDieArea]
 set ::slices {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fsu_slice" } {
     set box [$inst getBBox]
-    lappend ::slices [list [expr { [$box xMin] / $dbu + 1 }] [expr { [$box yMin] / $dbu + 1 }] \
-      [expr { [$box xMax] / $dbu - 1 }] [expr { [$box yMax] / $dbu - 1 }]]
+    set edges {}
+    foreach { edge die_edge step } [list [$box xMin] [$die xMin] 1 [$box yMin] [$die yMin] 1 \
+        [$box xMax] [$die xMax] -1 [$box yMax] [$die yMax] -1] {
+      if { abs($edge - $die_edge) < $dbu } {
+        lappend edges [expr { $edge / $dbu - 10 * $step }]
+      } else {
+        lappend edges [expr { $edge / $dbu + $step }]
+      }
+    }
+    lappend ::slices $edges
   }
 }
 
