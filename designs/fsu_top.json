@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=isolated",
       "+test=backpressure +case=random +seed=1",
-      "+test=cases +cases=edges,swaps,linefill",
+      "+test=cases +cases=edges,swaps,linefill,rounding",
       "+test=cases +cases=random +sink=70 +drop=10 +gap=20 +seed=2",
       "+test=scene",
       "+test=resets +case=isolated +seed=3",

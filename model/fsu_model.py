@@ -121,6 +121,7 @@ class FieldSampler:
         self.clamp_count = 0
         self.err_status = 0
         self.stats = {}
+        self.sums = []
 
     def count(self, name, amount=1):
         self.stats[name] = self.stats.get(name, 0) + amount
@@ -208,6 +209,7 @@ class FieldSampler:
             self.count("clamped samples")
 
         features = []
+        self.sums = []
         for k in range(COMPONENTS):
             products = []
             for texels, fc, fr, line_texels, fl in terms:
@@ -216,6 +218,7 @@ class FieldSampler:
                 products.append(round8(vertical) * line)
                 if vertical & 0xFF == 0x80:
                     self.count("plane rounding ties")
+            self.sums.append(sum(products))
             if sum(products) & 0xFFFF == 0x8000:
                 self.count("feature rounding ties")
             if round16(sum(products)) != feature(products):

@@ -470,9 +470,72 @@ def isolated():
     return case
 
 
+class FormulaScene:
+    """Small texels that make the byte above the feature's rounding point easy to steer.
+
+    Lines of term 0 alternate in parity along the axis, planes of term 0 are odd, and planes of terms 1
+    and 2 are the same in every row. With the x and y fractions at 0 and the z fraction f, the sum of one
+    component is then S = 65536 n + 256 f g, with g = t0 (l0(i + 1) - l0(i)) odd, so the 256 values of f
+    give S[15:8] every value once and S[7:0] = 0, including the tie S[15:0] = 0x8000. Components 0 to 3
+    stay positive, so that the density is neither clamped nor hides a rounding error.
+    """
+
+    @staticmethod
+    def sign(k, term):
+        return 1 if k < 4 or (k + term) % 2 == 0 else -1
+
+    def plane_texel(self, term, column, row):
+        values = []
+        for k in range(16):
+            if term == 0:
+                values.append(self.sign(k, 0) * (2 * ((3 * column + 5 * row + 7 * k) % 6) + 1))
+            else:
+                values.append(self.sign(k, term) * ((column + 3 * k + term) % 9))
+        return tuple(values)
+
+    def line_texel(self, term, index):
+        values = []
+        for k in range(16):
+            if term == 0:
+                values.append(self.sign(k, 0) * (index % 2 + 2 * ((index * 3 + k) % 5) + 1))
+            else:
+                values.append(self.sign(k, term) * ((index + 5 * k) % 13))
+        return tuple(values)
+
+
+def rounding():
+    case = Case("rounding")
+    rng = random.Random(7)
+    scene = FormulaScene()
+    corner = (100, 60, 30)
+    case.load_lines(scene)
+    case.load_window(scene, brick_origins(corner))
+    case.swap(brick_origins(corner))
+
+    # three places, each with every z fraction
+    high_bytes = [set() for _ in range(16)]
+    ties = [0] * 16
+    for place in ((103, 62, 33), (118, 71, 38), (129, 66, 43)):
+        for fraction in range(256):
+            x, y, z = place
+            assert not case.sample(256 * x, 256 * y, 256 * z + fraction), "rounding sample clamped"
+            for k, total in enumerate(case.model.sums):
+                high_bytes[k].add(total >> 8 & 0xFF)
+                ties[k] += total & 0xFFFF == 0x8000
+
+    # any fractions, for other low bytes
+    for _ in range(500):
+        point = [256 * rng.randrange(c, c + limit) + rng.randrange(256) for c, limit in zip(corner, (30, 14, 14))]
+        assert not case.sample(*point), "rounding sample clamped"
+
+    for k in range(16):
+        assert len(high_bytes[k]) == 256 and ties[k] >= 3, f"rounding: component {k} misses bytes or ties"
+    return case
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
-    for build in (workload, edges, swaps, linefill, random_case, isolated):
+    for build in (workload, edges, swaps, linefill, random_case, isolated, rounding):
         start = time.perf_counter()
         case = build()
         case.write()
