@@ -81,7 +81,7 @@
       "+test=resets +case=isolated +seed=3",
       "+test=reset_mbist",
       "+test=mbist",
-      "+test=tap +mbist_sa1=t0_even +mbist_rise=t2_odd +mbist_fall=line_t0 +mbist_cf_w0s0_high=_lo +mbist_cf_w1s0_high=_hi +mbist_cf_w0s1_high=sample",
+      "+test=tap +mbist_sa1=t0_even +mbist_rise=t2_odd +mbist_fall=line_t0 +mbist_cf_w0s0_high=t0_odd +mbist_cf_w1s0_high=t2_even +mbist_cf_w0s1_high=line_t2 +mbist_cf_w1s1_low=sample +mbist_cf_w1s1_high=_lo +mbist_cf_w0s1_low=_hi",
       "+test=mbist_fault +mbist_fault=_t1 +mbist_cf_w1s1_low=t0_even +mbist_cf_w0s0_low=t0_odd +mbist_cf_w1s1_high=line_t0 +mbist_cf_w1s0_low=t2_even +mbist_cf_w0s1_low=t2_odd +sweep_dense=30 +sweep_step=5",
       "+test=mbist_fault +mbist_fault=u_macro +no_sweeps"
     ]
