@@ -104,9 +104,8 @@ reached through a four-phase crossing. Other addresses read 0 and ignore writes.
                                                   bit 1 swap pending, bit 2 sample path empty, bits 7:4 ``LANES``
    =======  ================  ======  ==========  ===================================================================
 
-A memory passes when done is 1 and its fail bit is 0. An event of ``ERR_STATUS`` or ``CLAMP_COUNT`` in the
-same cycle as a clearing write wins over the write. Writing ``MBIST_CTRL`` bit 0 while a request is pending
-merges into it. Done is 1 once a result snapshot has arrived since
+A memory passes when done is 1 and its fail bit is 0. Writing ``MBIST_CTRL`` bit 0 while a request is
+pending merges into it. Done is 1 once a result snapshot has arrived since
 this port last requested a run (or since reset, for results of a run started by the TAP).
 
 TAP
@@ -153,7 +152,16 @@ Where requests meet
    MBIST start during a run                  waits, and starts a new run when the current one ends
    MBIST starts from both readers            one run serves both if they meet before it starts; each reader's
                                              done is cleared by its own start only
+   ``ERR_STATUS`` event and its clear        in one cycle, the bit is set after the write, because the event
+                                             wins over the clear
+   clamp event and ``CLAMP_COUNT`` write     in one cycle, the write wins and the count is 0, so that sample
+                                             is not counted. ``ERR_STATUS.CLAMP`` is still set
    core register access during ``rst_n``     held until ``rst_n`` ends, then completes with reset values
    register access during ``reg_rst_n``      not acknowledged; a request still high after the reset is served
    TAP access during ``tap_trst_n``          the TAP is held in Test-Logic-Reset
    ========================================  =================================================================
+
+A core register access acts in one ``clk`` cycle. A read returns the value from before that cycle, so it
+sees an event of an earlier cycle and not one of the same cycle. With the sample and fill paths empty, the
+clamp event of a sample and the ``FILL_CMD`` event of a reserved beat fall a fixed number of cycles after
+the transfer is accepted.
