@@ -22,6 +22,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
    slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
    top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
+   bench, memory faults        RTL bench        --        --        --     --        --    bench_faults.rst
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -31,7 +32,9 @@ routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of 
 timing and the scan shift) and ``own_checks.rst`` (the project's own checks and their failures on bad
 inputs) and ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs) and
 ``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
-both new layouts). ``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+both new layouts) and ``bench_faults.rst`` (the memory models' further fault kinds, the same-cycle register
+events and the rounding case, with the mutants before and after). ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote.
 
 Bench and mutants
 -----------------
@@ -48,6 +51,7 @@ modules and 20 of 20 in control logic. The two survivors cannot be seen at the p
 * ``fsu_mbist_engine.sv:90``, the top engine's done 3 cycles early: a run ends only when every engine is
   done, and the slices' engines finish at least 3 cycles after the top's, when its results are final.
 
-A second draw (``--seed 2``) gave 28 of 30 and 19 of 20 after three more tests; its three survivors in
-the MBIST engines are not visible with the models' stuck-at-0 read fault. Not tested: an ``ERR_STATUS`` or
-``CLAMP_COUNT`` event in the same cycle as a clearing write, and the final rounding swept byte by byte.
+A second draw (``--seed 2``) gave 28 of 30 and 19 of 20 after three more tests. Its two survivors in the
+MBIST engine (``fsu_mbist_engine.sv:71`` and ``:39``) still survive the models' further fault kinds, for
+the reasons given in ``bench_faults.rst``, which also covers the same-cycle register events and the
+rounding case.
