@@ -203,6 +203,10 @@ Coverage stays at 100% of lines (1,045 of 1,045) and of branches (474 of 474).
 10520 core cycles in run.test=reset_mbist.log, limit 20000``. The scene run now simulates 49 us against
 27 us before, and the twelve runs took 30.9 s of wall time together under the load of the other runs.
 
+After the last comment change in the bench, both commands were run again (``--out build/so-top-bench-final``
+and ``build/so-slice-bench-final``) with the same verdict lines, coverage and mutant counts, and
+``check_targets.py mbist`` passes on that bench folder too.
+
 ``signoff run signoff/fsu_slice.toml --only lock,design,bench --out build/so-slice-bench``:
 
 .. code-block:: text
