@@ -27,6 +27,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    flow stamps, fake results   stage graph      --        --        --     --        --    47 of 47 checks pass, 0 on the date-based flow.mk
    hand-off of s4b and t7      hand-off views   --        --        --     --        --    50 of 50 folder checks, 40 chains traced
    MBIST, s4b and t7 netlists  simulation       --        --        --     --        --    39 of 39 pass, 10,530 cycles
+   bench, memory faults        RTL bench        --        --        --     --        --    bench_faults.rst
    ==========================  ===============  ========  ========  =====  ========  ====  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -41,7 +42,8 @@ cause and the change that proves them) and ``integration_figures.rst`` (pins, cl
 and chain domains read from t7 and s4b for the integration and test documents) and ``staleness.rst``
 (stages judged due by the content of their inputs, checked on fake results) and ``handoff.rst`` (the
 hand-off views of s4b and t7, the chain list and their checks) and ``gl_mbist.rst`` (MBIST of the
-final netlists through the TAP and the register port). ``signoff.csv`` holds the
+final netlists through the TAP and the register port) and ``bench_faults.rst`` (the memory models'
+further fault kinds, the same-cycle register events and the rounding case). ``signoff.csv`` holds the
 figures that ``signoff run --record`` wrote.
 
 Bench and mutants
@@ -59,6 +61,7 @@ modules and 20 of 20 in control logic. The two survivors cannot be seen at the p
 * ``fsu_mbist_engine.sv:90``, the top engine's done 3 cycles early: a run ends only when every engine is
   done, and the slices' engines finish at least 3 cycles after the top's, when its results are final.
 
-A second draw (``--seed 2``) gave 28 of 30 and 19 of 20 after three more tests; its three survivors in
-the MBIST engines are not visible with the models' stuck-at-0 read fault. Not tested: an ``ERR_STATUS`` or
-``CLAMP_COUNT`` event in the same cycle as a clearing write, and the final rounding swept byte by byte.
+A second draw (``--seed 2``) gave 28 of 30 and 19 of 20 after three more tests. Its two survivors in the
+MBIST engine (``fsu_mbist_engine.sv:71`` and ``:39``) still survive the models' further fault kinds, for
+the reasons given in ``bench_faults.rst``, which also covers the same-cycle register events and the
+rounding case.
