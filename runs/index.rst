@@ -6,45 +6,56 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
 
 .. table::
 
-   ==========================  ===============  ========  ========  =====  ========  ====  ===============================
-   run                         stage reached    WNS       TNS       hold   overflow  DRC   area
-   ==========================  ===============  ========  ========  =====  ========  ====  ===============================
-   slice, LANES 4 (sizing)     placement        -0.55     -1.3      -15.0  not run   --    188 x 183 um, 54.5%, 99,036 cells
-   slice, LANES 2              placement        -3.43     -12.8     -14.9  0         --    166.5 x 161.7 um, 53.1%, 66,086 cells
-   top, with LANES 2 slices    placement        +52.1     0         -15.2  0         --    373.1 x 373.7 um, 19,004 own cells
-   slice, hold margin 20 ps    clock tree       -0.65     --        +18.5  --        --    10,827 hold buffers
-   slice, hold margin 10 ps    GDS              +16.6     0         -2.3   0         0     55.7%, 72,245 cells (sign-off)
-   slice, after its ECO        GDS              +14.6     0         +1.8   0         0     55.8%, 72,319 cells (sign-off)
-   top, first pins             global route     --        --        --     0         --    router found no access to 439 west and east pins
-   top, pins along the layer   GDS              --        --        -10.2  0         1     edge-row cells without ground
-   top, after its ECO          GDS              +0.7      0         -4.8   0         1     23,900 own cells (sign-off)
-   top, pins along the slices  global route     --        --        --     ~1,300    --    t3 to t5 (closure.rst)
-   top, pins below the strip   global route     --        --        --     0         --    t6 (third_pass.rst)
-   slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0     55.9%, 72,743 cells (sign-off)
-   top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0     25,465 own cells (sign-off)
-   slice rtl proof (e1 to e4)  synthesis        --        --        --     --        --    e1 65,926, e3 58,508, e4 66,229 cells (synthesized)
-   t7 read for integration     GDS, ECO         --        --        --     --        --    clk insertion 362.7 to 535.6 ps (SS)
-   flow stamps, fake results   stage graph      --        --        --     --        --    47 of 47 checks pass, 0 on the date-based flow.mk
-   hand-off of s4b and t7      hand-off views   --        --        --     --        --    50 of 50 folder checks, 40 chains traced
-   MBIST, s4b and t7 netlists  simulation       --        --        --     --        --    39 of 39 pass, 10,530 cycles
-   bench, memory faults        RTL bench        --        --        --     --        --    bench_faults.rst
-   ==========================  ===============  ========  ========  =====  ========  ====  ===============================
+   ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
+   run                         stage reached    WNS       TNS       hold   overflow  DRC deck  router  area
+   ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
+   slice, LANES 4 (sizing)     placement        -0.55     -1.3      -15.0  not run   --        --      188 x 183 um, 54.5%, 99,036 cells
+   slice, LANES 2              placement        -3.43     -12.8     -14.9  0         --        --      166.5 x 161.7 um, 53.1%, 66,086 cells
+   top, with LANES 2 slices    placement        +52.1     0         -15.2  0         --        --      373.1 x 373.7 um, 19,004 own cells
+   slice, hold margin 20 ps    clock tree       -0.65     --        +18.5  --        --        --      10,827 hold buffers
+   slice, hold margin 10 ps    GDS              +16.6     0         -2.3   0         0         --      55.7%, 72,245 cells (sign-off)
+   slice, after its ECO        GDS              +14.6     0         +1.8   0         0         --      55.8%, 72,319 cells (sign-off)
+   top, first pins             global route     --        --        --     0         --        --      router found no access to 439 west and east pins
+   top, pins along the layer   GDS              --        --        -10.2  0         1         --      edge-row cells without ground
+   top, after its ECO          GDS              +0.7      0         -4.8   0         1         --      23,900 own cells (sign-off)
+   top, pins along the slices  global route     --        --        --     ~1,300    --        --      t3 to t5 (closure.rst)
+   top, pins below the strip   global route     --        --        --     0         --        --      t6 (third_pass.rst)
+   slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0         56      55.9%, 72,743 cells (sign-off)
+   top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0         1       25,465 own cells (sign-off)
+   slice rtl proof (e1 to e4)  synthesis        --        --        --     --        --        --      e1 65,926, e3 58,508, e4 66,229 cells (synthesized)
+   t7 read for integration     GDS, ECO         --        --        --     --        --        --      clk insertion 362.7 to 535.6 ps (SS)
+   flow stamps, fake results   stage graph      --        --        --     --        --        --      47 of 47 checks pass, 0 on the date-based flow.mk
+   hand-off of s4b and t7      hand-off views   --        --        --     --        --        --      50 of 50 folder checks, 40 chains traced
+   MBIST, s4b and t7 netlists  simulation       --        --        --     --        --        --      39 of 39 pass, 10,530 cycles
+   bench, memory faults        RTL bench        --        --        --     --        --        --      bench_faults.rst
+   slice ECO again (s5b)       GDS, ECO         S5B_WNS   0         S5B_H  0         S5B_DRC   0       S5B_AREA
+   top on s4b and s5b (t8)     GDS, ECO         T8_WNS    0         T8_H   0         T8_DRC    T8_R    T8_AREA
+   ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
-parasitics and propagated clocks. Records: ``sizing.rst`` (first synthesis and the choice of ``LANES``),
-``placement.rst`` (both levels placed at 943 ps), ``clock_tree.rst`` (the slice's tree, hold margin and
-routing), ``eco.rst`` (the slice's ECO), ``signoff.rst`` (the whole sign-off of both levels, the top, flat
-timing and the scan shift), ``own_checks.rst`` (the project's own checks and their failures on bad
-inputs), ``closure.rst`` (the second pass: causes of the open items, the fixes and their partial runs),
-``third_pass.rst`` (the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of
-both new layouts) and ``equivalence.rst`` (the slice's 22 ``rtl`` points left to random simulation, their
-cause and the change that proves them) and ``integration_figures.rst`` (pins, clock insertion at each corner
-and chain domains read from t7 and s4b for the integration and test documents) and ``staleness.rst``
-(stages judged due by the content of their inputs, checked on fake results) and ``handoff.rst`` (the
-hand-off views of s4b and t7, the chain list and their checks) and ``gl_mbist.rst`` (MBIST of the
-final netlists through the TAP and the register port) and ``bench_faults.rst`` (the memory models'
-further fault kinds, the same-cycle register events and the rounding case). ``signoff.csv`` holds the
-figures that ``signoff run --record`` wrote.
+parasitics and propagated clocks. "DRC deck" counts the violations of sign-off's ``drc`` check, "router" those
+that the detailed router's own report lists at the end of the level's last routing step ("--" where it was not
+recorded).
+
+Records:
+
+* ``sizing.rst``: first synthesis and the choice of ``LANES``
+* ``placement.rst``: both levels placed at 943 ps
+* ``clock_tree.rst``: the slice's tree, hold margin and routing
+* ``eco.rst``: the slice's ECO
+* ``signoff.rst``: the whole sign-off of both levels, the top, flat timing and the scan shift
+* ``own_checks.rst``: the project's own checks and their failures on bad inputs
+* ``closure.rst``: the second pass, causes of the open items, the fixes and their partial runs
+* ``third_pass.rst``: the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of s4b and t7
+* ``fourth_pass.rst``: the open items of the third pass at their causes, s5b and t8 and their whole sign-off
+* ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
+* ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
+* ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results
+* ``handoff.rst``: the hand-off views of s4b and t7, the chain list and their checks
+* ``gl_mbist.rst``: MBIST of the final netlists through the TAP and the register port
+* ``bench_faults.rst``: the memory models' further fault kinds, the same-cycle register events and the rounding case
+
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 Bench and mutants
 -----------------

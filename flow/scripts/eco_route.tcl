@@ -1,7 +1,7 @@
 # global and detailed routing of an ECO on a routed database. The global
 # route is incremental: eco_route_start keeps the guides of every net that
 # the edits leave alone, and eco_route routes globally only the nets changed
-# since, so that untouched wires and their guides still agree. The router
+# since, then routes every net again in detail on those guides. The router
 # takes up only nets that it knew when the window opened, so new nets are
 # made inside it, and the resizer, which times changed nets on global routes
 # while it is open, works before it. The
@@ -37,6 +37,18 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
     source $before_global
   }
   global_route -end_incremental
+
+  # every wire goes and the whole level is routed again on the kept guides:
+  # the detailed router keeps the wires that it finds, but drops their patches
+  # (s5 lost all 114,000 and sign-off's deck found 17,167 via enclosures open)
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 995 "$count nets routed again on their guides"
   for { set attempt 1 } { 1 } { incr attempt } {
     if { $::eco_route_full == 1 } {
       if { $before_global != "" } {
