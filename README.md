@@ -63,8 +63,9 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
-| `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks; hours |
+| `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them; hours |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
+| `make gl-mbist` | MBIST on the final netlists of the top and its four slices, from the TAP, with one memory's model faulty, and from the register port (runs/gl_mbist.rst) |
 | `make handoff` | from the final databases: GDS, LEF, Liberty of every mode at SS, TT and FF, netlists, SPEF at each corner, the SDC of each mode and the chain list in `build/handoff/`, then `scripts/check_handoff.py` (runs/handoff.rst) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files. Each flow stage
@@ -77,7 +78,9 @@ only the stages whose inputs differ. `make -n -f flow/flow.mk top-eco` lists the
 The project's own checks stand beside `signoff` for what it does not measure: the scan shift
 (`scripts/scan_shift.sh`), flat timing across the hierarchy (`scripts/flat_sta.sh`), the floorplan, scan
 and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and the 1.25-times IR sum
-(`scripts/check_targets.py`). Each was seen to fail on a bad input (runs/own_checks.rst).
+(`scripts/check_targets.py`), the gate-level MBIST (`scripts/gl_mbist.sh`) and the hand-off folder
+(`scripts/check_handoff.py`, `scripts/chain_list.py`). Each was seen to fail on a bad input
+(runs/own_checks.rst, runs/gl_mbist.rst, runs/handoff.rst).
 
 ## Open items
 
