@@ -39,8 +39,8 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
   global_route -end_incremental
 
   # every wire goes and the whole level is routed again on the kept guides:
-  # the detailed router keeps the wires that it finds, but drops their patches
-  # (s5 lost all 114,000 and sign-off's deck found 17,167 via enclosures open)
+  # an extraction earlier in the session takes the router's patches out of
+  # every wire it reads, and the router keeps the wires that it finds
   set count 0
   foreach net [$block getNets] {
     if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {

@@ -133,6 +133,8 @@ proc reroute { block names } {
 }
 reroute $block $touched
 eco_route $block $::env(REPORTS_DIR)/6_eco_clock_drc.rpt
+# this extraction takes the router's patches out of every wire, which the
+# last route makes anew (eco_route.tcl routes every net again)
 eco_extract 6_eco_clock
 report_worst_slack -max
 report_worst_slack -min
@@ -269,11 +271,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# judged on the extracted wires of the final route
-eco_extract 6_eco_final
-report_worst_slack -max
-report_worst_slack -min
+# the database is written before the last extraction, which takes the
+# router's patches out of the wires it reads (38,063 on t8's routed top)
 file mkdir $::env(FSU_ECO_RESULTS)
 write_db $::env(FSU_ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(FSU_ECO_RESULTS)/6_1_fill.sdc
 file copy -force $::env(FSU_ECO_RESULTS)/6_1_fill.sdc $::env(FSU_ECO_RESULTS)/6_final.sdc
+
+# judged on the extracted wires of the final route
+eco_extract 6_eco_final
+report_worst_slack -max
+report_worst_slack -min

@@ -220,6 +220,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# the database is written before the last extraction, which takes the
+# router's patches out of the wires it reads (38,063 on t8's routed top)
+file mkdir $::env(FSU_ECO_RESULTS)
+write_db $::env(FSU_ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(FSU_ECO_RESULTS)/6_1_fill.sdc
+file copy -force $::env(FSU_ECO_RESULTS)/6_1_fill.sdc $::env(FSU_ECO_RESULTS)/6_final.sdc
+
 # judged on the extracted wires of the final route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -229,8 +236,3 @@ foreach corner [sta::get_scenes] {
 }
 report_worst_slack -max
 report_worst_slack -min
-
-file mkdir $::env(FSU_ECO_RESULTS)
-write_db $::env(FSU_ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(FSU_ECO_RESULTS)/6_1_fill.sdc
-file copy -force $::env(FSU_ECO_RESULTS)/6_1_fill.sdc $::env(FSU_ECO_RESULTS)/6_final.sdc
