@@ -179,3 +179,46 @@ run (``report``, a trial on t7 in ``build/signoff-runs/top-mbist-power-test``) t
 power at all and the top read 28.2 mW, its own cells and memories alone, so that setting was not kept. The
 top under MBIST is then about 28.2 + 4 x 51.8 = 235.4 mW, a sum of two runs' figures rather than one run's.
 Every power and IR figure rests on the memories' full-rate estimates and is an estimate.
+
+Whole sign-off of s5c and t8
+----------------------------
+
+``signoff run`` on both levels (slice first; the top's run started before the slice's had ended, so its
+``levels`` check found no judged slice run), then the project's own checks on the same databases.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fsu_slice (not signed off): 26 passed; failed: routing, drc, lvs
+   SIGNOFF FAIL fsu_top (not signed off): 18 passed; failed: crossings, macros, grid, routing, ir, drc,
+     clocks, record; open: lvs, slack, electrical, levels
+   GL MBIST PASS tap: all 39 memories pass, 10530 cycles from start to done (limit 20000)
+   GL MBIST PASS tap: memory 25 (gl_mbist_tb.dut.u_slice2.u_line_t1.u_macro) alone fails, as expected
+   GL MBIST PASS reg: all 39 memories pass, 10350 cycles from start to done (limit 20000)
+   SCAN SHIFT PASS: 40 chains, 3903 shift cycles
+
+The top's ``crossings`` and ``macros`` failed only because their pending rows had nothing left to cover,
+so both are closed. The top's first run was killed by the kernel for memory while the slice's run, flat
+timing and the scan shift ran beside it, and was run again.
+
+.. table::
+
+   ======================  ==========================================  ==========================================
+   item                    before (s4b, t7)                            after (s5c, t8)
+   ======================  ==========================================  ==========================================
+   slice hold, FF          -1.96 ps, 5 memory address pins             +8.0 ps (setup +3.5 ps)
+   top port hold, FF       -21.2 ps, 112 input endpoints               func and mbist pass
+   top shift hold, FF      -58.7 ps (exception since)                  -109.7 ps, 66 register port endpoints
+   top slew                662 ps, strip scan signal nets              857 ps, scan clock nets over slice 1
+   crossings               chains end on reg_clk, two first stages     pass
+   macros                  s2 slice LEF in the top                     pass
+   top LVS                 short of delaynet_5_clk                     no short; 8 M2 shapes missing from GDS
+   router's own count      56 (slice), 1 (top)                         0, 0
+   sign-off deck           pass                                        18,609 (slice), patches lost
+   ======================  ==========================================  ==========================================
+
+Other figures of these runs: the top's ``grid`` and ``ir`` failed on the 85 corridor buffers, whose supply
+pins ``top_corridors.tcl`` left unconnected (no ``global_connect`` after placing them); the top's port skew
+was 57.3 ps against 47.2 ps on 14 port registers; flat timing (``scripts/flat_sta.sh`` on s5c and t8) marked
+no violation in any mode and corner, which disagrees with the top's own shift hold and was not explained.
+The last ECO change (the database written before the last extraction) was not run on either level, and
+release 1.0 was not built. ``runs/signoff.csv`` still holds the figures recorded from s4b and t7.

@@ -28,8 +28,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    hand-off of s4b and t7      hand-off views   --        --        --     --        --        --      50 of 50 folder checks, 40 chains traced
    MBIST, s4b and t7 netlists  simulation       --        --        --     --        --        --      39 of 39 pass, 10,530 cycles
    bench, memory faults        RTL bench        --        --        --     --        --        --      bench_faults.rst
-   slice ECO again (s5b)       GDS, ECO         S5B_WNS   0         S5B_H  0         S5B_DRC   0       S5B_AREA
-   top on s4b and s5b (t8)     GDS, ECO         T8_WNS    0         T8_H   0         T8_DRC    T8_R    T8_AREA
+   slice ECO again (s5c)       GDS, ECO         +3.5      0         +8.0   0         18,609    0       patches lost; drc, routing, lvs fail (sign-off)
+   top on s4b/s5b views (t8)   GDS, ECO         -27.2     --        -109.7 0         lost      0       func and mbist pass, shift fails; deck has the lost patches (sign-off)
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted

@@ -9,30 +9,36 @@ from a scene stored as factor planes and lines in 36 local SRAMs. It is built in
 ![Routed top level: four slices, the spine with the keep-out (red) and the sample queue, the output queue in the east strip](runs/fsu_top_final.png)
 
 The design is **not signed off**. Both levels are routed, have a GDS and have been through a whole
-`signoff` run (runs/third_pass.rst); what fails stands in `signoff/pending` with its figure, and the open
-items are listed below. The RTL is frozen at commit `e9da878`, the last change to `rtl/`. From there on an
-RTL change needs a reason from a report, a review finding or a failing test, recorded with the change.
+`signoff` run again (runs/fourth_pass.rst: slice s5c, top t8); what fails stands in `signoff/pending` with
+its figure and cause, and the open items are listed below. In this pass the slice's timing closed (setup
++3.5 ps, hold +8.0 ps), the top's scan stitching, port hold and signal slew closed, and the scan shift (40
+chains) and the gate-level MBIST (39 of 39 memories, 10,530 cycles from the TAP) pass on the final netlists.
+The new ECO routing lost the router's patches to an extraction and left both layouts with open via
+enclosures at sign-off's deck, which the committed ECO scripts now avoid but which has not been run again.
+s4b and t7 (runs/third_pass.rst) remain the layouts with the fewer faults. The RTL is frozen at commit
+`e9da878`, the last change to `rtl/`. From there on an RTL change needs a reason from a report, a review
+finding or a failing test, recorded with the change. Release 1.0 has not been built.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | slice: setup +3.9 ps, hold -2.0 ps (FF, 5 memory address pins); top: setup +33.8 ps, hold -21.2 ps (FF, 112 input-port endpoints) and -58.7 ps in shift before the shift SDC's exception; flat timing hold -15.0 ps (FF) | `signoff run`, runs/third_pass.rst |
+| core clock, every mode, SS | 943 ps | slice: setup +3.5 ps, hold +8.0 ps (FF); top: func and mbist pass, shift hold -109.7 ps (FF, 66 register port endpoints) and shift output setup -27.2 ps; flat timing reads no violation | `signoff run`, runs/fourth_pass.rst (s5c, t8) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
-| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP, all pass | bench `test=mbist`, `scripts/check_targets.py mbist` |
+| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the final netlists 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/fourth_pass.rst) |
 | slice cells (estimate) | about 26,000 | 65,917 synthesized; 72,743 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/third_pass.rst |
 | top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,465 routed, with its tree and hold buffers | runs/third_pass.rst |
 | partition utilization | 53% | 52.9% at synthesis, 55.9% routed (cells and macros in the specified 164.4 x 159.6 um core) | `scripts/check_floorplan.py` |
 | outline | aspect 1:1 to 1:1.5, channels at most 12 um | die 373.1 x 373.7 um (139,415 um2), aspect 1.00, channels 10.0 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 28% of cells | slice 3.7%, top 0.3% | `scripts/check_floorplan.py` |
-| scan chains | 8 a level, longest within 5% of the mean | slice 8 of 1,028 to 1,029 flops, top 8 of 478 to 479; all 40 shifted on the final netlists | `scripts/scan_shift.sh` |
+| scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on s5c and t8 (3,903 cycles) | `scripts/scan_shift.sh`, runs/fourth_pass.rst |
 | static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.320%, top 1.561%; 1.25 x (0.320 + 1.561) = 2.351% | `signoff run`, `scripts/check_targets.py ir` |
 | static IR drop, MBIST | the same limits | slice 0.307%, top 1.561%; sum 1.867% | `signoff/*_mbist.toml` |
 | power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 266.9 mW (each slice counted with its own workload run, in both loads) | `signoff run` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one reasoned exclusion) | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| every mode closed at both levels | `signoff` PASS | not yet: see Open items | runs/third_pass.rst |
+| every mode closed at both levels | `signoff` PASS | not yet: see Open items | runs/fourth_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -84,25 +90,28 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure, from the whole runs of runs/third_pass.rst (slice s4b,
-top t7).
+Each stands in `signoff/pending` with its figure, from the whole runs of runs/fourth_pass.rst (slice s5c,
+top t8).
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| hold | slice | -2.0 ps at FF on 5 memory address pins | the ECO times the memories' new clock buffer nets without parasitics; estimate them in the ECO, or build those buffers before routing |
-| hold | top | -21.2 ps at FF on 112 input-port endpoints | not yet diagnosed; the ECO repaired 59 endpoints and left these |
-| hold | top, shift | -58.7 ps at FF on the synchronizer crossings in the whole run | the shift SDC now excepts them with its proof once scan is inserted; with it only the port endpoints remain |
-| hold | flat | -15.0 ps at FF on 78 endpoints | follows the top's port hold |
-| slew | top | 662 ps against 320 ps on 14 pins | the east strip's scan pin nets were buffered at the channel's mouth, on a path over the slices that the top cannot route; buffer them in the spine |
-| crossings | top | chains 5 to 7 end on `reg_clk` flops read at `scan_out`; two synchronizer first stages feed a lockup latch | the stitcher must end no chain in the register port's domain and must follow a first stage with its second |
-| LVS | top | one short of the scan clock's delay net with three signal nets | not yet located |
-| macros | top | the layout holds the slice LEF of run s2 | rerun the top from the final slice views |
-| routing | slice | the router's report lists 56 shorts and spacing faults around ECO cells, which sign-off's `drc` and `routing` do not find | the ECO now routes the whole level again when rerouting the violations' nets gains nothing (not yet run) |
-| routing | top | the router keeps one M6 spacing fault to the keep-out's blockage; sign-off's `routing` and `drc` pass | |
-| levels | top | the slice's run is open | follows the slice |
+| drc, routing | slice, top | 17,274 open V1 enclosures and 5,356 corner spacings (slice) | the ECO wrote its database after `extract_parasitics`, which takes the router's patches out of the wires (38,063 of 38,063 on t8's routed top); the ECOs now write first; run both ECOs again |
+| lvs, drc | slice, top | 5 and 8 M2 shapes of the database missing from the GDS | first seen with the s5 ECOs; not yet located |
+| hold, shift | top | -109.7 ps at FF on 66 register port endpoints | the scan clock's delay chain ends in a net across slice 1 (246 ps at FF); give the clock mux its `clk` from a tree branch in the east strip |
+| slew | top | 857 ps against 320 ps on 12 pins | the same scan clock nets over slice 1 |
+| setup, shift | top | -27.2 ps at SS, `scan_out[1]` | not yet diagnosed |
+| grid, ir | top | 170 supply pins of the 85 corridor buffers on no net | `top_corridors.tcl` must run `global_connect` after it places them |
+| clocks | top | port skew 57.3 ps against 47.2 ps on 14 of 1,082 port registers | not yet diagnosed |
+| flat timing | both | no violation read flat, against the top's -109.7 ps in shift | the two runs disagree; not yet explained |
+| levels, record | top | follow the slice's open run and the changed figures | |
+| MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
+| release | both | release 1.0 and `signoff run --release` not run | needs the layouts above closed and one clean rebuild (about five hours) |
 
-Every other check of the two whole runs passed or had nothing to judge (runs/third_pass.rst).
+Every other check of the two whole runs passed or had nothing to judge (runs/fourth_pass.rst). The
+closed items of the third pass: the slice's memory pin hold, the top's port hold (func and mbist pass),
+the stitching (`crossings` passes), the stale slice views (`macros` passes), t7's LVS short and the
+strip's scan signal slew.
 
 The slice's `rtl` check proves 25,768 of its 25,790 compare points. The other 22 are next-state bits of
 `feature_q` in `fsu_combine` (all 18 of lane 1 and four of lane 0), the register after the six-operand sum
