@@ -66,6 +66,9 @@ export TNS_END_PERCENT  = 100
 
 # routing: nets that would cross a slice are buffered along the spine first
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_corridors.tcl
+# and again after the global route's repairs, whose buffers stand on the
+# straight path
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_corridors_grt.tcl
 export FSU_CORRIDOR_BUFFER = BUFx4_ASAP7_75t_L
 
 # reports: M8 and M9 carry the grid but have no resistance in the platform
@@ -92,5 +95,8 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 export FSU_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export FSU_ECO_HOLD_MARGIN = 8
+# port registers further than this from the core registers' mean clock arrival
+# move to a nearer leaf in the ECO (sign-off's limit is 5% of the period, 47.2 ps)
+export FSU_PORT_SKEW_PS = 40
 # hold in scan shift is repaired in a session of its own, with this SDC alone
 export FSU_SHIFT_SDC    = constraints/fsu_top.shift.sdc

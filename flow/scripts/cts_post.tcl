@@ -166,14 +166,22 @@ if { [llength $::block_clock_pins] > 0 } {
 
 # scan clock into the register port's tree
 # in scan mode the mux feeds the register port's tree from clk. The tree
-# builder delays clk at the mux input to the registers' own insertion, so
-# that the port's registers, with their tree behind the mux, came 330 ps
-# late against the clk registers in shift; delay buffers ahead of the mux
-# are taken out until the two agree
+# builder balances the mux's clk input as a sink of the clk tree: it put a
+# chain of delay buffers at the clock pin on the south edge, and their last
+# net ran from there to the mux in the east strip, across slice 1 (246 ps at
+# FF in t8, with a slew of 857 ps), so that the port's flops came about 190 ps
+# after the core's in shift. The mux's clk input is taken off that chain and
+# hung on the net of the clk tree near the mux whose arrival, plus the mux and
+# the port's own tree behind it, comes nearest the core registers' mean. The
+# chain, which then drives nothing, is removed.
 if { [info exists ::env(FSU_SCAN_CLOCK_MUX)] } {
   set block [ord::get_db_block]
   set mux [$block findInst $::env(FSU_SCAN_CLOCK_MUX)]
+  if { $mux == "NULL" } {
+    utl::error FLW 968 "no instance $::env(FSU_SCAN_CLOCK_MUX)"
+  }
   set mux_input ""
+  set other_inputs {}
   foreach iterm [$mux getITerms] {
     if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
       continue
@@ -185,56 +193,242 @@ if { [info exists ::env(FSU_SCAN_CLOCK_MUX)] } {
     }
     if { [lsearch -exact $names $::env(FSU_BALANCE_CLOCK)] >= 0 && [llength $names] == 1 } {
       set mux_input $iterm
+    } elseif { [llength $names] > 0 } {
+      lappend other_inputs $pin
     }
   }
   if { $mux_input == "" } {
     utl::error FLW 965 "no $::env(FSU_BALANCE_CLOCK) input on $::env(FSU_SCAN_CLOCK_MUX)"
   }
   set mux_pin "$::env(FSU_SCAN_CLOCK_MUX)/[[$mux_input getMTerm] getName]"
-  set mux_output "$::env(FSU_SCAN_CLOCK_MUX)/[[[$mux getFirstOutput] getMTerm] getName]"
 
-  # delay buffers on the way from the clock root to the mux, nearest first
+  estimate_parasitics -placement
+  # the mux and the port's tree behind it, measured from the mux's other
+  # clock input: the flow's constraints are func's, where the mux passes the
+  # register port's own clock and clk does not reach the port's registers
+  if { [llength $other_inputs] != 1 } {
+    utl::error FLW 969 "$::env(FSU_SCAN_CLOCK_MUX) has [llength $other_inputs] clock inputs besides $::env(FSU_BALANCE_CLOCK); the port's tree cannot be measured"
+  }
+  set port_input_arrival [get_property [lindex $other_inputs 0] arrival_max_rise]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $::env(FSU_SCAN_CLOCK_TREE)]] {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  set behind [expr { $total / $count - $port_input_arrival }]
+  if { $behind <= 0 } {
+    utl::error FLW 969 [format "the port's tree behind the mux measures %.1f ps" $behind]
+  }
+  set core [mean_register_arrival]
+  set target [expr { $core - $behind }]
+
+  # the chain from the clock root to the mux input: buffers whose output
+  # feeds nothing else
   set chain {}
   set net [$mux_input getNet]
   while { 1 } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
     set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    if { $loads != 1 || [llength [$net getBTerms]] > 0 || $driver == "NULL"
+         || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
       break
     }
-    if { [string match delaybuf* [[$driver getInst] getName]] } {
-      lappend chain [[$driver getInst] getName]
-    }
+    lappend chain [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
 
-  estimate_parasitics -placement
-  set register_tree 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -clock [get_clocks $::env(FSU_SCAN_CLOCK_TREE)]] {
-    set register_tree [expr { $register_tree + [get_property $pin arrival_max_rise] }]
-    incr count
+  # the route from a tree net to the mux keeps clear of the slices, which
+  # block M2 to M6: an L-shaped path where one is clear, else the path along
+  # the spine that top_corridors.tcl takes
+  source [file dirname [info script]]/top_geometry.tcl
+  set ::scan_clock_slices {}
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != [$slice_master getName] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges {}
+    foreach { edge die_edge step } [list [$box xMin] [$die xMin] 1 [$box yMin] [$die yMin] 1 \
+        [$box xMax] [$die xMax] -1 [$box yMax] [$die yMax] -1] {
+      if { abs($edge - $die_edge) < 1000 } {
+        lappend edges [expr { $edge / 1000.0 - 10 * $step }]
+      } else {
+        lappend edges [expr { $edge / 1000.0 + $step }]
+      }
+    }
+    lappend ::scan_clock_slices $edges
   }
-  set register_tree [expr { $register_tree / $count - [get_property [get_pins $mux_output] arrival_max_rise] }]
-  set excess [expr { [get_property [get_pins $mux_pin] arrival_max_rise] + $register_tree \
-    - [mean_register_arrival] }]
-  utl::info FLW 966 [format "scan clock: %.1f ps late at the register port's registers, %d delay buffers ahead of the mux" \
-    $excess [llength $chain]]
+  proc scan_clock_crosses { x1 y1 x2 y2 } {
+    foreach box $::scan_clock_slices {
+      lassign $box bx1 by1 bx2 by2
+      if { max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2 } {
+        return 1
+      }
+    }
+    return 0
+  }
+  # corners of the path from (x1, y1) to (x2, y2)
+  proc scan_clock_path { x1 y1 x2 y2 spine_bottom spine_top } {
+    if { ![scan_clock_crosses $x1 $y1 $x2 $y1] && ![scan_clock_crosses $x2 $y1 $x2 $y2] } {
+      return [list [list $x1 $y1] [list $x2 $y1] [list $x2 $y2]]
+    }
+    if { ![scan_clock_crosses $x1 $y1 $x1 $y2] && ![scan_clock_crosses $x1 $y2 $x2 $y2] } {
+      return [list [list $x1 $y1] [list $x1 $y2] [list $x2 $y2]]
+    }
+    if { min($y1, $y2) < $spine_bottom } {
+      set lane [expr { $spine_bottom + 4.0 }]
+    } else {
+      set lane [expr { $spine_top - 4.0 }]
+    }
+    return [list [list $x1 $y1] [list $x1 $lane] [list $x2 $lane] [list $x2 $y2]]
+  }
+  proc scan_clock_length { corners } {
+    set length 0.0
+    for { set i 0 } { $i < [llength $corners] - 1 } { incr i } {
+      lassign [lindex $corners $i] ax ay
+      lassign [lindex $corners [expr { $i + 1 }]] bx by
+      set length [expr { $length + abs($bx - $ax) + abs($by - $ay) }]
+    }
+    return $length
+  }
+
+  # the old chain goes
+  $mux_input disconnect
   set removed {}
-  foreach name $chain {
-    set delay [expr { [get_property [get_pins $name/Y] arrival_max_rise] \
-      - [get_property [get_pins $name/A] arrival_max_rise] }]
-    if { $excess < $delay / 2 } {
+  foreach inst $chain {
+    set output [[$inst getFirstOutput] getNet]
+    lappend removed [$inst getName]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  set per_um 0.45
+  set added {}
+  for { set round 1 } { $round <= 2 } { incr round } {
+    # a second round takes the first one's buffers out again
+    if { $round == 2 } {
+      $mux_input disconnect
+      foreach inst $added {
+        set output [[$inst getFirstOutput] getNet]
+        foreach iterm [$inst getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+    }
+    # candidate nets: outputs of the clk tree's buffers outside the chain. A
+    # buffer at the tap and one every 60 um carry the clock to the mux; such a
+    # chain is first estimated at 0.45 ps/um, and then at what the first one measured
+    lassign [$mux getLocation] mux_x mux_y
+    set mux_x [expr { $mux_x / 1000.0 }]
+    set mux_y [expr { $mux_y / 1000.0 }]
+    set best ""
+    foreach inst [$block getInsts] {
+      if { ![string match clkbuf* [$inst getName]] || [lsearch -exact $chain $inst] >= 0 } {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if { $output == "NULL" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+      set names {}
+      foreach clock [get_property $pin clocks] {
+        lappend names [get_name $clock]
+      }
+      if { $names != [list $::env(FSU_BALANCE_CLOCK)] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set corners [scan_clock_path [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $mux_x $mux_y $spine_bottom $spine_top]
+      set estimate [expr { [get_property $pin arrival_max_rise] + 15.0 + $per_um * [scan_clock_length $corners] }]
+      set error [expr { abs($estimate - $target) }]
+      if { $best == "" || $error < $best_error } {
+        set best [$output getNet]
+        set best_error $error
+        set best_name [$inst getName]
+        set best_corners $corners
+        set best_estimate $estimate
+        set best_arrival [get_property $pin arrival_max_rise]
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 966 "no clk tree net for $::env(FSU_SCAN_CLOCK_MUX)"
+    }
+
+
+    set points [list [lindex $best_corners 0]]
+    set next 60.0
+    set start 0.0
+    for { set i 0 } { $i < [llength $best_corners] - 1 } { incr i } {
+      lassign [lindex $best_corners $i] ax ay
+      lassign [lindex $best_corners [expr { $i + 1 }]] bx by
+      set length [expr { abs($bx - $ax) + abs($by - $ay) }]
+      while { $next < $start + $length } {
+        set fraction [expr { ($next - $start) / $length }]
+        lappend points [list [expr { $ax + ($bx - $ax) * $fraction }] [expr { $ay + ($by - $ay) * $fraction }]]
+        set next [expr { $next + 60.0 }]
+      }
+      set start [expr { $start + $length }]
+    }
+    set buffer_master [[ord::get_db] findMaster $::env(FSU_SLICE_CLOCK_BUFFER)]
+    set input $best
+    set index 0
+    set added {}
+    foreach point $points {
+      lassign $point x y
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_scan_${round}_$index]
+      $buffer setLocation [expr { round($x * 1000) }] [expr { round($y * 1000) }]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clk_scan_${round}_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer getFirstOutput] connect $output
+      lappend added $buffer
+      set input $output
+      incr index
+    }
+    $mux_input connect $input
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $added $inst] < 0 } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+
+    estimate_parasitics -placement
+    set measured [get_property [get_pins $mux_pin] arrival_max_rise]
+    set length [scan_clock_length $best_corners]
+    utl::info FLW 957 [format "scan clock round %d: %s's net through %d buffers over %.0f um, %.1f ps at the mux against %.1f ps estimated" \
+      $round $best_name [llength $added] $length $measured $best_estimate]
+    if { abs($measured - $target) < 10.0 || $length <= 0 } {
       break
     }
-    lappend removed $name
-    set excess [expr { $excess - $delay }]
+    set per_um [expr { ($measured - $best_arrival - 15.0) / $length }]
   }
-  if { [llength $removed] > 0 } {
-    remove_buffers {*}$removed
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  utl::info FLW 967 [format "scan clock: %d delay buffers removed, %.1f ps left" [llength $removed] $excess]
+  estimate_parasitics -placement
+  utl::info FLW 967 [format "scan clock: mux clk input from %s's net through %d buffers over %.0f um, %.1f ps at the mux (%.1f ps estimated; target %.1f ps: core registers %.1f ps less %.1f ps behind the mux); %d chain buffers removed (%s)" \
+    $best_name [llength $added] [scan_clock_length $best_corners] [get_property [get_pins $mux_pin] arrival_max_rise] \
+    $best_estimate $target [mean_register_arrival] $behind [llength $removed] [join $removed " "]]
 }
 
 # port budgets from the built tree

@@ -20,6 +20,11 @@ set ::corridor_step 60.0
 set ::spine_bottom $spine_bottom
 set ::spine_top $spine_top
 set corridor_buffer [[ord::get_db] findMaster $::env(FSU_CORRIDOR_BUFFER)]
+# names of the buffers and nets; a later pass (top_corridors_grt.tcl) gives its own
+if { ![info exists ::corridor_prefix] } {
+  set ::corridor_prefix corridor
+}
+set prefix $::corridor_prefix
 
 # each slice a micrometre inside its outline, so that its own pins stand
 # clear of it, except where it meets the die's edge: no wire passes there
@@ -148,10 +153,10 @@ foreach connection $connections {
   set input $net
   foreach spot $points {
     lassign $spot x y
-    set buffer [odb::dbInst_create $block $corridor_buffer corridor_buffer_$count]
+    set buffer [odb::dbInst_create $block $corridor_buffer ${prefix}_buffer_$count]
     $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block corridor_net_$count]
+    set output [odb::dbNet_create $block ${prefix}_net_$count]
     [$buffer findITerm A] connect $input
     [$buffer getFirstOutput] connect $output
     lappend added $buffer
@@ -181,5 +186,19 @@ if { $count > 0 } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set_dont_touch [get_cells corridor_buffer_*]
+  # the new buffers' supply pins join the grid's nets by the floorplan's rules
+  # (t8's grid check found 170 of them on no net)
+  global_connect
+  set unconnected 0
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+        incr unconnected
+      }
+    }
+  }
+  if { $unconnected > 0 } {
+    utl::error FLW 942 "$unconnected supply pins of the corridor buffers are on no net"
+  }
+  set_dont_touch [get_cells ${prefix}_buffer_*]
 }

@@ -11,6 +11,45 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/eco_route.tcl
 remove_fillers
 
+# keep-out's M6 edges
+# a net that crosses the keep-out climbs to M7 beside it. With the M6
+# obstruction's west edge half an M7 pitch from the last M7 track, the via
+# there left its M6 end 5 nm from the obstruction (t9's ECO route: 2 Metal
+# Spacing and 2 Lef58SpacingEndOfLine markers of net3908 at x 133.995 um, in
+# three rounds). Each x edge of the M6 obstruction moves out to 68 nm from
+# the nearest M7 track outside it, the via's 27 nm of M6 beyond its track
+# and the 40 nm end-to-end spacing; the track next inside then lies under
+# the obstruction and takes no via
+set m6 [[ord::get_db_tech] findLayer M6]
+set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set clearance [expr { round(0.068 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] != $m6 } {
+    continue
+  }
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set west $x1
+  set east $x2
+  foreach track $m7_tracks {
+    if { $track + $clearance <= $x1 } {
+      set west [expr { $track + $clearance }]
+    }
+  }
+  foreach track [lreverse $m7_tracks] {
+    if { $track - $clearance >= $x2 } {
+      set east [expr { $track - $clearance }]
+    }
+  }
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $m6 $west $y1 $east $y2
+  utl::info FLW 996 [format "keep-out on M6: x from %.3f to %.3f um (was %.3f to %.3f)" \
+    [expr { $west / 1000.0 }] [expr { $east / 1000.0 }] [expr { $x1 / 1000.0 }] [expr { $x2 / 1000.0 }]]
+}
+
 # the global router takes up only nets that it knew when its incremental
 # window opened, so every net is made inside the window. The shift session's
 # buffers came with their global routes; their nets and the nets they were
@@ -107,6 +146,143 @@ foreach corner [sta::get_scenes] {
 set ::clock_tree_built 1
 read_sdc $::env(FSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# port registers near the mean clock arrival
+# sign-off holds the registers on port paths within 5% of the period of the
+# core registers' mean clock arrival (47.2 ps); t8 had 14 of 1,082 up to
+# 57.3 ps late, at the far ends of their branches. Each port register further
+# than FSU_PORT_SKEW_PS from the mean on the extracted tree moves to the leaf
+# within 30 um whose registers arrive nearest the mean; a leaf takes at most
+# four, so that its own registers stay where they are.
+proc clock_arrival { pin } {
+  return [get_property $pin arrival_max_rise]
+}
+proc clock_names { pin } {
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  return $names
+}
+set core_total 0.0
+set core_count 0
+foreach pin [all_registers -clock_pins -clock [get_clocks $::env(FSU_BALANCE_CLOCK)]] {
+  if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+    continue
+  }
+  set core_total [expr { $core_total + [clock_arrival $pin] }]
+  incr core_count
+}
+set core_mean [expr { $core_total / $core_count }]
+# the registers that the input ports reach and that reach the output ports,
+# from the paths that the timer finds (setup paths, every endpoint)
+set port_pins {}
+foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -path_delay max -to [all_outputs] \
+    -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path_end startpoint]
+}
+# the timer's cells: the database's names keep the netlist's escapes
+set port_cells [dict create]
+foreach pin $port_pins {
+  # ports among the start and end points have no cell
+  if { [catch { get_cells -quiet -of_objects $pin } cell] || [llength $cell] != 1 } {
+    continue
+  }
+  dict set port_cells [get_full_name $cell] $cell
+}
+proc clock_pin_of { cell } {
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] == "CLK" } {
+      return $pin
+    }
+  }
+  return ""
+}
+# leaves of the core tree: nets of tree buffers that drive registers, with
+# their registers' mean arrival
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set output [get_pins -quiet "[$inst getName]/Y"]
+  if { $output == "" } {
+    continue
+  }
+  set net [get_nets -of_objects $output]
+  set total 0.0
+  set count 0
+  foreach load [get_pins -of_objects $net] {
+    if { [get_property $load direction] != "input" || [get_property $load lib_pin_name] != "CLK" } {
+      continue
+    }
+    if { [[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock] } {
+      continue
+    }
+    if { [lsearch -exact [clock_names $load] $::env(FSU_BALANCE_CLOCK)] < 0 } {
+      set count 0
+      break
+    }
+    set total [expr { $total + [clock_arrival $load] }]
+    incr count
+  }
+  if { $count > 0 } {
+    lassign [$inst getLocation] x y
+    lappend leaves [list [sta::sta_to_db_net $net] [expr { $total / $count }] $x $y]
+  }
+}
+set port_moves 0
+set port_over 0
+set leaf_moves [dict create]
+dict for {name cell} $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set pin [clock_pin_of $cell]
+  if { $pin == "" || [lsearch -exact [clock_names $pin] $::env(FSU_BALANCE_CLOCK)] < 0 } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set offset [expr { [clock_arrival $pin] - $core_mean }]
+  if { abs($offset) <= $::env(FSU_PORT_SKEW_PS) } {
+    continue
+  }
+  incr port_over
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net arrival leaf_x leaf_y
+    set distance [expr { (abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0 }]
+    if { $distance > 30.0 || $net == [$iterm getNet]
+         || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 4) } {
+      continue
+    }
+    set score [expr { abs($arrival - $core_mean) + 0.5 * $distance }]
+    if { $best == "" || $score < $best_score } {
+      set best $net
+      set best_score $score
+      set best_arrival $arrival
+    }
+  }
+  if { $best == "" || abs($best_arrival - $core_mean) >= abs($offset) } {
+    utl::warn FLW 979 [format "%s: %.1f ps from the mean clock arrival, and no leaf within 30 um is nearer" $name $offset]
+    continue
+  }
+  lappend ::touched [$iterm getNet] $best
+  dict incr leaf_moves $best
+  $iterm disconnect
+  $iterm connect $best
+  incr port_moves
+  utl::info FLW 989 [format "%s: %.1f ps from the mean clock arrival, moved to %s (its registers %.1f ps from it)" \
+    $name $offset [$best getName] [expr { $best_arrival - $core_mean }]]
+}
+utl::info FLW 990 [format "port registers: %d of %d further than %s ps from the mean clock arrival %.1f ps, %d moved" \
+  $port_over [dict size $port_cells] $::env(FSU_PORT_SKEW_PS) $core_mean $port_moves]
 set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
