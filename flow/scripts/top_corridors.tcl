@@ -163,6 +163,15 @@ foreach connection $connections {
     set input $output
     incr count
   }
+  # a port's net carries the port's name, which the written netlist gives to
+  # the port itself: left on the net that the chain starts from, the name
+  # joined that net to the port again (t9: sign-off's structure check found
+  # loops through scan_out[0] and scan_out[1] and their corridor buffers, and
+  # two drivers on each of those port nets)
+  if { $kind == "bterm" && [$net getName] == [$term getName] } {
+    $net rename ${prefix}_port_net_$count
+    $input rename [$term getName]
+  }
   $term connect $input
 }
 utl::info FLW 940 "[llength $connections] connections cross a slice: $count buffers along the spine"
