@@ -551,7 +551,17 @@ every pin whose track a strap of its own layer crosses to the nearest clear trac
 is left.
 
 The keep-out holds no cell or macro and has routing blockages on M1 to M6. The broadcast and return wires
-pass it in the two 12.5 um lanes above and below it, on M4 and M6.
+pass it in the two 12.5 um lanes above and below it, on M4 and M6. Its M6 blockage reaches 68 nm past the
+last M7 track outside each of its west and east edges, so that a net which climbs to M7 beside it keeps its
+M6 end 40 nm clear (the top's ECO sets these edges on the routed database).
+
+A connection whose two L-shaped paths would both cross a slice is buffered every 60 um along the path through
+the spine, before global routing and again after the repairs that follow it, since those repairs place
+their buffers on the straight path. The buffers join the supply nets before they are held from repair.
+
+Each register on a port path that the ECO finds more than 40 ps from the core registers' mean clock arrival
+on the extracted tree moves to the leaf within 30 um whose registers arrive nearest the mean, four at most
+to a leaf, so that port budgets, which count from that mean, hold for every port register.
 
 The clock enters on the south edge at the channel, and its root is at the spine's centre. The four slice
 ``clk`` pins lie at the same place on each spine edge, so the top's tree reaches them with equal delay, and
@@ -579,10 +589,15 @@ The tree builder hangs a few flip-flops straight on inner nets of the tree, up t
 where the clock edge is far slower than the 60 ps limit. Those flip-flops are moved to the nearest leaf net
 of the same tree, as the memories are.
 
-In scan mode the clock mux feeds the register port's tree from ``clk``. The tree builder delays ``clk`` at the
-mux input to the flip-flops' own insertion delay, so the port's flip-flops, with their own tree behind the
-mux, came about 250 ps late at the slow corner against the other flip-flops in shift. Delay buffers ahead of
-the mux are removed until the two agree within half a buffer's delay.
+In scan mode the clock mux feeds the register port's tree from ``clk``. The tree builder balances the mux's
+``clk`` input as a sink of the core tree: it puts a chain of delay buffers at the clock pin on the south edge,
+whose last net crosses slice 1 to the mux in the east strip, so that the port's flip-flops, with their own tree
+behind the mux, came about 190 ps late at the fast corner against the other flip-flops in shift. After the tree
+is built, that chain is removed, and the mux takes ``clk`` from the net of the core tree whose arrival, carried
+along a path clear of the slices with a buffer every 60 um, comes nearest the core flip-flops' mean arrival less
+the mux and the port's tree. The port's tree alone takes about 140 ps at the slow corner and the path along
+the spine to the east strip about 250 ps, so no tap makes the two agree: the port's flip-flops stay some tens
+of picoseconds late in shift.
 
 The trees still differ by some tens of picoseconds at the fast corner, so in shift the crossings between the
 register port's flip-flops and the core's have hold checks inside one clock. The shift constraints keep these

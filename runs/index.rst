@@ -30,6 +30,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    bench, memory faults        RTL bench        --        --        --     --        --        --      bench_faults.rst
    slice ECO again (s5c)       GDS, ECO         +3.5      0         +8.0   0         18,609    0       patches lost; drc, routing, lvs fail (sign-off)
    top on s4b/s5b views (t8)   GDS, ECO         -27.2     --        -109.7 0         lost      0       func and mbist pass, shift fails; deck has the lost patches (sign-off)
+   slice ECO, patches kept     GDS, ECO         +3.5      0         +8.0   0         0         0       SIGNOFF PASS (s5d, sign-off)
+   top from the tree (t9)      GDS, ECO         -62.6     --        -9.4   0         0         0       loops at scan_out[0:1], select net slew (sign-off)
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -48,6 +50,7 @@ Records:
 * ``closure.rst``: the second pass, causes of the open items, the fixes and their partial runs
 * ``third_pass.rst``: the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of s4b and t7
 * ``fourth_pass.rst``: the open items of the third pass at their causes, s5b and t8 and their whole sign-off
+* ``fifth_pass.rst``: patches kept, the scan clock, corridor buffers and port skew; s5d signed off, t9's whole sign-off
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results

@@ -8,37 +8,38 @@ from a scene stored as factor planes and lines in 36 local SRAMs. It is built in
 
 ![Routed top level: four slices, the spine with the keep-out (red) and the sample queue, the output queue in the east strip](runs/fsu_top_final.png)
 
-The design is **not signed off**. Both levels are routed, have a GDS and have been through a whole
-`signoff` run again (runs/fourth_pass.rst: slice s5c, top t8); what fails stands in `signoff/pending` with
-its figure and cause, and the open items are listed below. In this pass the slice's timing closed (setup
-+3.5 ps, hold +8.0 ps), the top's scan stitching, port hold and signal slew closed, and the scan shift (40
-chains) and the gate-level MBIST (39 of 39 memories, 10,530 cycles from the TAP) pass on the final netlists.
-The new ECO routing lost the router's patches to an extraction and left both layouts with open via
-enclosures at sign-off's deck, which the committed ECO scripts now avoid but which has not been run again.
-s4b and t7 (runs/third_pass.rst) remain the layouts with the fewer faults. The RTL is frozen at commit
-`e9da878`, the last change to `rtl/`. From there on an RTL change needs a reason from a report, a review
-finding or a failing test, recorded with the change. Release 1.0 has not been built.
+The design is **not signed off** as a whole. The partition **`fsu_slice` gives SIGNOFF PASS** on a whole
+`signoff run` of its layout s5d (runs/fifth_pass.rst), recorded into `runs/signoff.csv` with `--record`. The
+top level (`fsu_top`, layout t9) is not: its whole run passes 24 checks and fails on functional setup and
+hold, the slew of the scan-mode select net, a missing port buffer, and two loops in its netlist through
+`scan_out[0]` and `scan_out[1]` that the corridor buffering made (fixed in `top_corridors.tcl` and checked
+on t9's clock tree database, not yet run to a layout). What fails stands in `signoff/pending` with its
+figure and cause. In this pass the slice's deck, routing and LVS closed (the ECO's database now keeps the
+router's patches), and at the top the grid, IR, routing, LVS, deck, `clocks` (port skew), `levels`, the
+shift hold and the scan output setup closed. The RTL is frozen at commit `e9da878`, the last change to
+`rtl/`. From there on an RTL change needs a reason from a report, a review finding or a failing test,
+recorded with the change. Release 1.0 has not been built.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | slice: setup +3.5 ps, hold +8.0 ps (FF); top: func and mbist pass, shift hold -109.7 ps (FF, 66 register port endpoints) and shift output setup -27.2 ps; flat timing reads no violation | `signoff run`, runs/fourth_pass.rst (s5c, t8) |
+| core clock, every mode, SS | 943 ps | slice: setup +3.5 ps, hold +8.0 ps (FF), signed off; top: func setup -62.6 ps (SS), hold -9.4 ps (FF) in every mode, shift setup +164.8 ps | `signoff run`, runs/fifth_pass.rst (s5d, t9) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
-| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the final netlists 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/fourth_pass.rst) |
+| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the netlists of s5d and t9 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/fifth_pass.rst) |
 | slice cells (estimate) | about 26,000 | 65,917 synthesized; 72,743 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/third_pass.rst |
 | top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,465 routed, with its tree and hold buffers | runs/third_pass.rst |
 | partition utilization | 53% | 52.9% at synthesis, 55.9% routed (cells and macros in the specified 164.4 x 159.6 um core) | `scripts/check_floorplan.py` |
 | outline | aspect 1:1 to 1:1.5, channels at most 12 um | die 373.1 x 373.7 um (139,415 um2), aspect 1.00, channels 10.0 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 28% of cells | slice 3.7%, top 0.3% | `scripts/check_floorplan.py` |
-| scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on s5c and t8 (3,903 cycles) | `scripts/scan_shift.sh`, runs/fourth_pass.rst |
-| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.320%, top 1.561%; 1.25 x (0.320 + 1.561) = 2.351% | `signoff run`, `scripts/check_targets.py ir` |
+| scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on s5c and t8 (3,903 cycles); on t9 38 of 40 (chains 0 and 1 broken at their ports) | `scripts/scan_shift.sh`, runs/fourth_pass.rst, runs/fifth_pass.rst |
+| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (s5d, t9), `scripts/check_targets.py ir` |
 | static IR drop, MBIST | the same limits | slice 0.307%, top 1.561%; sum 1.867% | `signoff/*_mbist.toml` |
-| power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 266.9 mW (each slice counted with its own workload run, in both loads) | `signoff run` |
+| power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 266.9 mW (each slice counted with its own workload run, in both loads) | `signoff run` (s5d, t9) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one reasoned exclusion) | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| every mode closed at both levels | `signoff` PASS | not yet: see Open items | runs/fourth_pass.rst |
+| every mode closed at both levels | `signoff` PASS | slice: SIGNOFF PASS (s5d); top: not yet, see Open items | runs/fifth_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -90,26 +91,24 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure, from the whole runs of runs/fourth_pass.rst (slice s5c,
-top t8).
+Each stands in `signoff/pending` with its figure, from the whole runs of runs/fifth_pass.rst (slice s5d,
+top t9).
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| drc, routing | slice, top | 17,274 open V1 enclosures and 5,356 corner spacings (slice) | the ECO wrote its database after `extract_parasitics`, which takes the router's patches out of the wires (38,063 of 38,063 on t8's routed top); the ECOs now write first; run both ECOs again |
-| lvs, drc | slice, top | 5 and 8 M2 shapes of the database missing from the GDS | first seen with the s5 ECOs; not yet located |
-| hold, shift | top | -109.7 ps at FF on 66 register port endpoints | the scan clock's delay chain ends in a net across slice 1 (246 ps at FF); give the clock mux its `clk` from a tree branch in the east strip |
-| slew | top | 857 ps against 320 ps on 12 pins | the same scan clock nets over slice 1 |
-| setup, shift | top | -27.2 ps at SS, `scan_out[1]` | not yet diagnosed |
-| grid, ir | top | 170 supply pins of the 85 corridor buffers on no net | `top_corridors.tcl` must run `global_connect` after it places them |
-| clocks | top | port skew 57.3 ps against 47.2 ps on 14 of 1,082 port registers | not yet diagnosed |
-| flat timing | both | no violation read flat, against the top's -109.7 ps in shift | the two runs disagree; not yet explained |
-| levels, record | top | follow the slice's open run and the changed figures | |
+| setup, func | top | -62.6 ps at SS, `u_issue/clamp_event` to `u_regs/clamp_count[13]` | the shift session reads the shift constraints alone and put four hold buffers in front of a functionally critical D pin; it must leave such endpoints to buffers on the short path's own branch |
+| hold, every mode | top | -9.4 ps at FF, `prefetch1[145]` to `out_data[123]/SI` | the ECO moved 53 port registers that were 40 to 41 ps from the mean (inside the 47.2 ps limit) to leaves near the mean; move only registers over the limit, and only as far as needed |
+| slew | top | 460 ps against 320 ps on the `scan_mode` select net | an INVx1 in the spine drives the clock mux in the east strip with no buffer; not yet repaired by the flow |
+| port buffer | top | `scan_in[5]` meets a flop's SI with no buffer | the port buffer is gone by the final netlist; the step that removed it is not yet found |
+| structure, equiv, rtl | top | loops through `scan_out[0]`, `scan_out[1]` and their corridor nets; 199 registers unlike the RTL | corridor chains left the port's name on the chain's first net; `top_corridors.tcl` now renames it, not yet run to a layout; whether the 199 registers follow from the loops is not shown |
+| flat timing, scan shift | both | flat timing gives no figure on t9 (4 partially annotated port nets); the top's chains 0 and 1 read x at `scan_out[0]` and `scan_out[1]`, the other 38 shift | the same port nets |
+| record | top | slack moved from the recorded t7 figures | to be recorded from a passing run |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
-| release | both | release 1.0 and `signoff run --release` not run | needs the layouts above closed and one clean rebuild (about five hours) |
+| release | both | release 1.0 and `signoff run --release` not run | needs the top closed and one clean rebuild (about five hours) |
 
-Every other check of the two whole runs passed or had nothing to judge (runs/fourth_pass.rst). The
-closed items of the third pass: the slice's memory pin hold, the top's port hold (func and mbist pass),
+Every other check of the two whole runs passed or had nothing to judge (runs/fifth_pass.rst). The slice's
+deck ran on 58 of its 289 windows, the draw that `signoff` takes by default. Closed in earlier passes: the slice's memory pin hold, the top's port hold (func and mbist pass),
 the stitching (`crossings` passes), the stale slice views (`macros` passes), t7's LVS short and the
 strip's scan signal slew.
 
