@@ -11,18 +11,27 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/eco_route.tcl
 remove_fillers
 
-# keep-out's M6 edges
+# keep-out's edges on M6 and M7
 # a net that crosses the keep-out climbs to M7 beside it. With the M6
 # obstruction's west edge half an M7 pitch from the last M7 track, the via
-# there left its M6 end 5 nm from the obstruction (t9's ECO route: 2 Metal
-# Spacing and 2 Lef58SpacingEndOfLine markers of net3908 at x 133.995 um, in
-# three rounds). Each x edge of the M6 obstruction moves out to 68 nm from
-# the nearest M7 track outside it, the via's 27 nm of M6 beyond its track
-# and the 40 nm end-to-end spacing; the track next inside then lies under
-# the obstruction and takes no via
-set m6 [[ord::get_db_tech] findLayer M6]
-set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
-set clearance [expr { round(0.068 * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+# there left its M6 end 5 nm from the obstruction (t9's first ECO route: 2
+# Metal Spacing and 2 Lef58SpacingEndOfLine markers of net3908 at x
+# 133.995 um, in three rounds); with the edge moved out to 68 nm from the
+# next track, the router took the track 4 nm from the edge and its via's M6
+# overlapped the obstruction (a Short in the second). Each x edge of the M6
+# obstruction now lies 68 nm from the nearest M7 track outside it, and M7 is
+# blocked over the keep-out's height on every track whose via would bring M6
+# within 67 nm of that edge (the via's 27 nm of M6 beyond its track and the
+# 40 nm end-to-end spacing), so that the router's last M7 track beside the
+# keep-out has its M6 41 nm clear
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set dbu [$tech getDbUnitsPerMicron]
+set clearance [expr { round(0.068 * $dbu) }]
+set reach [expr { round(0.067 * $dbu) }]
+set half_width [expr { [$m7 getWidth] / 2 }]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if { [$box getTechLayer] != $m6 } {
@@ -47,7 +56,23 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
   odb::dbObstruction_create $block $m6 $west $y1 $east $y2
   utl::info FLW 996 [format "keep-out on M6: x from %.3f to %.3f um (was %.3f to %.3f)" \
-    [expr { $west / 1000.0 }] [expr { $east / 1000.0 }] [expr { $x1 / 1000.0 }] [expr { $x2 / 1000.0 }]]
+    [expr { double($west) / $dbu }] [expr { double($east) / $dbu }] [expr { double($x1) / $dbu }] [expr { double($x2) / $dbu }]]
+  foreach edge [list $west $east] {
+    set near {}
+    foreach track $m7_tracks {
+      if { abs($track - $edge) < $reach } {
+        lappend near $track
+      }
+    }
+    if { [llength $near] == 0 } {
+      continue
+    }
+    set low [expr { [tcl::mathfunc::min {*}$near] - $half_width }]
+    set high [expr { [tcl::mathfunc::max {*}$near] + $half_width }]
+    odb::dbObstruction_create $block $m7 $low $y1 $high $y2
+    utl::info FLW 997 [format "M7 blocked beside the keep-out's edge at %.3f um: x from %.3f to %.3f um (%d tracks)" \
+      [expr { double($edge) / $dbu }] [expr { double($low) / $dbu }] [expr { double($high) / $dbu }] [llength $near]]
+  }
 }
 
 # the global router takes up only nets that it knew when its incremental
