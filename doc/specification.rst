@@ -559,9 +559,20 @@ A connection whose two L-shaped paths would both cross a slice is buffered every
 the spine, before global routing and again after the repairs that follow it, since those repairs place
 their buffers on the straight path. The buffers join the supply nets before they are held from repair.
 
-Each register on a port path that the ECO finds more than 40 ps from the core registers' mean clock arrival
+A net that the flow's constraints hold constant is left alone by repair, but sign-off limits its slew in
+every mode. Before global routing, each such net longer than 60 um gets a buffer every 60 um from its driver
+towards its loads, along an L-shaped path clear of the slices or else through the spine. The one such net is
+the scan mode select net, 233 um from the TAP in the spine to the clock mux in the east strip.
+
+Every port meets a buffer before any logic. The flow buffers the ports before the scan chains are stitched,
+so the top's ECO adds a buffer at each input port whose net reaches anything other than a buffer, and beside
+the driver of each output port that a buffer does not drive.
+
+Each register on a port path that the ECO finds more than 45 ps from the core registers' mean clock arrival
 on the extracted tree moves to the leaf within 30 um whose registers arrive nearest the mean, four at most
-to a leaf, so that port budgets, which count from that mean, hold for every port register.
+to a leaf, so that port budgets, which count from that mean, hold for every port register. Sign-off's limit
+is 47.2 ps. At a threshold of 40 ps, t9 moved 53 registers that were 40.0 to 42.3 ps late, and one move broke
+hold by 9.4 ps (``runs/fifth_pass.rst``).
 
 The clock enters on the south edge at the channel, and its root is at the spine's centre. The four slice
 ``clk`` pins lie at the same place on each spine edge, so the top's tree reaches them with equal delay, and
@@ -602,7 +613,11 @@ of picoseconds late in shift.
 The trees still differ by some tens of picoseconds at the fast corner, so in shift the crossings between the
 register port's flip-flops and the core's have hold checks inside one clock. The shift constraints keep these
 checks, with no exception, and the top's ECO repairs them in a session that reads the shift constraints alone
-with the fast corner loaded. A repaired path also holds in the capture cycle, where the same flip-flops sample
+with the fast corner loaded. That session cannot see functional setup, so a session before it loads the slow
+corner with the functional constraints and lists each pin's setup slack. A hold buffer then goes in front of
+the pin nearest the endpoint on the short path whose functional slack still keeps 20 ps after 25 ps for each
+buffer there. In t9 all of them went in front of the endpoints, and four in front of
+``u_regs/clamp_count[13]/D`` made its functional path miss setup by 62.6 ps. A repaired path also holds in the capture cycle, where the same flip-flops sample
 their D pins. With both corners loaded, the generated clock at the mux took the slow corner's latency and read
 these paths about 80 ps worse than sign-off does.
 

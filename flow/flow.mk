@@ -220,11 +220,14 @@ $(STAMPS)/top-final.done: $(STAMPS)/top-final.sha $(STAMPS)/top-route.done
 # the routed top's own ECO, finished by the flow's report and GDS steps
 top-eco: $(STAMPS)/top-eco.done
 top-eco-stamp = $(TOP_STAMP) --stage eco $(LAYOUT_STAMP) --hook flow/scripts/top_eco.tcl \
-  --hook flow/scripts/top_eco_shift.tcl constraints/fsu_top.shift.sdc \
+  --hook flow/scripts/top_eco_slack.tcl --hook flow/scripts/top_eco_shift.tcl \
+  constraints/fsu_top.shift.sdc constraints/fsu_top.func.sdc \
   $(addprefix $(TOP_BASE)/,6_final.odb 6_final.sdc 6_final.spef)
 $(STAMPS)/top-eco.sha: $(STAMPS)/top-final.done
-# hold in shift first, in a session of its own with the fast corner alone
+# hold in shift first, in a session of its own with the fast corner alone,
+# after a session at the slow corner that lists the functional setup slack
 $(STAMPS)/top-eco.done: $(STAMPS)/top-eco.sha $(STAMPS)/top-final.done
+	$(TOP_AFTER_SYNTH) CORNERS=slow RUN_SCRIPT=flow/scripts/top_eco_slack.tcl RUN_LOG_NAME_STEM=6_eco_slack run
 	$(TOP_AFTER_SYNTH) CORNERS=fast RUN_SCRIPT=flow/scripts/top_eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift run
 	$(TOP_AFTER_SYNTH) FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_AFTER_SYNTH) FLOW_VARIANT=eco do-6_report do-gds

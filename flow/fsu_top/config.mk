@@ -96,7 +96,17 @@ export CTS_CLUSTER_DIAMETER = 20
 export FSU_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export FSU_ECO_HOLD_MARGIN = 8
 # port registers further than this from the core registers' mean clock arrival
-# move to a nearer leaf in the ECO (sign-off's limit is 5% of the period, 47.2 ps)
-export FSU_PORT_SKEW_PS = 40
+# move to a nearer leaf in the ECO (sign-off's limit is 5% of the period, 47.2 ps).
+# At 40 ps t9 moved 53 registers that were 40.0 to 42.3 ps late, inside the
+# limit, and one of the moves broke hold by 9.4 ps; only registers near the
+# limit move now
+export FSU_PORT_SKEW_PS = 45
 # hold in scan shift is repaired in a session of its own, with this SDC alone
 export FSU_SHIFT_SDC    = constraints/fsu_top.shift.sdc
+# and puts no hold buffer where the functional setup slack at SS does not pay
+# for it (top_eco_slack.tcl lists the slack of the pins under the first figure;
+# each buffer is taken to cost the second, and the pin keeps the third)
+export FSU_FUNC_SDC     = constraints/fsu_top.func.sdc
+export FSU_SLACK_LIST_PS = 400
+export FSU_SHIFT_BUFFER_PS = 25
+export FSU_SHIFT_SETUP_KEEP_PS = 20

@@ -175,6 +175,107 @@ foreach connection $connections {
   $term connect $input
 }
 utl::info FLW 940 "[llength $connections] connections cross a slice: $count buffers along the spine"
+
+# nets that the flow's case analysis holds constant
+# repair leaves a net alone whose driver the SDC holds at a constant, but
+# sign-off limits its slew in every mode: in t9 the scan_mode select net ran
+# 233 um from the TAP in the spine to the clock mux in the east strip behind an
+# INVx1 (460 ps at SS). Each such net longer than corridor_step gets a buffer
+# chain from its driver towards its loads' centre, along an L-shaped path that
+# stays clear of the slices or else along the spine; the last buffer drives the
+# loads
+proc l_points { x1 y1 x2 y2 horizontal_first } {
+  if { $horizontal_first } {
+    set corners [list [list $x1 $y1] [list $x2 $y1] [list $x2 $y2]]
+  } else {
+    set corners [list [list $x1 $y1] [list $x1 $y2] [list $x2 $y2]]
+  }
+  set points {}
+  set start 0.0
+  set next $::corridor_step
+  for { set i 0 } { $i < 2 } { incr i } {
+    lassign [lindex $corners $i] ax ay
+    lassign [lindex $corners [expr { $i + 1 }]] bx by
+    set length [expr { abs($bx - $ax) + abs($by - $ay) }]
+    while { $next < $start + $length } {
+      set fraction [expr { ($next - $start) / $length }]
+      lappend points [list [expr { $ax + ($bx - $ax) * $fraction }] [expr { $ay + ($by - $ay) * $fraction }]]
+      set next [expr { $next + $::corridor_step }]
+    }
+    set start [expr { $start + $length }]
+  }
+  return $points
+}
+set constant_nets 0
+set constant_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [[$driver getInst] getMaster] == "NULL" } {
+    continue
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if { $pin == "" || [sta::pin_sim_logic_value $pin] ni {0 1} } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu <= $::corridor_step } {
+    continue
+  }
+  lassign [pin_center $driver] x1 y1
+  set loads {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      lassign [pin_center $iterm] lx ly
+      set sx [expr { $sx + $lx }]
+      set sy [expr { $sy + $ly }]
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set x2 [expr { $sx / [llength $loads] }]
+  set y2 [expr { $sy / [llength $loads] }]
+  if { ![crosses_slice $x1 $y1 $x2 $y1] && ![crosses_slice $x2 $y1 $x2 $y2] } {
+    set points [l_points $x1 $y1 $x2 $y2 1]
+  } elseif { ![crosses_slice $x1 $y1 $x1 $y2] && ![crosses_slice $x1 $y2 $x2 $y2] } {
+    set points [l_points $x1 $y1 $x2 $y2 0]
+  } else {
+    set points [corridor_points $x1 $y1 $x2 $y2]
+  }
+  if { [llength $points] == 0 } {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set input $net
+  foreach spot $points {
+    lassign $spot x y
+    set buffer [odb::dbInst_create $block $corridor_buffer ${prefix}_buffer_$count]
+    $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_net_$count]
+    [$buffer findITerm A] connect $input
+    [$buffer getFirstOutput] connect $output
+    lappend added $buffer
+    set input $output
+    incr count
+    incr constant_buffers
+  }
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  incr constant_nets
+  utl::info FLW 943 [format "constant net %s: %d buffers from %s (%.1f, %.1f) to %d loads about (%.1f, %.1f)" \
+    [$net getName] [llength $points] [[$driver getInst] getName] $x1 $y1 [llength $loads] $x2 $y2]
+}
+utl::info FLW 944 "$constant_nets constant nets longer than $::corridor_step um: $constant_buffers buffers"
 if { [info exists ::env(FSU_CORRIDOR_DRY)] } {
   foreach connection $connections {
     lassign $connection net driver sink point

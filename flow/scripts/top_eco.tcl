@@ -130,30 +130,72 @@ foreach net_name {VDD VSS} {
 utl::info FLW 980 "edge rows: [llength $::moved] cells moved up, $removed physical cells and $rails rail segments removed"
 
 
-# scan outputs
-# a chain's tail latch that drives its port directly gets a buffer at the port
+# port buffers
+# sign-off wants a buffer between each port and the logic. The flow's port
+# buffering runs before the scan chains are stitched, so a chain's head or
+# tail on a port has one only where a repair happened to put it: in t9
+# scan_in[5] met u_return/out_data[74]/SI directly, and a chain's tail latch
+# drives its scan_out port. Each input port whose net reaches anything but a
+# buffer gets one at the port, which then drives all of the net's loads, and
+# each output port whose driver is not a buffer gets one beside the driver
+set port_buffers 0
 foreach bterm [$block getBTerms] {
-  if { ![string match scan_out* [$bterm getName]] } {
-    continue
-  }
   set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" || ![string match DLL* [[[$driver getInst] getMaster] getName]] } {
+  if { $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
-  regexp {\[([0-9]+)\]} [$bterm getName] -> index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FSU_PORT_BUFFER)] scan_out_buffer_$index]
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend ::moved $buffer
-  set port_name [$net getName]
-  $net rename scan_tail_out_$index
-  set port_net [odb::dbNet_create $block $port_name]
-  [$buffer findITerm A] connect $net
-  [$buffer getFirstOutput] connect $port_net
-  $bterm connect $port_net
-  utl::info FLW 982 "scan output $port_name buffered"
+  set port_name [$bterm getName]
+  regsub -all {[^A-Za-z0-9]+} $port_name _ tag
+  set tag [string trim $tag _]
+  if { [$bterm getIoType] == "INPUT" } {
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set logic 1
+      }
+    }
+    if { !$logic } {
+      continue
+    }
+    if { [$net getSigType] == "CLOCK" } {
+      utl::error FLW 998 "clock port $port_name meets logic with no buffer"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FSU_PORT_BUFFER)] port_buffer_$tag]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend ::moved $buffer
+    set loads [$net getITerms]
+    set load_net [odb::dbNet_create $block port_net_$tag]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $load_net
+    lappend ::touched $net $load_net
+    utl::info FLW 982 "input $port_name buffered ([llength $loads] loads)"
+  } else {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FSU_PORT_BUFFER)] port_buffer_$tag]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend ::moved $buffer
+    # the port keeps its net's name, which the written netlist gives the port
+    $net rename port_tail_$tag
+    set port_net [odb::dbNet_create $block $port_name]
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $port_net
+    $bterm connect $port_net
+    lappend ::touched $net $port_net
+    utl::info FLW 982 "output $port_name buffered"
+  }
+  incr port_buffers
 }
+utl::info FLW 978 "$port_buffers port buffers added"
 
 # slow edges
 # buffers whose output edge at the slow corner comes within 10% of the 320 ps

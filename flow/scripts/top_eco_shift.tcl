@@ -34,9 +34,56 @@ report_checks -path_delay min -group_path_count 20 -format end
 source [file dirname [info script]]/eco_route.tcl
 remove_fillers
 eco_route_start $::env(FASTROUTE_TCL)
+# functional setup slack of the cell inputs (top_eco_slack.tcl, slow corner);
+# a pin that is not listed has at least FSU_SLACK_LIST_PS
+set func_slack [dict create]
+set stream [open $::env(RESULTS_DIR)/6_eco_func_slack.txt]
+foreach line [split [read $stream] "\n"] {
+  if { $line == "" || [string index $line 0] == "#" } {
+    continue
+  }
+  if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
+    utl::error FLW 974 "unparsed line in 6_eco_func_slack.txt: $line"
+  }
+  dict set func_slack [lindex $line 0] [lindex $line 1]
+}
+close $stream
+utl::info FLW 975 "[dict size $func_slack] pins with less than $::env(FSU_SLACK_LIST_PS) ps of functional setup slack"
+
+# a hold buffer goes in front of the pin nearest the endpoint on the short
+# path whose functional setup slack pays for it: each buffer is taken to cost
+# FSU_SHIFT_BUFFER_PS at the slow corner, and the pin keeps
+# FSU_SHIFT_SETUP_KEEP_PS after all of its buffers. t9 put them all in front
+# of the endpoint, and u_regs/clamp_count[13]/D, whose functional path shares
+# that pin, missed setup by 62.6 ps. A buffer's own input counts as the pin it
+# stands in front of (its origin), so a chain of them shares one budget
+proc origin_of { name } {
+  while { [dict exists $::origin $name] } {
+    set name [dict get $::origin $name]
+  }
+  return $name
+}
+proc budget_left { name } {
+  set origin [origin_of $name]
+  set slack $::env(FSU_SLACK_LIST_PS)
+  if { [dict exists $::func_slack $origin] } {
+    set slack [dict get $::func_slack $origin]
+  }
+  set used 0
+  if { [dict exists $::used $origin] } {
+    set used [dict get $::used $origin]
+  }
+  return [expr { $slack - $::env(FSU_SHIFT_BUFFER_PS) * ($used + 1) - $::env(FSU_SHIFT_SETUP_KEEP_PS) }]
+}
+set ::func_slack $func_slack
+# the script runs at global level: a plain name here is the same variable
+set ::origin [dict create]
+set ::used [dict create]
 set touched {}
 set moved {}
 set hold_buffers 0
+set unpaid [dict create]
+set upstream 0
 for { set pass 1 } { $pass <= 8 } { incr pass } {
   set short {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO_HOLD_MARGIN) \
@@ -44,11 +91,58 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     lappend short [get_full_name [get_property $path_end endpoint]]
   }
   set added 0
+  set chosen [dict create]
   foreach name [lsort -unique $short] {
-    set pin [get_pins -quiet $name]
-    if { $pin == "" } {
+    set endpoint [get_pins -quiet $name]
+    if { $endpoint == "" } {
       continue
     }
+    # the short path's cell inputs from the endpoint back to its start
+    set path_ends [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
+    if { [llength $path_ends] == 0 } {
+      continue
+    }
+    set candidates {}
+    foreach point [lreverse [get_property [lindex $path_ends 0] points]] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "input" || [get_property $pin is_port]
+           || [get_property $pin is_register_clock] } {
+        continue
+      }
+      lappend candidates [get_full_name $pin]
+    }
+    # a pin that another endpoint's buffer takes in this pass is left for the
+    # next pass to judge again
+    set target ""
+    set shared 0
+    foreach candidate $candidates {
+      if { [dict exists $chosen $candidate] } {
+        set shared 1
+        break
+      }
+      if { [budget_left $candidate] >= 0 } {
+        set target $candidate
+        break
+      }
+    }
+    if { $shared } {
+      continue
+    }
+    if { $target == "" } {
+      if { ![dict exists $unpaid $name] } {
+        utl::warn FLW 976 "$name: no pin on its short path has the functional setup slack for a hold buffer"
+      }
+      dict set unpaid $name 1
+      continue
+    }
+    if { $target != $name } {
+      incr upstream
+      utl::info FLW 969 [format "%s: hold buffer ahead of %s (functional setup slack %.1f ps, %d before)" \
+        $name $target [expr { [dict exists $::func_slack [origin_of $target]] ? [dict get $::func_slack [origin_of $target]] : $::env(FSU_SLACK_LIST_PS) }] \
+        [expr { [dict exists $::used [origin_of $target]] ? [dict get $::used [origin_of $target]] : 0 }]]
+    }
+    dict set chosen $target 1
+    set pin [get_pins $target]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
@@ -62,6 +156,9 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     [$buffer getFirstOutput] connect $hold_net
     $iterm disconnect
     $iterm connect $hold_net
+    set root [origin_of $target]
+    dict set ::origin eco_shift_hold_$hold_buffers/A $root
+    dict incr ::used $root
     lappend touched [$net getName] [$hold_net getName]
     lappend moved $buffer
     incr hold_buffers
@@ -72,6 +169,7 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     break
   }
 }
+utl::info FLW 977 "$hold_buffers shift hold buffers, $upstream of them ahead of the endpoint; [dict size $unpaid] endpoints left short for want of setup slack"
 
 # only the new buffers move, with two free sites on each side
 set locked {}
