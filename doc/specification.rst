@@ -560,7 +560,7 @@ the spine, before global routing and again after the repairs that follow it, sin
 their buffers on the straight path. The buffers join the supply nets before they are held from repair.
 
 A net that the flow's constraints hold constant is left alone by repair, but sign-off limits its slew in
-every mode. Before global routing, each such net longer than 60 um gets a buffer every 60 um from its driver
+every mode. Before global routing, each such net longer than 90 um gets a buffer every 60 um from its driver
 towards its loads, along an L-shaped path clear of the slices or else through the spine. The one such net is
 the scan mode select net, 233 um from the TAP in the spine to the clock mux in the east strip.
 

@@ -180,7 +180,7 @@ utl::info FLW 940 "[llength $connections] connections cross a slice: $count buff
 # repair leaves a net alone whose driver the SDC holds at a constant, but
 # sign-off limits its slew in every mode: in t9 the scan_mode select net ran
 # 233 um from the TAP in the spine to the clock mux in the east strip behind an
-# INVx1 (460 ps at SS). Each such net longer than corridor_step gets a buffer
+# INVx1 (460 ps at SS). Each such net longer than one and a half corridor_steps gets a buffer
 # chain from its driver towards its loads' centre, along an L-shaped path that
 # stays clear of the slices or else along the spine; the last buffer drives the
 # loads
@@ -220,8 +220,20 @@ foreach net [$block getNets] {
   if { $pin == "" || [sta::pin_sim_logic_value $pin] ni {0 1} } {
     continue
   }
+  # the chains' own nets come out of legalization a little over the step, and
+  # their buffers are held from edits: only nets of half a step more count
   set box [$net getTermBBox]
-  if { ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu <= $::corridor_step } {
+  if { ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu <= 1.5 * $::corridor_step } {
+    continue
+  }
+  set held 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] isDoNotTouch] } {
+      set held 1
+    }
+  }
+  if { $held } {
+    utl::warn FLW 945 "constant net [$net getName] is [format %.1f [expr { ([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu }]] um long and meets a cell held from edits"
     continue
   }
   lassign [pin_center $driver] x1 y1
@@ -275,7 +287,7 @@ foreach net [$block getNets] {
   utl::info FLW 943 [format "constant net %s: %d buffers from %s (%.1f, %.1f) to %d loads about (%.1f, %.1f)" \
     [$net getName] [llength $points] [[$driver getInst] getName] $x1 $y1 [llength $loads] $x2 $y2]
 }
-utl::info FLW 944 "$constant_nets constant nets longer than $::corridor_step um: $constant_buffers buffers"
+utl::info FLW 944 "$constant_nets constant nets longer than [expr { 1.5 * $::corridor_step }] um: $constant_buffers buffers"
 if { [info exists ::env(FSU_CORRIDOR_DRY)] } {
   foreach connection $connections {
     lassign $connection net driver sink point
