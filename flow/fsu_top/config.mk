@@ -95,6 +95,11 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 export FSU_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export FSU_ECO_HOLD_MARGIN = 8
+# the ECO speeds up every net whose edge at SS passes this on the extraction
+# that it reads, ahead of a new routing that adds capacitance (sign-off's limit
+# is 320 ps); drivers that are neither buffers nor inverters get this buffer
+export FSU_ECO_SLEW_PS  = 260
+export FSU_SLEW_BUFFER  = BUFx4_ASAP7_75t_L
 # port registers further than this from the core registers' mean clock arrival
 # move to a nearer leaf in the ECO (sign-off's limit is 5% of the period, 47.2 ps).
 # At 40 ps t9 moved 53 registers that were 40.0 to 42.3 ps late, inside the

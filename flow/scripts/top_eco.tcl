@@ -195,11 +195,9 @@ foreach bterm [$block getBTerms] {
   }
   incr port_buffers
 }
-utl::info FLW 978 "$port_buffers port buffers added"
+utl::info FLW 1010 "$port_buffers port buffers added"
 
-# slow edges
-# buffers whose output edge at the slow corner comes within 10% of the 320 ps
-# limit on their long wires take the next drive strength
+# timing on the extracted wires of the routed database
 set_propagated_clock [all_clocks]
 # read for each corner: read once, the fast corner's hold came out several
 # picoseconds off
@@ -350,23 +348,118 @@ dict for {name cell} $port_cells {
 }
 utl::info FLW 990 [format "port registers: %d of %d further than %s ps from the mean clock arrival %.1f ps, %d moved" \
   $port_over [dict size $port_cells] $::env(FSU_PORT_SKEW_PS) $core_mean $port_moves]
-set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+# slow edges
+# every signal net whose edge at the slow corner, at its driver or at a cell
+# that it drives, passes FSU_ECO_SLEW_PS: a buffer or an inverter takes the
+# drive strength two steps up (three past the 320 ps limit), and any other
+# driver gets a buffer beside it that drives the net's loads, where its setup
+# slack allows. The routing after the
+# ECO is new and adds capacitance: in t10, with buffers alone taken up from
+# 288 ps, sign-off found 10 pins up to 350 ps at SS (slice_rst_n behind an
+# INVx2, u_mbist_ctrl/result[16] and u_return/out_data[148] behind their
+# flops), on nets whose capacitance had grown by 6 to 28% since the
+# extraction that the ECO reads. A slice's own pins are judged by the slice
+# and left out here
+set drive_steps [dict create \
+  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} \
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}]
+proc net_edge { net } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set slow_nets {}
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { $master == "NULL" || [$master isBlock] || ![$master isCore] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"
+         || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set sta_net [get_nets -quiet -of_objects [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if { $sta_net == "" } {
+      continue
+    }
+    set edge [net_edge $sta_net]
+    if { $edge > $::env(FSU_ECO_SLEW_PS) } {
+      lappend slow_nets [list $inst $iterm $net $edge]
+    }
+  }
+}
+set resized 0
+set split 0
+foreach item $slow_nets {
+  lassign $item inst iterm net edge
   set master [[$inst getMaster] getName]
-  if { ![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix] } {
-    continue
+  set steps [expr { $edge > 320 ? 3 : 2 }]
+  set bigger ""
+  if { [regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix] } {
+    set ladder [dict get $drive_steps $kind]
+    set index [lsearch -exact $ladder $kind$size]
+    foreach step [lrange $ladder [expr { $index + 1 }] end] {
+      set candidate [[ord::get_db] findMaster $step$suffix]
+      if { $candidate != "NULL" } {
+        set bigger $candidate
+        incr steps -1
+        if { $steps == 0 } {
+          break
+        }
+      }
+    }
   }
-  set index [lsearch -exact $sizes $size]
-  if { $index < 0 || $index == [llength $sizes] - 1 } {
-    continue
-  }
-  set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
-  if { $slew > 288 } {
-    set bigger [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]$suffix]
-    utl::info FLW 983 [format "%s %s to %s, output edge %.0f ps" [$inst getName] $master [$bigger getName] $slew]
+  if { $bigger != "" } {
+    utl::info FLW 983 [format "%s %s to %s, edge %.0f ps" [$inst getName] $master [$bigger getName] $edge]
     $inst swapMaster $bigger
     lappend ::moved $inst
+    incr resized
+    continue
   }
+  # the driver's loads move to a buffer beside it
+  set output [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  set slack [get_property $output slack_max]
+  if { [string is double -strict $slack] && $slack < 30 } {
+    utl::warn FLW 1013 [format "%s/%s: edge %.0f ps, but %.1f ps of setup slack is too little for a buffer" \
+      [$inst getName] [[$iterm getMTerm] getName] $edge $slack]
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FSU_SLEW_BUFFER)] eco_slew_$split]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set load_net [odb::dbNet_create $block eco_slew_net_$split]
+  foreach load [$net getITerms] {
+    if { $load != $iterm } {
+      $load disconnect
+      $load connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer getFirstOutput] connect $load_net
+  lappend ::moved $buffer
+  lappend ::touched $net $load_net
+  utl::info FLW 1011 [format "%s/%s (%s): its %s loads behind %s, edge %.0f ps" [$inst getName] [[$iterm getMTerm] getName] \
+    $master [expr { [llength [$load_net getITerms]] - 1 }] [$buffer getName] $edge]
+  incr split
+}
+utl::info FLW 1012 "[llength $slow_nets] nets with an edge over $::env(FSU_ECO_SLEW_PS) ps: $resized drivers resized, $split buffered"
+# a trial stops here, with nothing written
+if { [info exists ::env(FSU_ECO_DRY)] } {
+  exit 0
 }
 
 # hold

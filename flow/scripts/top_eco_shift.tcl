@@ -43,12 +43,12 @@ foreach line [split [read $stream] "\n"] {
     continue
   }
   if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
-    utl::error FLW 974 "unparsed line in 6_eco_func_slack.txt: $line"
+    utl::error FLW 1005 "unparsed line in 6_eco_func_slack.txt: $line"
   }
   dict set func_slack [lindex $line 0] [lindex $line 1]
 }
 close $stream
-utl::info FLW 975 "[dict size $func_slack] pins with less than $::env(FSU_SLACK_LIST_PS) ps of functional setup slack"
+utl::info FLW 1006 "[dict size $func_slack] pins with less than $::env(FSU_SLACK_LIST_PS) ps of functional setup slack"
 
 # a hold buffer goes in front of the pin nearest the endpoint on the short
 # path whose functional setup slack pays for it: each buffer is taken to cost
@@ -130,14 +130,14 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     }
     if { $target == "" } {
       if { ![dict exists $unpaid $name] } {
-        utl::warn FLW 976 "$name: no pin on its short path has the functional setup slack for a hold buffer"
+        utl::warn FLW 1007 "$name: no pin on its short path has the functional setup slack for a hold buffer"
       }
       dict set unpaid $name 1
       continue
     }
     if { $target != $name } {
       incr upstream
-      utl::info FLW 969 [format "%s: hold buffer ahead of %s (functional setup slack %.1f ps, %d before)" \
+      utl::info FLW 1009 [format "%s: hold buffer ahead of %s (functional setup slack %.1f ps, %d before)" \
         $name $target [expr { [dict exists $::func_slack [origin_of $target]] ? [dict get $::func_slack [origin_of $target]] : $::env(FSU_SLACK_LIST_PS) }] \
         [expr { [dict exists $::used [origin_of $target]] ? [dict get $::used [origin_of $target]] : 0 }]]
     }
@@ -169,7 +169,7 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     break
   }
 }
-utl::info FLW 977 "$hold_buffers shift hold buffers, $upstream of them ahead of the endpoint; [dict size $unpaid] endpoints left short for want of setup slack"
+utl::info FLW 1008 "$hold_buffers shift hold buffers, $upstream of them ahead of the endpoint; [dict size $unpaid] endpoints left short for want of setup slack"
 
 # only the new buffers move, with two free sites on each side
 set locked {}

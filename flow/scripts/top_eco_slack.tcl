@@ -17,7 +17,7 @@ if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
 }
 source $::env(LAYER_PARASITICS_FILE)
 if { [llength [sta::get_scenes]] != 1 } {
-  utl::error FLW 970 "the slack list is written with one corner loaded, not [llength [sta::get_scenes]]"
+  utl::error FLW 1001 "the slack list is written with one corner loaded, not [llength [sta::get_scenes]]"
 }
 foreach corner [sta::get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet $name]
     if { $pin == "" } {
-      utl::error FLW 971 "the timer has no pin $name"
+      utl::error FLW 1002 "the timer has no pin $name"
     }
     incr pins
     set slack [get_property $pin slack_max]
@@ -56,6 +56,6 @@ foreach inst [$block getInsts] {
 }
 close $stream
 if { $pins == 0 } {
-  utl::error FLW 972 "no cell inputs found"
+  utl::error FLW 1003 "no cell inputs found"
 }
-utl::info FLW 973 "$listed of $pins cell inputs have less than $limit ps of functional setup slack"
+utl::info FLW 1004 "$listed of $pins cell inputs have less than $limit ps of functional setup slack"
