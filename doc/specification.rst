@@ -568,6 +568,12 @@ Every port meets a buffer before any logic. The flow buffers the ports before th
 so the top's ECO adds a buffer at each input port whose net reaches anything other than a buffer, and beside
 the driver of each output port that a buffer does not drive.
 
+The top's ECO routes the whole level again on its guides, which adds capacitance to some nets (6 to 28% on
+the nets that t10's sign-off found over the 320 ps slew limit). The ECO therefore speeds up every signal net
+whose edge at SS passes 260 ps on the extraction that it reads, at its driver or at a cell that it drives: a
+buffer or an inverter takes the drive strength two steps up (three past 320 ps), and any other driver gets a
+buffer beside it for its loads where its setup slack is at least 30 ps.
+
 Each register on a port path that the ECO finds more than 45 ps from the core registers' mean clock arrival
 on the extracted tree moves to the leaf within 30 um whose registers arrive nearest the mean, four at most
 to a leaf, so that port budgets, which count from that mean, hold for every port register. Sign-off's limit

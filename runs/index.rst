@@ -32,6 +32,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top on s4b/s5b views (t8)   GDS, ECO         -27.2     --        -109.7 0         lost      0       func and mbist pass, shift fails; deck has the lost patches (sign-off)
    slice ECO, patches kept     GDS, ECO         +3.5      0         +8.0   0         0         0       SIGNOFF PASS (s5d, sign-off)
    top from the tree (t9)      GDS, ECO         -62.6     --        -9.4   0         0         0       loops at scan_out[0:1], select net slew (sign-off)
+   top from global route (t10) GDS, ECO         +3.1      0         +3.8   0         0         0       only electrical fails: 10 pins to 350 ps slew after the ECO's routing (sign-off)
+   t10's ECO with slew (t10b)  GDS, ECO         +1.4      0         +5.8   0         0         0       SIGNOFF PASS (t10b, sign-off)
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -51,6 +53,7 @@ Records:
 * ``third_pass.rst``: the outline held, the top pins moved, the ECO routing rounds and the whole sign-off of s4b and t7
 * ``fourth_pass.rst``: the open items of the third pass at their causes, s5b and t8 and their whole sign-off
 * ``fifth_pass.rst``: patches kept, the scan clock, corridor buffers and port skew; s5d signed off, t9's whole sign-off
+* ``sixth_pass.rst``: t9's faults at their causes (corridor port names, constant nets, the shift session's slack, port buffers, slew after the ECO); t10 and t10b
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results
