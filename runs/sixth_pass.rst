@@ -217,6 +217,18 @@ power 266.97 mW, ``ir`` passes. The project's own checks on t10b's netlists:
    shift  slow       114.5          0.0      0       21.0          0.0      0
    shift  fast       417.0          0.0      0        5.9          0.0      0
 
+The target checks on the same runs (``scripts/check_targets.py``) and the floorplan check of t10b
+(``scripts/check_floorplan.py``):
+
+.. code-block:: text
+
+   PASS  mbist/cycles: longest run 10520 core cycles in run.test=reset_mbist.log, limit 20000
+   PASS  ir/total: 1.25 x (0.319 + 1.565) = 2.355% of the supply, limit 3%
+   PASS  ir/total: 1 x (0.306 + 1.564) = 1.871% of the supply, limit 3%        (MBIST loads)
+   PASS  chains/balance: lengths 477 478 478 478 480 480 482 478, longest 0.7% over the mean (at most 5%)
+   PASS  slvt: 66 of 25381 cells, 0.3% (at most 28%)
+   fsu_top: 19 passed, 0 failed
+
 Both levels now give SIGNOFF PASS on their current layouts, and ``signoff/pending`` is empty. Those layouts
 come from working runs at several commits (t8's placement, t9's clock tree, t10's route, t10b's ECO), not
 from one ``make signoff`` on a clean checkout; the release run is still to be made. ``runs/fsu_top_final.png``
