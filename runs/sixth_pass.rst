@@ -236,3 +236,58 @@ is t10b's routed top.
 
 What was not run: ``signoff run --release`` on either level, the deck's other windows, and the hand-off
 build (``make handoff``) on t10b.
+
+Rehearsal of the release's top (working run, not a result)
+-----------------------------------------------------------
+
+To see what one clean rebuild gives, the top was run from synthesis with the committed flow (commit
+``5a4fd6f``) in a scratch work folder, on slice s5d, at 8 threads (``build/flow-reh``, not kept). A run of the
+slice from synthesis beside it, at 6 threads, was stopped in its detailed route.
+
+* Slice: its synthesis, placement, clock tree and global route came out identical to s4b's, instance for
+  instance (same instance and net counts and the same hash of every instance's location), so the release's
+  slice should reproduce s4b's base up to the global route at least; whether its detailed route and ECO
+  reproduce s5d was not run.
+* Top: synthesis identical to t8's netlist, but the placement differs from t8's (27,448 instances against
+  27,451), since the slice's timing views that placement reads are s5d's now. The clock tree stage's own
+  figures matched t9's to a picosecond (``clock balance 1: top registers 513.4 ps, slice registers 507.6 ps``;
+  mux at 431.5 ps). Global route: no overflow, setup +0.6 ps after repair. Detailed route: 0 violations.
+  The slack list read +22.3 ps of setup at SS before the ECO, and the shift session went from -61.3 to
+  +8.0 ps of hold (311 buffers, 37 ahead of the endpoint).
+* Its ECO found 193 of 1,239 port registers more than 45 ps from the mean clock arrival on the extracted tree
+  (45.1 to 73.8 ps, median 60.7; t10 had 2), moved 192 of them, and then could not close hold:
+
+  .. code-block:: text
+
+     [INFO FLW-0990] port registers: 193 of 1239 further than 45 ps from the mean clock arrival 465.0 ps, 192 moved
+     [INFO FLW-0986] hold pass 1: 184 endpoints short, 184 buffers
+     [INFO FLW-0986] hold pass 2: 144 endpoints short, 144 buffers
+     [INFO FLW-0986] hold pass 3: 123 endpoints short, 123 buffers
+     [INFO DRT-0199]   Number of violations = 0.
+     worst slack max -17.09
+     worst slack min -41.64
+
+The checks of sign-off that do not need the deck, on the rehearsal's top (``signoff run ... --only``, with
+``-D`` naming the scratch results; drc and the RTL-level checks left out):
+
+.. code-block:: text
+
+   FAIL  slack        55 of 63 items passed
+           fail setup/func/SS: -0.012671 ns (at least 0), fill_valid to u_fill_dist/ready_q$_SDFF_PN0_/D; 3 of 8636 endpoints miss
+           fail hold/func/FF: -0.041637 ns (at least 0), u_out_queue/feat_data[175]$_DFFE_PP_/QN to u_out_queue/prefetch0[173]$_DFFE_PP_/SI; 53 of 8618 endpoints miss
+   FAIL  clocks       27 of 33 items passed
+           fail port_skew/func/SS/clk: 0.06575 ns (at most 0.04715), u_out_queue/feat_data[171]$_DFFE_PP_/CLK at 0.5066, mean 0.4408; 5 of 1082 port registers over
+   PASS  structure, design, crossings, equiv, parasitics, electrical, corners, grid, constrained, exceptions, gatesim, sdc, macros, rtl, power
+
+Sign-off's mean clock arrival at SS (440.8 ps) lies 24.2 ps below the ECO's (465.0 ps), so the two measures
+of a register's distance from the mean disagree: the ECO read 193 registers past 45 ps before its moves,
+and sign-off read 5 past 47.2 ps after them. How far the ECO's measure (latest arrival at each register's
+clock pin against the mean of the same over the core registers on ``clk``) differs from sign-off's was not
+worked out; in t10, where the ECO read 2 registers past 45 ps, sign-off's ``clocks`` passed.
+
+So the release's top, as the flow stands, would miss timing: on a placement other than t8's, the port
+registers' clock arrivals spread past sign-off's 47.2 ps, and the ECO's move to other leaves breaks hold
+that its three passes did not mend (123 endpoints still short). One likely cause, not shown: the passes
+time the moved clock pins on the extraction from before the move, which has no wire to them. The fix belongs before routing:
+balance the port registers in the clock tree stage (where the global route's repairs still see the moved
+clock pins), and keep the ECO's move for the few left near the limit. This was not run.

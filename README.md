@@ -97,6 +97,7 @@ runs/fifth_pass.rst, top t10b in runs/sixth_pass.rst). What is still open:
 |---|---|---|---|
 | release | both | release 1.0, one `make signoff` from a clean checkout, and `signoff run --release` not run | the signed-off layouts come from working runs at several commits; the clean rebuild takes about five hours |
 | setup margin | top | +1.4 ps at SS (t10b), +3.1 ps before the ECO's slew step | the step's buffers and larger drivers cost 1.7 ps on the worst path; a clean rebuild may land either side of zero |
+| release rehearsal | top | a top from synthesis with the committed flow (on slice s5d) ended its ECO at setup -17.1 ps and hold -41.6 ps; sign-off's `clocks` read 5 port registers up to 65.8 ps from the mean, `slack` hold -41.6 ps at FF | its placement differs from t8's, and the ECO read 193 port registers past 45 ps (t10: 2) and moved 192, which broke hold; the ECO's measure of a register's distance from the mean disagrees with sign-off's (means 465.0 and 440.8 ps). Balance the port registers in the clock tree stage and align the measure before the release run (runs/sixth_pass.rst) |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
 
