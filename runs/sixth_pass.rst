@@ -283,7 +283,9 @@ Sign-off's mean clock arrival at SS (440.8 ps) lies 24.2 ps below the ECO's (465
 of a register's distance from the mean disagree: the ECO read 193 registers past 45 ps before its moves,
 and sign-off read 5 past 47.2 ps after them. How far the ECO's measure (latest arrival at each register's
 clock pin against the mean of the same over the core registers on ``clk``) differs from sign-off's was not
-worked out; in t10, where the ECO read 2 registers past 45 ps, sign-off's ``clocks`` passed.
+worked out. The same gap stands in t10b: the ECO's mean 460.2 ps, sign-off's 437.2 ps (``port_skew/func/SS/clk
+0.035184 ns (at most 0.04715), u_fill_dist/entry1_data[115]$_DFFE_PP_/CLK at 0.402, mean 0.4372``), and
+there the ECO read 2 registers past 45 ps and sign-off's ``clocks`` passed.
 
 So the release's top, as the flow stands, would miss timing: on a placement other than t8's, the port
 registers' clock arrivals spread past sign-off's 47.2 ps, and the ECO's move to other leaves breaks hold
