@@ -279,6 +279,9 @@ The checks of sign-off that do not need the deck, on the rehearsal's top (``sign
            fail port_skew/func/SS/clk: 0.06575 ns (at most 0.04715), u_out_queue/feat_data[171]$_DFFE_PP_/CLK at 0.5066, mean 0.4408; 5 of 1082 port registers over
    PASS  structure, design, crossings, equiv, parasitics, electrical, corners, grid, constrained, exceptions, gatesim, sdc, macros, rtl, power
 
+On the same netlists the scan shift passes all 40 chains (3,903 cycles), and flat timing reads setup -19.7 ps at
+SS in func and mbist (3 endpoints) and hold -41.6 ps at FF in every mode (52 endpoints).
+
 Sign-off's mean clock arrival at SS (440.8 ps) lies 24.2 ps below the ECO's (465.0 ps), so the two measures
 of a register's distance from the mean disagree: the ECO read 193 registers past 45 ps before its moves,
 and sign-off read 5 past 47.2 ps after them. How far the ECO's measure (latest arrival at each register's
