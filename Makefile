@@ -44,22 +44,43 @@ HANDOFF = build/handoff
 SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 
-signoff: macro-views slice-abstract top-eco
-	signoff run signoff/fsu_slice.toml
-	signoff run signoff/fsu_top.toml
-	signoff run signoff/fsu_slice_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_slice_mbist
-	signoff run signoff/fsu_top_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_top_mbist
+# The layouts are built first, one stage at a time (each stage runs on NUM_CORES threads); the
+# checks are then targets of their own that make runs SIGNOFF_JOBS at a time, since they
+# read the final databases and write to folders of their own. The top's sign-off waits for the
+# slice's, whose report its levels check reads.
+# SIGNOFF_FLAGS goes to the sign-off runs of both levels: the release is
+# make signoff SIGNOFF_FLAGS='--release --record'
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = signoff-slice signoff-slice-mbist signoff-top signoff-top-mbist \
+  floorplan-final flat-sta scan-shift gl-mbist
+.PHONY: $(SIGNOFF_CHECKS) signoff-layouts
+
+signoff:
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)
 	$(PYTHON) scripts/check_targets.py mbist build/signoff/fsu_top/bench
 	$(PYTHON) scripts/check_targets.py ir build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
 	$(PYTHON) scripts/check_targets.py ir --factor 1 $(SIGNOFF_OUT)/fsu_slice_mbist/report.json $(SIGNOFF_OUT)/fsu_top_mbist/report.json
+
+signoff-layouts: macro-views slice-abstract top-eco
+
+signoff-slice: signoff-layouts
+	signoff run signoff/fsu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top: signoff-slice
+	signoff run signoff/fsu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-slice-mbist: signoff-layouts
+	signoff run signoff/fsu_slice_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_slice_mbist
+
+signoff-top-mbist: signoff-layouts
+	signoff run signoff/fsu_top_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_top_mbist
+
+floorplan-final: signoff-layouts
 	openroad -exit -no_init -python scripts/check_floorplan.py $(SLICE_FINAL)
 	openroad -exit -no_init -python scripts/check_floorplan.py $(TOP_FINAL)
-	bash scripts/flat_sta.sh SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS)
-	sh scripts/scan_shift.sh $(HANDOFF)/fsu_slice/scan_chains.txt $(SLICE_FINAL)
-	sh scripts/scan_shift.sh $(HANDOFF)/fsu_top/scan_chains.txt $(SLICE_FINAL) $(TOP_FINAL)
-	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL)
-	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) fault $(GL_MBIST_FAULT)
-	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) port reg
 
 # shift through every chain of the final netlists; the chain lengths go to the hand-off
 scan-shift: slice-abstract top-eco
@@ -77,7 +98,7 @@ gl-mbist: slice-abstract top-eco
 	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) port reg
 
 # timing of the top with its four slices flattened in, every mode and corner
-flat-sta: top-eco
+flat-sta: slice-abstract top-eco
 	bash scripts/flat_sta.sh SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS)
 
 # hand-off views for chip integration, from the released databases as they stand

@@ -574,11 +574,17 @@ whose edge at SS passes 260 ps on the extraction that it reads, at its driver or
 buffer or an inverter takes the drive strength two steps up (three past 320 ps), and any other driver gets a
 buffer beside it for its loads where its setup slack is at least 30 ps.
 
-Each register on a port path that the ECO finds more than 45 ps from the core registers' mean clock arrival
-on the extracted tree moves to the leaf within 30 um whose registers arrive nearest the mean, four at most
-to a leaf, so that port budgets, which count from that mean, hold for every port register. Sign-off's limit
-is 47.2 ps. At a threshold of 40 ps, t9 moved 53 registers that were 40.0 to 42.3 ps late, and one move broke
-hold by 9.4 ps (``runs/fifth_pass.rst``).
+Port budgets count from the mean clock arrival, and sign-off holds each register on a port path within 5%
+of the period of it (47.2 ps). A register's arrival is read as sign-off reads it: the mean of its late and
+its early arrival at SS, the mean as the sign-off SDC library gives it (``mean_clock_arrival``). The top's
+clock tree stage (``flow/scripts/top_cts_post.tcl``, after the steps it shares with the slice) moves each
+port register further than 38 ps from the mean on the tree's estimated wires to the leaf within 30 um whose
+registers arrive nearest the mean, four at most to a leaf, before the timing repair after the tree. The ECO
+moves, in the same way, each that the routed and extracted tree puts further than 45 ps from the mean. In the
+release rehearsal 97 of 1,239 port registers were further than 45 ps from the mean on the routed tree, all
+late, at the far ends of heavily loaded leaves (``runs/seventh_pass.rst``). The ECO's former measure (the
+late arrival with two corners loaded, against the top registers' own mean) read 23 to 24 ps above
+sign-off's, and in that rehearsal moved 192 registers towards the wrong mean.
 
 The clock enters on the south edge at the channel, and its root is at the spine's centre. The four slice
 ``clk`` pins lie at the same place on each spine edge, so the top's tree reaches them with equal delay, and

@@ -78,7 +78,7 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
 # against their insertion delay, port budgets and repair after it
 export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 export PRE_CTS_TCL      = flow/scripts/cts_pre.tcl
-export POST_CTS_TCL     = flow/scripts/cts_post.tcl
+export POST_CTS_TCL     = flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FSU_FLOW_SDC     = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
@@ -100,12 +100,17 @@ export FSU_ECO_HOLD_MARGIN = 8
 # is 320 ps); drivers that are neither buffers nor inverters get this buffer
 export FSU_ECO_SLEW_PS  = 260
 export FSU_SLEW_BUFFER  = BUFx4_ASAP7_75t_L
-# port registers further than this from the core registers' mean clock arrival
-# move to a nearer leaf in the ECO (sign-off's limit is 5% of the period, 47.2 ps).
-# At 40 ps t9 moved 53 registers that were 40.0 to 42.3 ps late, inside the
-# limit, and one of the moves broke hold by 9.4 ps; only registers near the
-# limit move now
+# port registers further than this from the mean clock arrival, as sign-off
+# reads it, move to a nearer leaf in the ECO (sign-off's limit is 5% of the
+# period, 47.2 ps). In t9, at 40 ps by the ECO's former measure (the late
+# arrival against the top registers' own mean, which read 23 to 24 ps above
+# sign-off's), 53 registers moved and one of the moves broke hold by 9.4 ps
 export FSU_PORT_SKEW_PS = 45
+# the clock tree stage moves port registers further than this from the mean on
+# the tree's estimated wires, the ECO those that routing takes past
+# FSU_PORT_SKEW_PS; both move a register to a leaf within FSU_PORT_LEAF_UM
+export FSU_CTS_PORT_SKEW_PS = 38
+export FSU_PORT_LEAF_UM = 30
 # hold in scan shift is repaired in a session of its own, with this SDC alone
 export FSU_SHIFT_SDC    = constraints/fsu_top.shift.sdc
 # and puts no hold buffer where the functional setup slack at SS does not pay

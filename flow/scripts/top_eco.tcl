@@ -212,142 +212,48 @@ set ::clock_tree_built 1
 read_sdc $::env(FSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# port registers near the mean clock arrival
-# sign-off holds the registers on port paths within 5% of the period of the
-# core registers' mean clock arrival (47.2 ps); t8 had 14 of 1,082 up to
-# 57.3 ps late, at the far ends of their branches. Each port register further
-# than FSU_PORT_SKEW_PS from the mean on the extracted tree moves to the leaf
-# within 30 um whose registers arrive nearest the mean; a leaf takes at most
-# four, so that its own registers stay where they are.
+# port registers near the mean clock arrival (port_registers.tcl)
+# the clock tree stage has moved those further than FSU_CTS_PORT_SKEW_PS on
+# the estimated wires; here those that routing took past FSU_PORT_SKEW_PS move.
+# The arrivals and their mean come from the slow-corner session
+# (top_eco_slack.tcl), where each is the mean of the late and the early
+# arrival as sign-off reads it
+set ::arrivals [dict create]
+set stream [open $::env(RESULTS_DIR)/6_eco_clock_arrival.txt]
+set core_mean ""
+while { [gets $stream line] >= 0 } {
+  if { [string match "#*" $line] } {
+    continue
+  }
+  set space [string last " " $line]
+  set name [string range $line 0 [expr { $space - 1 }]]
+  set value [string range $line [expr { $space + 1 }] end]
+  if { $space <= 0 || ![string is double -strict $value] } {
+    utl::error FLW 1018 "unparsed line in 6_eco_clock_arrival.txt: $line"
+  }
+  if { $name == "mean" } {
+    set core_mean $value
+  } else {
+    dict set ::arrivals $name $value
+  }
+}
+close $stream
+if { $core_mean == "" || [dict size $::arrivals] == 0 } {
+  utl::error FLW 1018 "6_eco_clock_arrival.txt has no mean or no registers"
+}
 proc clock_arrival { pin } {
-  return [get_property $pin arrival_max_rise]
+  set name [get_full_name $pin]
+  if { ![dict exists $::arrivals $name] } {
+    utl::error FLW 1019 "no clock arrival listed for $name"
+  }
+  return [dict get $::arrivals $name]
 }
-proc clock_names { pin } {
-  set names {}
-  foreach clock [get_property $pin clocks] {
-    lappend names [get_name $clock]
-  }
-  return $names
+utl::info FLW 1014 [format "mean clock arrival of %s at the slow corner: %.1f ps (%d registers listed)" \
+  $::env(FSU_BALANCE_CLOCK) $core_mean [dict size $::arrivals]]
+source [file dirname [info script]]/port_registers.tcl
+foreach move [move_port_registers $::env(FSU_PORT_SKEW_PS) $core_mean $::env(FSU_PORT_LEAF_UM)] {
+  lappend ::touched {*}[lrange $move 1 2]
 }
-set core_total 0.0
-set core_count 0
-foreach pin [all_registers -clock_pins -clock [get_clocks $::env(FSU_BALANCE_CLOCK)]] {
-  if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
-    continue
-  }
-  set core_total [expr { $core_total + [clock_arrival $pin] }]
-  incr core_count
-}
-set core_mean [expr { $core_total / $core_count }]
-# the registers that the input ports reach and that reach the output ports,
-# from the paths that the timer finds (setup paths, every endpoint)
-set port_pins {}
-foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend port_pins [get_property $path_end endpoint]
-}
-foreach path_end [find_timing_paths -path_delay max -to [all_outputs] \
-    -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-  lappend port_pins [get_property $path_end startpoint]
-}
-# the timer's cells: the database's names keep the netlist's escapes
-set port_cells [dict create]
-foreach pin $port_pins {
-  # ports among the start and end points have no cell
-  if { [catch { get_cells -quiet -of_objects $pin } cell] || [llength $cell] != 1 } {
-    continue
-  }
-  dict set port_cells [get_full_name $cell] $cell
-}
-proc clock_pin_of { cell } {
-  foreach pin [get_pins -of_objects $cell] {
-    if { [get_property $pin lib_pin_name] == "CLK" } {
-      return $pin
-    }
-  }
-  return ""
-}
-# leaves of the core tree: nets of tree buffers that drive registers, with
-# their registers' mean arrival
-set leaves {}
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf* [$inst getName]] } {
-    continue
-  }
-  set output [get_pins -quiet "[$inst getName]/Y"]
-  if { $output == "" } {
-    continue
-  }
-  set net [get_nets -of_objects $output]
-  set total 0.0
-  set count 0
-  foreach load [get_pins -of_objects $net] {
-    if { [get_property $load direction] != "input" || [get_property $load lib_pin_name] != "CLK" } {
-      continue
-    }
-    if { [[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock] } {
-      continue
-    }
-    if { [lsearch -exact [clock_names $load] $::env(FSU_BALANCE_CLOCK)] < 0 } {
-      set count 0
-      break
-    }
-    set total [expr { $total + [clock_arrival $load] }]
-    incr count
-  }
-  if { $count > 0 } {
-    lassign [$inst getLocation] x y
-    lappend leaves [list [sta::sta_to_db_net $net] [expr { $total / $count }] $x $y]
-  }
-}
-set port_moves 0
-set port_over 0
-set leaf_moves [dict create]
-dict for {name cell} $port_cells {
-  set inst [sta::sta_to_db_inst $cell]
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set pin [clock_pin_of $cell]
-  if { $pin == "" || [lsearch -exact [clock_names $pin] $::env(FSU_BALANCE_CLOCK)] < 0 } {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set offset [expr { [clock_arrival $pin] - $core_mean }]
-  if { abs($offset) <= $::env(FSU_PORT_SKEW_PS) } {
-    continue
-  }
-  incr port_over
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net arrival leaf_x leaf_y
-    set distance [expr { (abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0 }]
-    if { $distance > 30.0 || $net == [$iterm getNet]
-         || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 4) } {
-      continue
-    }
-    set score [expr { abs($arrival - $core_mean) + 0.5 * $distance }]
-    if { $best == "" || $score < $best_score } {
-      set best $net
-      set best_score $score
-      set best_arrival $arrival
-    }
-  }
-  if { $best == "" || abs($best_arrival - $core_mean) >= abs($offset) } {
-    utl::warn FLW 979 [format "%s: %.1f ps from the mean clock arrival, and no leaf within 30 um is nearer" $name $offset]
-    continue
-  }
-  lappend ::touched [$iterm getNet] $best
-  dict incr leaf_moves $best
-  $iterm disconnect
-  $iterm connect $best
-  incr port_moves
-  utl::info FLW 989 [format "%s: %.1f ps from the mean clock arrival, moved to %s (its registers %.1f ps from it)" \
-    $name $offset [$best getName] [expr { $best_arrival - $core_mean }]]
-}
-utl::info FLW 990 [format "port registers: %d of %d further than %s ps from the mean clock arrival %.1f ps, %d moved" \
-  $port_over [dict size $port_cells] $::env(FSU_PORT_SKEW_PS) $core_mean $port_moves]
 # slow edges
 # every signal net whose edge at the slow corner, at its driver or at a cell
 # that it drives, passes FSU_ECO_SLEW_PS: a buffer or an inverter takes the
