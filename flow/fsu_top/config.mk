@@ -95,6 +95,8 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 export FSU_PORT_BUFFER  = BUFx2_ASAP7_75t_L
 export FSU_ECO_HOLD_MARGIN = 8
+# passes of the ECO's hold step, each one buffer in front of every endpoint still short
+export FSU_ECO_HOLD_PASSES = 6
 # the ECO speeds up every net whose edge at SS passes this on the extraction
 # that it reads, ahead of a new routing that adds capacitance (sign-off's limit
 # is 320 ps); drivers that are neither buffers nor inverters get this buffer
@@ -111,6 +113,9 @@ export FSU_PORT_SKEW_PS = 45
 # FSU_PORT_SKEW_PS; both move a register to a leaf within FSU_PORT_LEAF_UM
 export FSU_CTS_PORT_SKEW_PS = 38
 export FSU_PORT_LEAF_UM = 30
+# the ECO moves a port register to the leaf within this of the mean that
+# arrives nearest the register, so that its clock moves no further than it must
+export FSU_PORT_TARGET_PS = 30
 # hold in scan shift is repaired in a session of its own, with this SDC alone
 export FSU_SHIFT_SDC    = constraints/fsu_top.shift.sdc
 # and puts no hold buffer where the functional setup slack at SS does not pay

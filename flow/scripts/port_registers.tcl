@@ -5,7 +5,12 @@
 # mean clock arrival (47.2 ps at 943 ps). Each port register on
 # FSU_BALANCE_CLOCK further than max_offset from the mean moves to the leaf of
 # the tree within leaf_um whose registers arrive nearest the mean; a leaf takes
-# at most four, so that its own registers stay where they are. The caller
+# at most four, so that its own registers stay where they are. With a target
+# above zero, the register moves instead to the leaf within target of the mean
+# whose registers arrive nearest the register itself, so that its clock moves
+# no further than it must: in the release rehearsal's ECO, u_fill_dist/
+# entry0_addr[13] moved from 46.7 ps late to a leaf 2.9 ps late, and its path
+# to u_fill_dist/slice_fill_addr[13] then missed hold at FF by 7.2 ps. The caller
 # defines clock_arrival { pin }, the pin's arrival in ps as sign-off reads it
 # (the mean of the late and the early arrival at the slow corner), and gives
 # the mean; the port paths are the setup paths that the timer finds from the
@@ -29,7 +34,7 @@ proc clock_pin_of { cell } {
   return ""
 }
 
-proc move_port_registers { max_offset mean leaf_um } {
+proc move_port_registers { max_offset mean leaf_um { target 0 } } {
   set block [ord::get_db_block]
   # the registers that the input ports reach and that reach the output ports
   set port_pins {}
@@ -117,7 +122,14 @@ proc move_port_registers { max_offset mean leaf_um } {
            || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 4) } {
         continue
       }
-      set score [expr { abs($arrival - $mean) + 0.5 * $distance }]
+      if { $target > 0 } {
+        if { abs($arrival - $mean) > $target } {
+          continue
+        }
+        set score [expr { abs($arrival - $mean - $offset) + 0.5 * $distance }]
+      } else {
+        set score [expr { abs($arrival - $mean) + 0.5 * $distance }]
+      }
       if { $best == "" || $score < $best_score } {
         set best $net
         set best_score $score

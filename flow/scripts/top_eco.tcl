@@ -251,7 +251,7 @@ proc clock_arrival { pin } {
 utl::info FLW 1014 [format "mean clock arrival of %s at the slow corner: %.1f ps (%d registers listed)" \
   $::env(FSU_BALANCE_CLOCK) $core_mean [dict size $::arrivals]]
 source [file dirname [info script]]/port_registers.tcl
-foreach move [move_port_registers $::env(FSU_PORT_SKEW_PS) $core_mean $::env(FSU_PORT_LEAF_UM)] {
+foreach move [move_port_registers $::env(FSU_PORT_SKEW_PS) $core_mean $::env(FSU_PORT_LEAF_UM) $::env(FSU_PORT_TARGET_PS)] {
   lappend ::touched {*}[lrange $move 1 2]
 }
 # slow edges
@@ -370,11 +370,12 @@ if { [info exists ::env(FSU_ECO_DRY)] } {
 
 # hold
 # endpoints that the extracted wires leave short of the margin at either
-# corner get a buffer in front of them, in up to three passes for those
-# that one buffer leaves short; the endpoints are listed first, because an
-# edit frees the paths
+# corner get a buffer in front of them, in up to FSU_ECO_HOLD_PASSES passes
+# for those that one buffer leaves short; the endpoints are listed first,
+# because an edit frees the paths. Three passes left 11 endpoints short in the
+# release rehearsal, behind port registers that the ECO had moved 44 ps earlier
 set hold_buffers 0
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+for { set pass 1 } { $pass <= $::env(FSU_ECO_HOLD_PASSES) } { incr pass } {
   set short {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO_HOLD_MARGIN) \
       -group_path_count 2000 -endpoint_path_count 1] {
