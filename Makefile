@@ -44,47 +44,51 @@ HANDOFF = build/handoff
 SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 
-# The layouts are built first, one stage at a time (each stage runs on NUM_CORES threads); the
-# checks are then targets of their own that make runs SIGNOFF_JOBS at a time, since they
-# read the final databases and write to folders of their own. The top's sign-off waits for the
-# slice's, whose report its levels check reads.
+# The checks are targets of their own, which make runs SIGNOFF_JOBS at a time: the slice's
+# start when the slice's views are built, while the top is still being laid out, and the top's
+# when its ECO is done. Each writes to a folder of its own; the top's sign-off waits for the
+# slice's, whose report its levels check reads. Each ORFS call runs its steps one at a time.
 # SIGNOFF_FLAGS goes to the sign-off runs of both levels: the release is
 # make signoff SIGNOFF_FLAGS='--release --record'
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = signoff-slice signoff-slice-mbist signoff-top signoff-top-mbist \
-  floorplan-final flat-sta scan-shift gl-mbist
-.PHONY: $(SIGNOFF_CHECKS) signoff-layouts
+  floorplan-final-slice floorplan-final-top flat-sta scan-shift-slice scan-shift-top gl-mbist
+.PHONY: $(SIGNOFF_CHECKS)
 
 signoff:
-	$(MAKE) --no-print-directory signoff-layouts
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_CHECKS)
 	$(PYTHON) scripts/check_targets.py mbist build/signoff/fsu_top/bench
 	$(PYTHON) scripts/check_targets.py ir build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
 	$(PYTHON) scripts/check_targets.py ir --factor 1 $(SIGNOFF_OUT)/fsu_slice_mbist/report.json $(SIGNOFF_OUT)/fsu_top_mbist/report.json
 
-signoff-layouts: macro-views slice-abstract top-eco
-
-signoff-slice: signoff-layouts
+signoff-slice: macro-views slice-abstract
 	signoff run signoff/fsu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice macro-views top-eco
 	signoff run signoff/fsu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-slice-mbist: signoff-layouts
+signoff-slice-mbist: macro-views slice-abstract
 	signoff run signoff/fsu_slice_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_slice_mbist
 
-signoff-top-mbist: signoff-layouts
+signoff-top-mbist: macro-views top-eco
 	signoff run signoff/fsu_top_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_top_mbist
 
-floorplan-final: signoff-layouts
+floorplan-final-slice: slice-abstract
 	openroad -exit -no_init -python scripts/check_floorplan.py $(SLICE_FINAL)
+
+floorplan-final-top: top-eco
 	openroad -exit -no_init -python scripts/check_floorplan.py $(TOP_FINAL)
 
 # shift through every chain of the final netlists; the chain lengths go to the hand-off
-scan-shift: slice-abstract top-eco
+.PHONY: scan-shift
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: slice-abstract
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_slice/scan_chains.txt $(SLICE_FINAL)
+
+scan-shift-top: slice-abstract top-eco
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_top/scan_chains.txt $(SLICE_FINAL) $(TOP_FINAL)
 
 # MBIST on the final netlists: started and read back through the TAP, again with one memory's

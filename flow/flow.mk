@@ -18,7 +18,9 @@ DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_* DLLx2_ASAP7_75t_* DLLx3_ASAP
 # synthesis maps to LVT alone, and repair brings in SLVT where it must
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# each ORFS call runs its steps one at a time (-j1), also under a make -j that
+# builds the two levels' stages and the checks side by side
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 SLICE = $(ORFS) DESIGN_CONFIG=flow/fsu_slice/config.mk WORK_HOME=$(WORK_ROOT)/slice
 TOP = $(ORFS) DESIGN_CONFIG=flow/fsu_top/config.mk WORK_HOME=$(WORK_ROOT)/top SLICE_DIR=$(SLICE_RESULTS)
