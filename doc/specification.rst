@@ -580,11 +580,13 @@ its early arrival at SS, the mean as the sign-off SDC library gives it (``mean_c
 clock tree stage (``flow/scripts/top_cts_post.tcl``, after the steps it shares with the slice) moves each
 port register further than 38 ps from the mean on the tree's estimated wires to the leaf within 30 um whose
 registers arrive nearest the mean, four at most to a leaf, before the timing repair after the tree. The ECO
-moves, in the same way, each that the routed and extracted tree puts further than 45 ps from the mean. In the
-release rehearsal 97 of 1,239 port registers were further than 45 ps from the mean on the routed tree, all
-late, at the far ends of heavily loaded leaves (``runs/seventh_pass.rst``). The ECO's former measure (the
-late arrival with two corners loaded, against the top registers' own mean) read 23 to 24 ps above
-sign-off's, and in that rehearsal moved 192 registers towards the wrong mean.
+moves each that the routed and extracted tree puts further than 45 ps from the mean to the leaf within 30 um
+and within 30 ps of the mean whose registers arrive nearest the register itself, so that its clock moves no
+further than it must, and then repairs hold with up to six passes of one buffer in front of each endpoint
+still short. Without the clock tree stage's moves, 97 of 1,239 port registers were further than 45 ps from
+the mean on a routed top, all late, at the far ends of heavily loaded leaves; with them, 19 were, and the
+ECO's moves cost 27 hold buffers (``runs/seventh_pass.rst``). The ECO's former measure (the late arrival
+with two corners loaded, against the top registers' own mean) read 23 to 24 ps above sign-off's.
 
 The clock enters on the south edge at the channel, and its root is at the spine's centre. The four slice
 ``clk`` pins lie at the same place on each spine edge, so the top's tree reaches them with equal delay, and

@@ -34,6 +34,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    top from the tree (t9)      GDS, ECO         -62.6     --        -9.4   0         0         0       loops at scan_out[0:1], select net slew (sign-off)
    top from global route (t10) GDS, ECO         +3.1      0         +3.8   0         0         0       only electrical fails: 10 pins to 350 ps slew after the ECO's routing (sign-off)
    t10's ECO with slew (t10b)  GDS, ECO         +1.4      0         +5.8   0         0         0       SIGNOFF PASS (t10b, sign-off)
+   top from synthesis (t11)    GDS, ECO         +21.9     0         -7.2   0         not run   0       port registers moved at the tree; hold at FF on 2 endpoints (sign-off, no deck)
+   t11's ECO again (t11b)      GDS, ECO         +25.1     0         +2.3   0         not run   0       23 of 23 classes run pass (sign-off, no deck)
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -54,6 +56,7 @@ Records:
 * ``fourth_pass.rst``: the open items of the third pass at their causes, s5b and t8 and their whole sign-off
 * ``fifth_pass.rst``: patches kept, the scan clock, corridor buffers and port skew; s5d signed off, t9's whole sign-off
 * ``sixth_pass.rst``: t9's faults at their causes (corridor port names, constant nets, the shift session's slack, port buffers, slew after the ECO); t10 and t10b
+* ``seventh_pass.rst``: the ECO's clock arrival measure aligned with sign-off's, port registers moved at the clock tree stage; t11, t11b and the release run
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results
