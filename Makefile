@@ -48,11 +48,11 @@ TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 # start when the slice's views are built, while the top is still being laid out, and the top's
 # when its ECO is done. Each writes to a folder of its own; the top's sign-off waits for the
 # slice's, whose report its levels check reads. Each ORFS call runs its steps one at a time.
-# SIGNOFF_FLAGS goes to the sign-off runs of both levels: the release is
-# make signoff SIGNOFF_FLAGS='--release --record'
+# SIGNOFF_SLICE_FLAGS and SIGNOFF_TOP_FLAGS go to each level's sign-off run (make release sets them)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CORES ?= 6
-SIGNOFF_FLAGS ?=
+SIGNOFF_SLICE_FLAGS ?=
+SIGNOFF_TOP_FLAGS ?=
 SIGNOFF_CHECKS = signoff-slice signoff-slice-mbist signoff-top signoff-top-mbist \
   floorplan-final-slice floorplan-final-top flat-sta scan-shift-slice scan-shift-top gl-mbist
 .PHONY: $(SIGNOFF_CHECKS)
@@ -64,16 +64,28 @@ signoff:
 	$(PYTHON) scripts/check_targets.py ir --factor 1 $(SIGNOFF_OUT)/fsu_slice_mbist/report.json $(SIGNOFF_OUT)/fsu_top_mbist/report.json
 
 signoff-slice: macro-views slice-abstract
-	signoff run signoff/fsu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/fsu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SLICE_FLAGS)
 
 signoff-top: signoff-slice macro-views top-eco
-	signoff run signoff/fsu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/fsu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_TOP_FLAGS)
 
 signoff-slice-mbist: macro-views slice-abstract
 	signoff run signoff/fsu_slice_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_slice_mbist
 
 signoff-top-mbist: macro-views top-eco
 	signoff run signoff/fsu_top_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_top_mbist
+
+# the release: make signoff with the slice under the release bars and the top's figures recorded,
+# then the top under the release bars beside the hand-off. A release run compares the figures
+# with runs/signoff.csv, and signoff takes --release and --record only in runs of their own; the
+# slice's committed figures stand for its layout, and the top's move with each of its layouts
+.PHONY: release signoff-top-release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_SLICE_FLAGS=--release SIGNOFF_TOP_FLAGS=--record
+	$(MAKE) --no-print-directory -j2 signoff-top-release handoff
+
+signoff-top-release:
+	signoff run signoff/fsu_top.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/fsu_top_release
 
 floorplan-final-slice: slice-abstract
 	openroad -exit -no_init -python scripts/check_floorplan.py $(SLICE_FINAL)
