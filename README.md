@@ -69,7 +69,8 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
-| `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them; hours |
+| `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
+| `make -k release` | the release: `make signoff` with the slice's run under the release bars (`--release`, against the committed figures) and the top's figures recorded (`--record`), then the top's `--release` run beside `make handoff`; `signoff` takes `--release` and `--record` only in runs of their own |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
 | `make gl-mbist` | MBIST on the final netlists of the top and its four slices, from the TAP, with one memory's model faulty, and from the register port (runs/gl_mbist.rst) |
 | `make handoff` | from the final databases: GDS, LEF, Liberty of every mode at SS, TT and FF, netlists, SPEF at each corner, the SDC of each mode and the chain list in `build/handoff/`, then `scripts/check_handoff.py` (runs/handoff.rst) |
