@@ -5,7 +5,8 @@ The block is tested in production by full scan through 40 chains, by MBIST of al
 the core clock, and through an IEEE 1149.1 TAP that sets scan mode and starts and reads MBIST. MBIST can
 also be started and read through the register port. The TAP's instructions and data registers are specified in
 the interface document, section TAP, and the MBIST algorithm, memory numbers and start rules in the
-specification, section MBIST. Figures name their run (slice run s4b and top run t7, runs/third_pass.rst).
+specification, section MBIST. Figures name their run: release 1.0 (runs/seventh_pass.rst), or slice run s4b
+and top run t7 (runs/third_pass.rst).
 
 TAP
 ---
@@ -75,8 +76,9 @@ The ports stay closed for the run itself.
                                                   ``test=reset_mbist`` (10,520)
    =============  ================  ============  ===============================================
 
-The figures come from the bench runs of t7's whole sign-off (``signoff run``, runs/third_pass.rst), on the
-RTL and at gate level on the final netlist, which agree. ``scripts/check_targets.py mbist`` holds every run
+The figures come from the bench runs of the release's whole sign-off (``signoff run``,
+runs/seventh_pass.rst), on the RTL and at gate level on the final netlist, which agree, as they did on t7
+(runs/third_pass.rst). ``scripts/check_targets.py mbist`` holds every run
 in the logs to the limit.
 
 Scan
@@ -107,13 +109,14 @@ tester.
 Every chain passes each flip-flop's inverted output to the next one's scan input, so ``scan_out`` shows
 the complement of what entered at ``scan_in`` when the chain holds an odd number of flip-flops. A
 ``DLLx1`` lockup latch at the tail of every chain is open while ``clk`` is low, so ``scan_out`` changes
-only in the low phase. The scan shift passed all 40 chains on the final netlists of t7 and s4b in 3,903
-shift cycles of flush, marker and pattern (runs/third_pass.rst).
+only in the low phase. The scan shift passed all 40 chains on the release netlists in 3,903 shift cycles of
+flush, marker and pattern (runs/seventh_pass.rst), as on t7 and s4b before (runs/third_pass.rst).
 
 Scan covers every flip-flop but the TAP's 130 registers on ``tap_tck`` (``DFFHQNx1`` and
 ``DFFASRHQNx1`` in t7), which hold scan mode. The memories are tested by MBIST. No capture mode is
 constrained and no test patterns have been generated. The sign-off modes are ``func``, ``mbist`` and
-``shift``, and a capture cycle with scan mode set is timed by none of them. Shift hold at the fast corner is open (README, Open items).
+``shift``, and a capture cycle with scan mode set is timed by none of them. Shift hold at the fast corner
+passes in the release with 2.3 ps to spare.
 
 Chains
 ------
@@ -121,26 +124,27 @@ Chains
 Each level has 8 chains, each on its own ``scan_in`` and ``scan_out`` pin, and chain 8\ *p* + 8 + *i* is
 slice *p*'s chain *i*. Every slice chain runs from its top pin to its slice's pin and back through no
 flip-flop or latch of the top, so no chain crosses a partition boundary. The four slices are the same
-netlist and have the same chains. Lengths and inversions are those that the scan shift measured on t7 and s4b
-(``build/handoff/fsu_top/scan_chains.txt``). The latches and clock domains were read from the scan
-connections of the same databases. The chain list of the hand-off (``chain_list.txt``) is written from the
+netlist and have the same chains. Lengths and inversions are those that the scan shift measured on the
+release netlists (``build/handoff/fsu_top/scan_chains.txt``, runs/seventh_pass.rst). The latches and clock
+domains were read from the scan connections of t7 and s4b and have not been read again on the release; the
+hand-off's ``chain_list.txt`` gives them for the release. The chain list of the hand-off (``chain_list.txt``) is written from the
 final databases by ``scripts/chain_list.py``, and this table will be regenerated from it.
 
-.. table:: Chains (t7 with s4b)
+.. table:: Chains (lengths and inversions of release 1.0; latches and domains of t7 with s4b)
 
    ====================  ==========  =========  =============================  =======================================
    chain                 flip-flops  inversion  lockup latches                 clock domains in shift order
    ====================  ==========  =========  =============================  =======================================
-   0 (top)               478         0          tail                           ``clk``
-   1 (top)               479         1          tail                           ``clk``
-   2 (top)               479         1          tail                           ``clk``
-   3 (top)               479         1          tail                           ``clk``
-   4 (top)               479         1          tail                           ``clk``
-   5 (top)               479         1          ``scan_lockup_*`` between the  ``clk`` (473), then the register port's
+   0 (top)               477         1          tail                           ``clk``
+   1 (top)               478         0          tail                           ``clk``
+   2 (top)               478         0          tail                           ``clk``
+   3 (top)               478         0          tail                           ``clk``
+   4 (top)               480         0          tail                           ``clk``
+   5 (top)               480         0          ``scan_lockup_*`` between the  ``clk`` (473), then the register port's
                                                 trees, tail                    tree behind the clock mux (6)
-   6 (top)               479         1          ``scan_lockup_*`` between the  ``clk`` (431), then the register port's
+   6 (top)               482         0          ``scan_lockup_*`` between the  ``clk`` (431), then the register port's
                                                 trees, tail                    tree behind the clock mux (48)
-   7 (top)               479         1          ``scan_lockup_*`` between the  ``clk`` (399), then the register port's
+   7 (top)               478         0          ``scan_lockup_*`` between the  ``clk`` (399), then the register port's
                                                 trees, tail                    tree behind the clock mux (80)
    8p + 8 + 0 (slice p)  1,028       0          tail                           ``clk``
    8p + 8 + 1 (slice p)  1,029       1          tail                           ``clk``
@@ -152,11 +156,9 @@ final databases by ``scripts/chain_list.py``, and this table will be regenerated
    8p + 8 + 7 (slice p)  1,029       1          tail                           ``clk``
    ====================  ==========  =========  =============================  =======================================
 
-The top's chains hold 3,831 flip-flops (longest 479, 0.0% over the mean) and each slice's 8,230 (longest
+The top's chains hold 3,831 flip-flops (longest 482, 0.7% over the mean) and each slice's 8,230 (longest
 1,029, 0.0% over the mean). The pins of every chain are listed in the integration document, section Pins.
-Two items of the chains are open (README, Open items): chains 5 to 7 end in the register port's domain,
-whose tail latch reaches ``scan_out`` with no listed crossing in ``func`` and ``mbist``, and two
-synchronizers' first stages feed a lockup latch besides their second stage.
+The release's sign-off passes ``crossings`` in every mode (runs/seventh_pass.rst).
 
 Deviations from IEEE 1149.1
 ---------------------------

@@ -146,4 +146,130 @@ Detailed route after the ECO: 0 violations. Sign-off without the deck, the same 
    IR drop                              1.565%
    ===================================  ============================================================
 
-The hold margin of 2.3 ps is thin; the release run shows whether a top from synthesis keeps it.
+The hold margin of 2.3 ps is thin; the release run below reproduces it.
+
+Release 1.0
+-----------
+
+The release is one clone of the repository with ``build/`` linked to an empty cache folder
+(``/var/cache/umangite-rel``), on 15 cores, every flow stage at ``NUM_CORES=8``. It ran in three steps at
+three commits; each stage ran once, and a stage is rerun only when the sha256 of its inputs changes, so the
+later commits, which touched only the top's clock tree and ECO scripts, the top's ``config.mk``, the
+Makefile and records, reran nothing before them:
+
+.. table::
+
+   ===================  ========  =====================================================================
+   UTC, 2026-12-25      commit    what
+   ===================  ========  =====================================================================
+   14:25:41 - 17:04:47  4f94205   ``make macro-views slice-abstract``: the slice from synthesis to its ECO
+                                  and views
+   17:05:08 - 17:14:03  648e21c   ``make signoff`` with ``SIGNOFF_FLAGS='--release --record'``: the top's
+                                  netlist was built; the slice's run stopped with ``SIGNOFF ERROR: CI and
+                                  releases compare figures with the record; write it in a run of your
+                                  own``, and make ended. ``make release`` (427b16b) takes the two in runs
+                                  of their own
+   17:25 - 17:27        427b16b   ``make release``, stopped after a minute to run it with ``-k``; the
+                                  top's ``1_synth`` stage had finished
+   17:27:24 - (below)   427b16b   ``make -k release``: ``make signoff`` (slice under ``--release``, top
+                                  with ``--record``), then the top's ``--release`` run beside
+                                  ``make handoff``
+   ===================  ========  =====================================================================
+
+Before the last step, ``make -n slice-abstract`` at 427b16b listed no ORFS call: every slice stage's stamp
+matched. The slice came out identical to s5d (the same ``6_final.v``, ``6_final.def``, ``fsu_slice_slow.lib``
+and ``fsu_slice.lef``, by md5), and the top identical to t11 and t11b through the clock tree (the stage
+databases' sha1 in the flow's logs) and to t11b after the ECO (``worst slack max 25.11``, ``min 2.27``, the
+same 19 port register moves and 27 hold buffers).
+
+Stage times (the flow's ``Elapsed time`` lines; ends from the stage markers in ``build/flow/stamps``):
+
+.. table::
+
+   ======================  ===================  ===================================================
+   level, stage            elapsed              note
+   ======================  ===================  ===================================================
+   slice synthesis         2 min 8 s            Yosys 1:58, ``1_synth`` 0:10
+   slice floorplan         1 min 23 s
+   slice placement         11 min 25 s          global 3:11, resize 0:29, detailed 7:45
+   slice clock tree        4 min 56 s
+   slice global route      11 min 39 s
+   slice detailed route    38 min 1 s
+   slice final             about 3 min          ended 15:39
+   slice ECO               83 min               two whole re-routes on the guides; ended 17:02
+   slice views             2 min                ended 17:04
+   top synthesis           29 s                 Yosys 0:21, ``1_synth`` 0:08
+   top floorplan           10 s
+   top placement           3 min 6 s
+   top clock tree          1 min 32 s           with the port register moves
+   top global route        5 min 7 s
+   top detailed route      24 min 58 s
+   top final               about 4 min          ended 18:07
+   top ECO                 26 min               slack and shift sessions, ECO, report and GDS; ended 18:33
+   ======================  ===================  ===================================================
+
+The checks then ran four at a time; the slice's began at 17:27, while the top was laid out.
+
+**Slice** (``signoff run signoff/fsu_slice.toml -j 6 --release``, against the committed figures):
+
+::
+
+   SIGNOFF PASS fsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +3.5 ps at SS, hold +8.0 ps at FF, port skew 42.3 ps, clock skew 57.4 ps, 59.7 mW, IR drop 0.319%;
+the deck ran on 58 of 289 windows (the default draw). The slice's MBIST load: 51.8 mW, IR 0.306%.
+``check_floorplan.py``: utilization 55.9%, 8 chains of 1,028 to 1,029 flops, SLVT 3.7%. Scan shift of the
+slice: all 8 chains.
+
+**Top** (``signoff run signoff/fsu_top.toml -j 6 --record``):
+
+::
+
+   SIGNOFF PASS fsu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table::
+
+   ===================================  ============================================================
+   figure                               release top
+   ===================================  ============================================================
+   setup, func, SS                      +25.1 ps (``u_issue/clamp_event`` to ``u_regs/clamp_count[14]``)
+   hold, every mode, FF                 +2.3 ps (``u_mbist_ctrl/result[30]`` to ``tap_snap_data[22]/SI``)
+   setup, shift, SS                     +4.89 ns
+   port skew, func, SS / FF             41.3 / 40.8 ps against 47.15 ps, 0 of 1,082 over
+   clock skew; mean latency             140.9 ps; 473.2 ps
+   power (workload, SS)                 267.1 mW (252.2 mW of it the slices and memories)
+   IR drop                              1.565%
+   own cells placed; synthesized        25,929; 18,796
+   mutants                              28 of 30 (all), 20 of 20 (control)
+   deck                                 289 of 1,444 windows (the default draw), 258 rules, no marker judged
+   ===================================  ============================================================
+
+The MBIST load of the top: 267.1 mW, IR 1.565%. ``check_targets.py``: MBIST 10,330 cycles from the
+register port and 10,520 from the TAP in the RTL bench; IR 1.25 x (0.319 + 1.565) = 2.355% and, in MBIST,
+0.306 + 1.565 = 1.871%, against 3%. ``check_floorplan.py`` on the top: aspect 1:1.00, channels 10.01 um, nothing in the keep-out, 8 chains of
+477 to 482 flops, 32 slice chains on their pins, SLVT 95 of 25,929 cells (0.4%).
+
+Flat timing (``scripts/flat_sta.sh``, the top and its four slices from their netlists and SPEF):
+
+::
+
+   mode   corner   setup ps    setup tns   fail    hold ps     hold tns   fail  seconds
+   func   slow         3.0          0.0      0       24.0          0.0      0      161
+   func   fast       172.7          0.0      0        2.3          0.0      0      163
+   mbist  slow         3.0          0.0      0       24.0          0.0      0      160
+   mbist  fast       172.7          0.0      0        2.3          0.0      0      163
+   shift  slow       130.6          0.0      0       19.1          0.0      0      158
+   shift  fast       413.7          0.0      0        2.3          0.0      0      157
+
+Scan shift of the release netlists: ``SCAN SHIFT PASS: 40 chains, 3903 shift cycles``. Gate-level MBIST on
+the release netlists:
+
+::
+
+   GL MBIST PASS tap: all 39 memories pass, 10530 cycles from start to done (limit 20000), ports closed 10253 cycles
+   GL MBIST PASS tap: memory 25 (gl_mbist_tb.dut.u_slice2.u_line_t1.u_macro) alone fails, as expected, 10530 cycles from start to done (limit 20000), ports closed 10253 cycles
+   GL MBIST PASS reg: all 39 memories pass, 10350 cycles from start to done (limit 20000), ports closed 10253 cycles
+
+The top's record run changed five of its rows in ``runs/signoff.csv`` from t10b's (setup 1.378 to
+25.11 ps, hold 5.802 to 2.268 ps, power 266.937 to 267.116 mW, cell area 3,453.48 to 3,491.72 um2, wire
+length 268,459 to 269,000 um); the slice's rows are unchanged.
