@@ -125,12 +125,11 @@ Each level has 8 chains, each on its own ``scan_in`` and ``scan_out`` pin, and c
 slice *p*'s chain *i*. Every slice chain runs from its top pin to its slice's pin and back through no
 flip-flop or latch of the top, so no chain crosses a partition boundary. The four slices are the same
 netlist and have the same chains. Lengths and inversions are those that the scan shift measured on the
-release netlists (``build/handoff/fsu_top/scan_chains.txt``, runs/seventh_pass.rst). The latches and clock
-domains were read from the scan connections of t7 and s4b and have not been read again on the release; the
-hand-off's ``chain_list.txt`` gives them for the release. The chain list of the hand-off (``chain_list.txt``) is written from the
-final databases by ``scripts/chain_list.py``, and this table will be regenerated from it.
+release netlists (``build/handoff/fsu_top/scan_chains.txt``, runs/seventh_pass.rst), and the latches and
+clock domains are those of the hand-off's chain list (``chain_list.txt``), which ``scripts/chain_list.py``
+writes from the release's final databases (46 lockup latches).
 
-.. table:: Chains (lengths and inversions of release 1.0; latches and domains of t7 with s4b)
+.. table:: Chains (release 1.0)
 
    ====================  ==========  =========  =============================  =======================================
    chain                 flip-flops  inversion  lockup latches                 clock domains in shift order
@@ -140,12 +139,12 @@ final databases by ``scripts/chain_list.py``, and this table will be regenerated
    2 (top)               478         0          tail                           ``clk``
    3 (top)               478         0          tail                           ``clk``
    4 (top)               480         0          tail                           ``clk``
-   5 (top)               480         0          ``scan_lockup_*`` between the  ``clk`` (473), then the register port's
-                                                trees, tail                    tree behind the clock mux (6)
-   6 (top)               482         0          ``scan_lockup_*`` between the  ``clk`` (431), then the register port's
-                                                trees, tail                    tree behind the clock mux (48)
-   7 (top)               478         0          ``scan_lockup_*`` between the  ``clk`` (399), then the register port's
-                                                trees, tail                    tree behind the clock mux (80)
+   5 (top)               480         0          ``scan_lockup_*`` at each      ``clk`` (470), the register port's tree
+                                                change of tree, tail           behind the clock mux (7), ``clk`` (3)
+   6 (top)               482         0          ``scan_lockup_*`` at each      ``clk`` (1), the register port's tree
+                                                change of tree, tail           behind the clock mux (49), ``clk`` (432)
+   7 (top)               478         0          ``scan_lockup_*`` at each      ``clk`` (1), the register port's tree
+                                                change of tree, tail           behind the clock mux (78), ``clk`` (399)
    8p + 8 + 0 (slice p)  1,028       0          tail                           ``clk``
    8p + 8 + 1 (slice p)  1,029       1          tail                           ``clk``
    8p + 8 + 2 (slice p)  1,029       1          tail                           ``clk``

@@ -273,3 +273,53 @@ the release netlists:
 The top's record run changed five of its rows in ``runs/signoff.csv`` from t10b's (setup 1.378 to
 25.11 ps, hold 5.802 to 2.268 ps, power 266.937 to 267.116 mW, cell area 3,453.48 to 3,491.72 um2, wire
 length 268,459 to 269,000 um); the slice's rows are unchanged.
+
+Integration figures of the release
+----------------------------------
+
+The pin map (``doc/pin_map.rst``) was generated again from the release's top, and the clock insertion
+measured on it, one corner a session, from the release clone:
+
+.. code-block:: text
+
+   openroad -exit -no_init -threads 1 -python scripts/pin_map.py \
+     build/flow/top/results/asap7/fsu_top/eco/6_final.odb doc/pin_map.rst
+   pin_map: 603 signal pins in 36 rows, 10 supply rows
+
+   INSERTION_LIBS="<the corner's Liberty as the flow's ECO sessions read it>" \
+   INSERTION_DB=build/flow/top/results/asap7/fsu_top/eco/6_final.odb \
+   INSERTION_SPEF=build/flow/top/results/asap7/fsu_top/eco/6_final_CORNER.spef \
+   INSERTION_SLICE=build/flow/slice/results/asap7/fsu_slice/eco/fsu_slice_CORNER.insertion \
+     openroad -exit -no_init -threads 1 scripts/clock_insertion.tcl
+
+.. code-block:: text
+
+   == slow
+   insertion: clk, top                  3711 pins  early min  374.3  late mean  470.5  late max  534.5 ps
+   insertion: reg_clk, top               137 pins  early min  182.8  late mean  217.5  late max  224.7 ps
+   insertion: tap_tck, top               130 pins  early min  171.1  late mean  207.3  late max  225.7 ps
+   insertion: slice tree from its clk pin: min 191.8, mean 227.9, max 248.3 ps
+   insertion: clk, u_slice0            pin early  215.9  late  240.9  registers min  407.7  mean  468.8  max  489.2 ps
+   insertion: clk, u_slice1            pin early  165.7  late  185.4  registers min  357.5  mean  413.3  max  433.7 ps
+   insertion: clk, u_slice2            pin early  210.7  late  235.2  registers min  402.5  mean  463.1  max  483.4 ps
+   insertion: clk, u_slice3            pin early  165.7  late  185.4  registers min  357.5  mean  413.3  max  433.7 ps
+   == typ
+   insertion: clk, top                  3711 pins  early min  290.7  late mean  371.3  late max  431.3 ps
+   insertion: reg_clk, top               137 pins  early min  146.6  late mean  174.5  late max  180.7 ps
+   insertion: tap_tck, top               130 pins  early min  139.2  late mean  169.7  late max  183.4 ps
+   insertion: slice tree from its clk pin: min 152.5, mean 182.5, max 201.3 ps
+   insertion: clk, u_slice0            pin early  187.6  late  209.1  registers min  340.1  mean  391.6  max  410.4 ps
+   insertion: clk, u_slice1            pin early  138.6  late  155.0  registers min  291.2  mean  337.5  max  356.3 ps
+   insertion: clk, u_slice2            pin early  182.5  late  203.4  registers min  335.0  mean  385.9  max  404.7 ps
+   insertion: clk, u_slice3            pin early  138.7  late  155.1  registers min  291.2  mean  337.6  max  356.4 ps
+   == fast
+   insertion: clk, top                  3711 pins  early min  243.8  late mean  316.1  late max  376.0 ps
+   insertion: reg_clk, top               137 pins  early min  127.2  late mean  150.5  late max  156.5 ps
+   insertion: tap_tck, top               130 pins  early min  120.7  late mean  148.0  late max  159.1 ps
+   insertion: slice tree from its clk pin: min 129.9, mean 156.3, max 174.4 ps
+   insertion: clk, u_slice0            pin early  172.3  late  191.9  registers min  302.3  mean  348.2  max  366.3 ps
+   insertion: clk, u_slice1            pin early  123.8  late  138.3  registers min  253.8  mean  294.6  max  312.7 ps
+   insertion: clk, u_slice2            pin early  167.2  late  186.3  registers min  297.2  mean  342.6  max  360.7 ps
+   insertion: clk, u_slice3            pin early  123.9  late  138.4  registers min  253.8  mean  294.7  max  312.8 ps
+
+The pin map differs from t7's only in the count of supply rail ends on M6 (51 against 52 and 53).
