@@ -171,7 +171,7 @@ Makefile and records, reran nothing before them:
                                   of their own
    17:25 - 17:27        427b16b   ``make release``, stopped after a minute to run it with ``-k``; the
                                   top's ``1_synth`` stage had finished
-   17:27:24 - (below)   427b16b   ``make -k release``: ``make signoff`` (slice under ``--release``, top
+   17:27:24 - 19:53:14  427b16b   ``make -k release``: ``make signoff`` (slice under ``--release``, top
                                   with ``--record``), then the top's ``--release`` run beside
                                   ``make handoff``
    ===================  ========  =====================================================================
@@ -269,6 +269,26 @@ the release netlists:
    GL MBIST PASS tap: all 39 memories pass, 10530 cycles from start to done (limit 20000), ports closed 10253 cycles
    GL MBIST PASS tap: memory 25 (gl_mbist_tb.dut.u_slice2.u_line_t1.u_macro) alone fails, as expected, 10530 cycles from start to done (limit 20000), ports closed 10253 cycles
    GL MBIST PASS reg: all 39 memories pass, 10350 cycles from start to done (limit 20000), ports closed 10253 cycles
+
+The top under the release bars (``signoff run signoff/fsu_top.toml -j 6 --release --out
+build/signoff-runs/fsu_top_release``, comparing its figures with the record that the run before wrote):
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fsu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff``, beside it, built every view from the release databases (GDS, LEF, Liberty of func, mbist
+and shift at SS, TT and FF and the flow views, netlists, SPEF at each corner, the SDCs, the chain lists):
+
+::
+
+   CHAIN LIST PASS: 40 chains, 46 lockup latches, lengths and inversions match build/handoff/fsu_top/scan_chains.txt; written to build/handoff/fsu_top/chain_list.txt
+   PASS fsu_top/pins: 603 signal pins alike in the LEF, the netlist and 9 Liberty views
+   HANDOFF CHECK PASS
+
+(54 items passed, none failed.) ``make -k release`` ended at 19:53:14 with exit 0: 2 h 26 min for the top
+from synthesis, every check and the hand-off, 5 h 6 min from the empty folder when the slice is counted.
 
 The top's record run changed five of its rows in ``runs/signoff.csv`` from t10b's (setup 1.378 to
 25.11 ps, hold 5.802 to 2.268 ps, power 266.937 to 267.116 mW, cell area 3,453.48 to 3,491.72 um2, wire

@@ -8,37 +8,37 @@ from a scene stored as factor planes and lines in 36 local SRAMs. It is built in
 
 ![Routed top level: four slices, the spine with the keep-out (red) and the sample queue, the output queue in the east strip](runs/fsu_top_final.png)
 
-Both levels give **SIGNOFF PASS** on whole `signoff run`s of their current layouts: the partition
-**`fsu_slice`** on layout s5d (runs/fifth_pass.rst) and the top level **`fsu_top`** on layout t10b
-(runs/sixth_pass.rst), each recorded into `runs/signoff.csv` with `--record`. On t10b's and s5d's netlists
-the scan shift passes all 40 chains, flat timing has no violation in func, mbist and shift at SS and FF,
-and the gate-level MBIST passes through the TAP and the register port. These layouts come from working
-runs at different commits, not from one clean rebuild: t10b's placement is t8's and its clock tree t9's,
-and its ECO is the flow's at commit `7f6c2e2`. The design is therefore **not yet released**: release 1.0,
-one `make signoff` from a clean checkout, has not been run, and `signoff run --release` has not been run
-on either level. The RTL is frozen at commit `e9da878`, the last change to `rtl/`. From there on an RTL
-change needs a reason from a report, a review finding or a failing test, recorded with the change.
+**Release 1.0 is commit `427b16b`.** From a clone with an empty `build/`, one rebuild made both levels
+from synthesis to GDS with their ECOs, and `signoff` gave **SIGNOFF PASS** on each: the partition
+**`fsu_slice`** under the release bars (`signoff run --release`), and the top level **`fsu_top`** in a run
+that recorded its figures into `runs/signoff.csv` (`--record`), then **SIGNOFF PASS** under the release bars as well (`signoff run --release`, 30 passed). On the release
+netlists the scan shift passes all 40 chains, flat timing has no violation in func, mbist and shift at SS and
+FF, and the gate-level MBIST passes through the TAP and the register port. The rebuild ran in three steps at
+three commits (4f94205 for the slice, 648e21c and 427b16b after it), and each stage ran once, because a stage
+reruns only when its inputs' content changes (runs/seventh_pass.rst gives the times and the steps). The RTL
+is frozen at commit `e9da878`, the last change to `rtl/`. From there on an RTL change needs a reason from a
+report, a review finding or a failing test, recorded with the change.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | slice: setup +3.5 ps, hold +8.0 ps (FF); top: setup +1.4 ps, hold +5.8 ps (FF); both signed off; flat timing setup +1.4 ps, hold +5.9 ps | `signoff run`, `scripts/flat_sta.sh`, runs/fifth_pass.rst (s5d), runs/sixth_pass.rst (t10b) |
+| core clock, every mode, SS | 943 ps | slice: setup +3.5 ps, hold +8.0 ps (FF); top: setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run`, `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
-| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the netlists of s5d and t10b 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/sixth_pass.rst) |
+| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
 | slice cells (estimate) | about 26,000 | 65,917 synthesized; 72,743 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/third_pass.rst |
-| top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,465 routed, with its tree and hold buffers (t7) | runs/third_pass.rst |
+| top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,929 placed at release, with its tree, hold buffers and ECO | release 1.0 (runs/seventh_pass.rst) |
 | partition utilization | 53% | 52.9% at synthesis, 55.9% routed (cells and macros in the specified 164.4 x 159.6 um core) | `scripts/check_floorplan.py` |
 | outline | aspect 1:1 to 1:1.5, channels at most 12 um | die 373.1 x 373.7 um (139,415 um2), aspect 1.00, channels 10.0 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | slice 3.7%, top 0.3% | `scripts/check_floorplan.py` |
-| scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on s5d and t10b (3,903 cycles) | `scripts/scan_shift.sh`, runs/sixth_pass.rst |
-| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (s5d, t10b), `scripts/check_targets.py ir` |
-| static IR drop, MBIST | the same limits | slice 0.307%, top 1.561%; sum 1.867% | `signoff/*_mbist.toml` |
-| power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 266.9 mW, MBIST load 267.0 mW (each slice counted with its own workload run, in both loads) | `signoff run` (s5d, t10b) |
+| SLVT share | at most 28% of cells | slice 3.7%, top 0.4% (release) | `scripts/check_floorplan.py` |
+| scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on the release netlists (3,903 cycles) | `scripts/scan_shift.sh`, runs/seventh_pass.rst |
+| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (release 1.0), `scripts/check_targets.py ir` |
+| static IR drop, MBIST | the same limits | slice 0.306%, top 1.565%; sum 1.871% | `signoff/*_mbist.toml` (release 1.0) |
+| power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one reasoned exclusion) | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| every mode closed at both levels | `signoff` PASS | slice: SIGNOFF PASS (s5d); top: SIGNOFF PASS (t10b); not yet from one clean rebuild | runs/fifth_pass.rst, runs/sixth_pass.rst |
+| every mode closed at both levels | `signoff` PASS | slice: SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -91,22 +91,20 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 
 ## Open items
 
-`signoff/pending` is empty: every check of the two whole runs passes or has nothing to judge (slice s5d in
-runs/fifth_pass.rst, top t10b in runs/sixth_pass.rst). What is still open:
+`signoff/pending` is empty: every check of the release's runs passes or has nothing to judge
+(runs/seventh_pass.rst). What is still open:
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| release | both | release 1.0, one `make signoff` from a clean checkout, and `signoff run --release` not run | the signed-off layouts come from working runs at several commits; the clean rebuild takes about five hours |
-| setup margin | top | +1.4 ps at SS (t10b), +3.1 ps before the ECO's slew step | the step's buffers and larger drivers cost 1.7 ps on the worst path; a clean rebuild may land either side of zero |
-| release rehearsal | top | a top from synthesis with the committed flow (on slice s5d) ended its ECO at setup -17.1 ps and hold -41.6 ps; sign-off's `clocks` read 5 port registers up to 65.8 ps from the mean, `slack` hold -41.6 ps at FF | its placement differs from t8's, and the ECO read 193 port registers past 45 ps (t10: 2) and moved 192, which broke hold; the ECO's measure of a register's distance from the mean disagrees with sign-off's (means 465.0 and 440.8 ps). Balance the port registers in the clock tree stage and align the measure before the release run (runs/sixth_pass.rst) |
+| hold margin | top | +2.3 ps at FF (release), in every mode, on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads the same | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back; met, with little to spare |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
 
 The slice's deck ran on 58 of its 289 windows and the top's on 289 of its 1,444, the draws that `signoff`
-takes by default; the other windows were not run. Closed in this pass (runs/sixth_pass.rst): the loops
-through `scan_out[0]` and `scan_out[1]` (`structure`, `equiv`, `rtl`, the scan shift of chains 0 and 1 and
-flat timing), the scan mode select net's slew, the lost port buffer, func setup behind the shift session's
-hold buffers, hold after the port register moves, and the slew that the ECO's new routing left on ten pins.
+takes by default; the other windows were not run. Closed in this pass (runs/seventh_pass.rst): the release
+rehearsal's port skew and hold (the ECO measured clock arrivals 24 ps above sign-off's mean; the port
+registers now move at the clock tree stage, and the ECO moves the rest no further than it must), and the
+release itself.
 
 The slice's `rtl` check proves 25,768 of its 25,790 compare points. The other 22 are next-state bits of
 `feature_q` in `fsu_combine` (all 18 of lane 1 and four of lane 0), the register after the six-operand sum
