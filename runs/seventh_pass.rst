@@ -287,8 +287,9 @@ and shift at SS, TT and FF and the flow views, netlists, SPEF at each corner, th
    PASS fsu_top/pins: 603 signal pins alike in the LEF, the netlist and 9 Liberty views
    HANDOFF CHECK PASS
 
-(54 items passed, none failed.) ``make -k release`` ended at 19:53:14 with exit 0: 2 h 26 min for the top
-from synthesis, every check and the hand-off, 5 h 6 min from the empty folder when the slice is counted.
+(54 items passed, none failed.) ``make -k release`` ended at 19:53:14 with exit 0, 2 h 26 min for the top
+from synthesis, every check and the hand-off. With the slice's 2 h 39 min that is 5 h 5 min of run time,
+and 5 h 28 min from the first step's start to the end, with the stops between.
 
 The top's record run changed five of its rows in ``runs/signoff.csv`` from t10b's (setup 1.378 to
 25.11 ps, hold 5.802 to 2.268 ps, power 266.937 to 267.116 mW, cell area 3,453.48 to 3,491.72 um2, wire
