@@ -3,6 +3,7 @@
   "files": [
     "rtl/fsu_pkg.sv",
     "rtl/fsu_arbiter.sv",
+    "rtl/fsu_clock_gate.sv",
     "rtl/fsu_combine.sv",
     "rtl/fsu_gather.sv",
     "rtl/fsu_lerp_line.sv",

@@ -3,6 +3,7 @@ module fsu_lerp_line #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [8*LANES-1:0]   in_l0,
   input  logic [8*LANES-1:0]   in_l1,
@@ -22,7 +23,27 @@ module fsu_lerp_line #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage's registers load only when a valid sample enters the stage:
+  // stage 1 on in_valid, the two holding stages and the output on valid_q[0..2]
+  logic [3:0] stage_clk;
+
+  fsu_clock_gate u_gate_stage1 (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (stage_clk[0])
+  );
+
+  for (genvar s = 1; s < 4; s++) begin : g_stage_gate
+    fsu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (valid_q[s-1]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[s])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     fl_q <= in_fl;
   end
 
@@ -43,16 +64,22 @@ module fsu_lerp_line #(
     assign l1   = in_l1[8*j +: 8];
     assign step = 9'(l1) - 9'(l0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       base_q <= l0;
       step_q <= step;
     end
 
     assign line = 16'({base_q, 8'd0}) + 16'(step_q) * $signed(16'(fl_q));
 
-    always_ff @(posedge clk) begin
-      line_q[0]         <= line;
-      line_q[1]         <= line_q[0];
+    always_ff @(posedge stage_clk[1]) begin
+      line_q[0] <= line;
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+      line_q[1] <= line_q[0];
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
       out_l[16*j +: 16] <= line_q[1];
     end
   end

@@ -1,5 +1,8 @@
 module fsu_mbist_engine (
   input  logic       clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic       scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic       rst_n,
   input  logic       start,
   output logic       busy,

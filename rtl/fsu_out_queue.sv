@@ -1,5 +1,8 @@
 module fsu_out_queue (
   input  logic         clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         rst_n,
   input  logic         in_valid,
   input  logic [223:0] in_data,
@@ -125,6 +128,7 @@ module fsu_out_queue (
 
   fsu_sram_256x128 u_ram_lo (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (req_en),
     .req_write    (write_now),
     .req_addr     (req_addr),
@@ -142,6 +146,7 @@ module fsu_out_queue (
 
   fsu_sram_256x128 u_ram_hi (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (req_en),
     .req_write    (write_now),
     .req_addr     (req_addr),

@@ -1,5 +1,8 @@
 module fsu_regfile_128x64 (
   input  logic        clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rdata,

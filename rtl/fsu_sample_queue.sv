@@ -1,5 +1,8 @@
 module fsu_sample_queue (
   input  logic        clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        rst_n,
   input  logic        smp_valid,
   input  logic [63:0] smp_data,
@@ -180,6 +183,7 @@ module fsu_sample_queue (
 
   fsu_sram_256x64 u_ram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (req_en),
     .req_write    (write_now),
     .req_addr     (req_addr),

@@ -213,6 +213,7 @@ module fsu_slice #(
   // verilator lint_off PINCONNECTEMPTY
   fsu_mbist_engine u_mbist (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n_q),
     .start        (mbist_start_q),
     .busy         (),
@@ -233,6 +234,7 @@ module fsu_slice #(
 
   fsu_sram_256x64 u_bank_t0_even (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (bank_req_en[0]),
     .req_write    (bank_req_write[0]),
     .req_addr     (bank_req_addr[7:0]),
@@ -250,6 +252,7 @@ module fsu_slice #(
 
   fsu_sram_256x64 u_bank_t0_odd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (bank_req_en[1]),
     .req_write    (bank_req_write[1]),
     .req_addr     (bank_req_addr[15:8]),
@@ -267,6 +270,7 @@ module fsu_slice #(
 
   fsu_sram_256x64 u_bank_t1_even (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (bank_req_en[2]),
     .req_write    (bank_req_write[2]),
     .req_addr     (bank_req_addr[23:16]),
@@ -284,6 +288,7 @@ module fsu_slice #(
 
   fsu_sram_256x64 u_bank_t1_odd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (bank_req_en[3]),
     .req_write    (bank_req_write[3]),
     .req_addr     (bank_req_addr[31:24]),
@@ -301,6 +306,7 @@ module fsu_slice #(
 
   fsu_sram_256x64 u_bank_t2_even (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (bank_req_en[4]),
     .req_write    (bank_req_write[4]),
     .req_addr     (bank_req_addr[39:32]),
@@ -318,6 +324,7 @@ module fsu_slice #(
 
   fsu_sram_256x64 u_bank_t2_odd (
     .clk          (clk),
+    .scan_en      (scan_en),
     .req_en       (bank_req_en[5]),
     .req_write    (bank_req_write[5]),
     .req_addr     (bank_req_addr[47:40]),
@@ -335,6 +342,7 @@ module fsu_slice #(
 
   fsu_regfile_128x64 u_line_t0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rd_en        (line_rd_en[0]),
     .rd_addr      (line_rd_addr[6:0]),
     .rdata        (line_rdata[63:0]),
@@ -353,6 +361,7 @@ module fsu_slice #(
 
   fsu_regfile_128x64 u_line_t1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rd_en        (line_rd_en[1]),
     .rd_addr      (line_rd_addr[13:7]),
     .rdata        (line_rdata[127:64]),
@@ -371,6 +380,7 @@ module fsu_slice #(
 
   fsu_regfile_128x64 u_line_t2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rd_en        (line_rd_en[2]),
     .rd_addr      (line_rd_addr[20:14]),
     .rdata        (line_rdata[191:128]),
@@ -467,6 +477,7 @@ module fsu_slice #(
     ) u_lerp_line (
       .clk       (clk),
       .rst_n     (rst_n_q),
+      .scan_en   (scan_en),
       .in_valid  (lerp_valid),
       .in_l0     (line0[8*LANES*t +: 8*LANES]),
       .in_l1     (line1[8*LANES*t +: 8*LANES]),

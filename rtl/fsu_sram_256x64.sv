@@ -1,5 +1,8 @@
 module fsu_sram_256x64 (
   input  logic        clk,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        req_en,
   input  logic        req_write,
   input  logic [7:0]  req_addr,

@@ -140,6 +140,7 @@ module fsu_top (
   // sample path
   fsu_sample_queue u_sample_queue (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (core_rst_n),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data),
@@ -307,6 +308,7 @@ module fsu_top (
 
   fsu_out_queue u_out_queue (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (core_rst_n),
     .in_valid      (result_valid),
     .in_data       (result_data),
@@ -355,6 +357,7 @@ module fsu_top (
 
   fsu_mbist_engine u_mbist_engine (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (core_rst_n),
     .start        (engine_start),
     .busy         (engine_busy),
