@@ -3,6 +3,7 @@ module fsu_arbiter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // window head
   input  logic        head_valid,
@@ -104,10 +105,10 @@ module fsu_arbiter #(
   logic [2:0]  queue_count;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
-  logic [1:0]  queue_kind [4];
-  logic [2:0]  queue_bank [4];
-  logic [6:0]  queue_addr [4];
-  logic [63:0] queue_data [4];
+  logic [3:0][1:0] queue_kind;
+  logic [3:0][2:0] queue_bank;
+  logic [3:0][6:0] queue_addr;
+  logic [3:0][63:0] queue_data;
   logic [1:0]  head_kind;
   logic [2:0]  head_bank;
   logic [6:0]  head_addr;
@@ -144,12 +145,31 @@ module fsu_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      queue_kind[queue_write] <= fill_kind;
-      queue_bank[queue_write] <= fill_bank;
-      queue_addr[queue_write] <= {fill_addr[11:9], fill_addr[4:1]};
-      queue_data[queue_write] <= fill_data;
+  // queue entries, loaded on a fill beat
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_queue_entry
+    logic       entry_load;
+    logic [1:0] entry_clk;
+
+    assign entry_load = fill_valid && (queue_write == entry[1:0]);
+
+    for (genvar part = 0; part < 2; part++) begin : gen_entry_gate
+      fsu_clock_gate u_gate_entry (
+        .clk     (clk),
+        .en      (entry_load),
+        .test_en (scan_en),
+        .gclk    (entry_clk[part])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0]) begin
+      queue_kind[entry] <= fill_kind;
+      queue_bank[entry] <= fill_bank;
+      queue_addr[entry] <= {fill_addr[11:9], fill_addr[4:1]};
+      queue_data[entry][63:48] <= fill_data[63:48];
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      queue_data[entry][47:0] <= fill_data[47:0];
     end
   end
 
@@ -275,7 +295,20 @@ module fsu_arbiter #(
 
   assign plane_written = |write_now;
 
-  always_ff @(posedge clk) begin
+  // write data, held while no fill command waits
+  logic queue_busy;
+  logic wdata_clk;
+
+  assign queue_busy = (queue_count != 3'd0);
+
+  fsu_clock_gate u_gate_wdata (
+    .clk     (clk),
+    .en      (queue_busy),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     wdata_q <= head_data;
   end
 

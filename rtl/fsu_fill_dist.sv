@@ -1,6 +1,7 @@
 module fsu_fill_dist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         fill_valid,
   input  logic [15:0]  fill_addr,
   input  logic [127:0] fill_data,
@@ -124,11 +125,18 @@ module fsu_fill_dist (
   end
 
   // the last even beat waits for its odd partner
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      even_beat <= 128'd0;
-    end else if (head_valid & head_texel & ~head_odd) begin
-      even_beat <= entry0_data;
+  logic [1:0] even_clk;
+
+  for (genvar half = 0; half < 2; half++) begin : gen_even_gate
+    fsu_clock_gate u_gate_even (
+      .clk     (clk),
+      .en      (~rst_n | (head_valid & head_texel & ~head_odd)),
+      .test_en (scan_en),
+      .gclk    (even_clk[half])
+    );
+
+    always_ff @(posedge even_clk[half]) begin
+      even_beat[64*half +: 64] <= rst_n ? entry0_data[64*half +: 64] : 64'd0;
     end
   end
 
@@ -153,14 +161,35 @@ module fsu_fill_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      slice_fill_addr <= entry0_addr;
-    end
-    if (send_texel) begin
-      slice_fill_data <= texel_words;
-    end else if (send_swap) begin
-      slice_fill_data <= {4{16'd0, entry0_data[47:0]}};
+  // The broadcast loads whenever the head may leave: an odd texel beat or a swap. A load without a
+  // send goes out with slice_fill_valid low, and the slices ignore it.
+  logic       broadcast_en;
+  logic       address_clk;
+  logic [3:0] slice_clk;
+
+  assign broadcast_en = head_valid & (head_odd | head_swap);
+
+  fsu_clock_gate u_gate_address (
+    .clk     (clk),
+    .en      (broadcast_en),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    slice_fill_addr <= entry0_addr;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : gen_slice_gate
+    fsu_clock_gate u_gate_data (
+      .clk     (clk),
+      .en      (broadcast_en),
+      .test_en (scan_en),
+      .gclk    (slice_clk[p])
+    );
+
+    always_ff @(posedge slice_clk[p]) begin
+      slice_fill_data[64*p +: 64] <= head_swap ? {16'd0, entry0_data[47:0]} : texel_words[64*p +: 64];
     end
   end
 

@@ -1,8 +1,10 @@
 module fsu_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        head_valid,
   input  logic [63:0] head_data,
+  output logic        head_ready,
   output logic        head_take,
   input  logic        window_credit,
   input  logic        out_credit,
@@ -24,6 +26,10 @@ module fsu_issue (
 
   logic [3:0]  window_credits;
   logic [8:0]  out_credits;
+  logic [3:0]  window_credits_next;
+  logic [8:0]  out_credits_next;
+  logic        window_open;
+  logic        output_open;
 
   // clamp decode
   logic [7:0]  x_int;
@@ -38,16 +44,25 @@ module fsu_issue (
   logic [8:0]  axis_error;
   logic        clamp_d;
 
-  assign head_take = head_valid & (window_credits != 4'd0) & (out_credits != 9'd0) & ~out_busy;
+  // The nonzero flags are registered beside the credit counts, so that the take and the gates
+  // that it enables start from registers.
+  assign head_ready = window_open & output_open & ~out_busy;
+  assign head_take = head_valid & head_ready;
 
-  // credits
+  assign window_credits_next = window_credits - {3'd0, head_take} + {3'd0, window_credit};
+  assign out_credits_next = out_credits - {8'd0, head_take} + {8'd0, out_credit};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_credits <= WINDOW_DEPTH;
       out_credits <= OUT_DEPTH;
+      window_open <= 1'b1;
+      output_open <= 1'b1;
     end else begin
-      window_credits <= window_credits - {3'd0, head_take} + {3'd0, window_credit};
-      out_credits <= out_credits - {8'd0, head_take} + {8'd0, out_credit};
+      window_credits <= window_credits_next;
+      out_credits <= out_credits_next;
+      window_open <= window_credits_next != 4'd0;
+      output_open <= out_credits_next != 9'd0;
     end
   end
 
@@ -65,11 +80,18 @@ module fsu_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      slice_smp_data <= head_data[47:0];
-      tag <= head_data[63:48];
-    end
+  logic broadcast_clk;
+
+  fsu_clock_gate u_gate_broadcast (
+    .clk     (clk),
+    .en      (head_take),
+    .test_en (scan_en),
+    .gclk    (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    slice_smp_data <= head_data[47:0];
+    tag <= head_data[63:48];
   end
 
   // clamp check, one cycle behind the broadcast register

@@ -23,27 +23,32 @@ module fsu_lerp_line #(
     end
   end
 
-  // each stage's registers load only when a valid sample enters the stage:
-  // stage 1 on in_valid, the two holding stages and the output on valid_q[0..2]
-  logic [3:0] stage_clk;
+  // stage gates: the first stage by pair of lanes, with the fraction in pair 0, and one gate each for
+  // the two holding stages and the output
+  localparam int PAIRS = (LANES + 1) / 2;
 
-  fsu_clock_gate u_gate_stage1 (
-    .clk     (clk),
-    .en      (in_valid),
-    .test_en (scan_en),
-    .gclk    (stage_clk[0])
-  );
+  logic [PAIRS-1:0] first_clk;
+  logic [2:0]       stage_clk;
 
-  for (genvar s = 1; s < 4; s++) begin : g_stage_gate
+  for (genvar p = 0; p < PAIRS; p++) begin : g_first_gate
     fsu_clock_gate u_gate (
       .clk     (clk),
-      .en      (valid_q[s-1]),
+      .en      (in_valid),
+      .test_en (scan_en),
+      .gclk    (first_clk[p])
+    );
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_stage_gate
+    fsu_clock_gate u_gate (
+      .clk     (clk),
+      .en      (valid_q[s]),
       .test_en (scan_en),
       .gclk    (stage_clk[s])
     );
   end
 
-  always_ff @(posedge stage_clk[0]) begin
+  always_ff @(posedge first_clk[0]) begin
     fl_q <= in_fl;
   end
 
@@ -58,28 +63,28 @@ module fsu_lerp_line #(
     logic signed [7:0]  base_q;
     logic signed [8:0]  step_q;
     logic signed [15:0] line;
-    logic signed [15:0] line_q [2];
+    logic [1:0][15:0]   line_q;
 
     assign l0   = in_l0[8*j +: 8];
     assign l1   = in_l1[8*j +: 8];
     assign step = 9'(l1) - 9'(l0);
 
-    always_ff @(posedge stage_clk[0]) begin
+    always_ff @(posedge first_clk[j/2]) begin
       base_q <= l0;
       step_q <= step;
     end
 
     assign line = 16'({base_q, 8'd0}) + 16'(step_q) * $signed(16'(fl_q));
 
-    always_ff @(posedge stage_clk[1]) begin
+    always_ff @(posedge stage_clk[0]) begin
       line_q[0] <= line;
     end
 
-    always_ff @(posedge stage_clk[2]) begin
+    always_ff @(posedge stage_clk[1]) begin
       line_q[1] <= line_q[0];
     end
 
-    always_ff @(posedge stage_clk[3]) begin
+    always_ff @(posedge stage_clk[2]) begin
       out_l[16*j +: 16] <= line_q[1];
     end
   end

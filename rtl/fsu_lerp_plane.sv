@@ -3,6 +3,7 @@ module fsu_lerp_plane #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [8*LANES-1:0]   in_t00,
   input  logic [8*LANES-1:0]   in_t01,
@@ -16,7 +17,7 @@ module fsu_lerp_plane #(
 
   logic [3:0] valid_q;
   logic [7:0] fc_q;
-  logic [7:0] fr_q [2];
+  logic [1:0][7:0] fr_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -26,9 +27,48 @@ module fsu_lerp_plane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage gates, one a lane for the first three stages; the fractions ride in lane 0's
+  logic [LANES-1:0] first_clk;
+  logic [LANES-1:0] second_clk;
+  logic [LANES-1:0] third_clk;
+  logic             out_clk;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane_gate
+    fsu_clock_gate u_gate_first (
+      .clk     (clk),
+      .en      (in_valid),
+      .test_en (scan_en),
+      .gclk    (first_clk[j])
+    );
+
+    fsu_clock_gate u_gate_second (
+      .clk     (clk),
+      .en      (valid_q[0]),
+      .test_en (scan_en),
+      .gclk    (second_clk[j])
+    );
+
+    fsu_clock_gate u_gate_third (
+      .clk     (clk),
+      .en      (valid_q[1]),
+      .test_en (scan_en),
+      .gclk    (third_clk[j])
+    );
+  end
+
+  fsu_clock_gate u_gate_out (
+    .clk     (clk),
+    .en      (valid_q[2]),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge first_clk[0]) begin
     fc_q    <= in_fc;
     fr_q[0] <= in_fr;
+  end
+
+  always_ff @(posedge second_clk[0]) begin
     fr_q[1] <= fr_q[0];
   end
 
@@ -69,7 +109,7 @@ module fsu_lerp_plane #(
     assign row_step   = 9'(t10) - 9'(t00);
     assign cross_step = 10'(t11) - 10'(t01) - 10'(t10) + 10'(t00);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge first_clk[j]) begin
       base_q       <= t00;
       col_step_q   <= col_step;
       row_step_q   <= row_step;
@@ -80,7 +120,7 @@ module fsu_lerp_plane #(
     assign top  = 16'({base_q, 8'd0}) + 16'(col_step_q) * $signed(16'(fc_q));
     assign rise = 17'({row_step_q, 8'd0}) + 17'(cross_step_q) * $signed(17'(fc_q));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge second_clk[j]) begin
       top_q  <= top;
       rise_q <= rise;
     end
@@ -89,7 +129,7 @@ module fsu_lerp_plane #(
     assign rise_low  = 21'(rise_q) * $signed(21'(fr_q[1][3:0]));
     assign rise_high = 20'(rise_q) * $signed(20'(fr_q[1][7:4]));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge third_clk[j]) begin
       top_hold_q  <= top_q;
       rise_low_q  <= rise_low;
       rise_high_q <= rise_high;
@@ -98,7 +138,7 @@ module fsu_lerp_plane #(
     // (v + 128) >>> 8
     assign interpolant = 16'((24'({top_hold_q, 8'h80}) + 24'(rise_low_q) + 24'({rise_high_q, 4'd0})) >>> 8);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge out_clk) begin
       out_p[16*j +: 16] <= interpolant;
     end
   end

@@ -1,8 +1,6 @@
 module fsu_mbist_engine (
   input  logic       clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic       scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic       rst_n,
   input  logic       start,
   output logic       busy,
@@ -105,7 +103,18 @@ module fsu_mbist_engine (
   end
 
   // operation sequence
-  always_ff @(posedge clk) begin
+  // The sequence is back at its idle values when the last operation is issued, so outside a run only a
+  // reset needs its clock, and mbist_clear is high from the first edge of every reset.
+  logic sequence_clk;
+
+  fsu_clock_gate u_gate_sequence (
+    .clk     (clk),
+    .en      (mbist_en | mbist_clear),
+    .test_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!busy) begin
       element      <= 3'd0;
       second_op    <= 1'b0;
@@ -113,7 +122,7 @@ module fsu_mbist_engine (
       mbist_bg     <= 2'd0;
       mbist_write  <= 1'b1;
       mbist_invert <= 1'b0;
-    end else if (mbist_en) begin
+    end else begin
       element      <= next_element;
       second_op    <= next_second_op;
       mbist_addr   <= next_addr;

@@ -1,8 +1,6 @@
 module fsu_out_queue (
   input  logic         clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         rst_n,
   input  logic         in_valid,
   input  logic [223:0] in_data,
@@ -126,7 +124,10 @@ module fsu_out_queue (
   assign req_addr = write_now ? sram_wr : sram_rd;
   assign wdata_hi = {32'd0, in_data[223:128]};
 
-  fsu_sram_256x128 u_ram_lo (
+  // the request follows feat_ready through the read room, too late for a gate
+  fsu_sram_256x128 #(
+    .PIN_GATE (1'b0)
+  ) u_ram_lo (
     .clk          (clk),
     .scan_en      (scan_en),
     .req_en       (req_en),
@@ -144,7 +145,9 @@ module fsu_out_queue (
     .mbist_fail   (mbist_fail_lo)
   );
 
-  fsu_sram_256x128 u_ram_hi (
+  fsu_sram_256x128 #(
+    .PIN_GATE (1'b0)
+  ) u_ram_hi (
     .clk          (clk),
     .scan_en      (scan_en),
     .req_en       (req_en),

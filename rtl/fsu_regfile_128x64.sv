@@ -1,8 +1,6 @@
 module fsu_regfile_128x64 (
   input  logic        clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rdata,
@@ -40,18 +38,34 @@ module fsu_regfile_128x64 (
   // collar mux into the macro pin registers
   always_ff @(posedge clk) begin
     if (mbist_sel) begin
-      read_en_q    <= mbist_word & ~mbist_write;
-      read_addr_q  <= mbist_addr[6:0];
-      write_en_q   <= mbist_word & mbist_write;
-      write_addr_q <= mbist_addr[6:0];
-      write_data_q <= {8{pattern}};
+      read_en_q   <= mbist_word & ~mbist_write;
+      read_addr_q <= mbist_addr[6:0];
+      write_en_q  <= mbist_word & mbist_write;
     end else begin
-      read_en_q    <= rd_en;
-      read_addr_q  <= rd_addr;
-      write_en_q   <= wr_en;
-      write_addr_q <= wr_addr;
-      write_data_q <= wr_data;
+      read_en_q   <= rd_en;
+      read_addr_q <= rd_addr;
+      write_en_q  <= wr_en;
     end
+  end
+
+  // the write port ignores its address and data while its enable is low
+  logic [1:0] write_clk;
+
+  for (genvar word = 0; word < 2; word++) begin : gen_write_gate
+    fsu_clock_gate u_gate_write (
+      .clk     (clk),
+      .en      (mbist_sel | wr_en),
+      .test_en (scan_en),
+      .gclk    (write_clk[word])
+    );
+
+    always_ff @(posedge write_clk[word]) begin
+      write_data_q[32*word +: 32] <= mbist_sel ? {4{pattern}} : wr_data[32*word +: 32];
+    end
+  end
+
+  always_ff @(posedge write_clk[0]) begin
+    write_addr_q <= mbist_sel ? mbist_addr[6:0] : wr_addr;
   end
 
   fakeregfile_128x64 u_macro (
@@ -67,7 +81,18 @@ module fsu_regfile_128x64 (
   );
 
   // expected read data, aligned with rdata
-  always_ff @(posedge clk) begin
+  // The compare pipeline is empty again before mbist_sel falls, and mbist_clear is high through every
+  // reset, which flushes it.
+  logic collar_clk;
+
+  fsu_clock_gate u_gate_collar (
+    .clk     (clk),
+    .en      (mbist_sel | mbist_clear),
+    .test_en (scan_en),
+    .gclk    (collar_clk)
+  );
+
+  always_ff @(posedge collar_clk) begin
     check_q[0]  <= mbist_sel & mbist_word & ~mbist_write;
     bg_q[0]     <= mbist_bg;
     invert_q[0] <= mbist_invert;

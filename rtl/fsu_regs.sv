@@ -14,6 +14,7 @@ module fsu_regs (
   output logic        snap_ack,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clamp_event,
   input  logic        mismatch_event,
   input  logic        fill_cmd_event,
@@ -226,10 +227,17 @@ module fsu_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_access) begin
-      core_rdata <= core_read_value;
-    end
+  logic rdata_clk;
+
+  fsu_clock_gate u_gate_rdata (
+    .clk     (clk),
+    .en      (core_access),
+    .test_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= core_read_value;
   end
 
   // sticky errors, an event in the cycle of a clearing write stays set

@@ -1,6 +1,7 @@
 module fsu_return (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   slice_feat_valid,
   input  logic [255:0] slice_feat_data,
   input  logic [3:0]   slice_smp_credit,
@@ -25,7 +26,7 @@ module fsu_return (
   logic [3:0]   ret_fill_credit;
 
   // tag fifo
-  logic [15:0]  tags [32];
+  logic [31:0][15:0] tags;
   logic [4:0]   tag_wr;
   logic [4:0]   tag_rd;
 
@@ -49,8 +50,23 @@ module fsu_return (
   end
 
   always_ff @(posedge clk) begin
-    ret_data <= slice_feat_data;
     mbist_fail <= slice_mbist_fail;
+  end
+
+  // every slice's word loads with slice 0's valid, which alone decides what is passed on
+  logic [3:0] return_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : gen_return_gate
+    fsu_clock_gate u_gate_return (
+      .clk     (clk),
+      .en      (slice_feat_valid[0]),
+      .test_en (scan_en),
+      .gclk    (return_clk[p])
+    );
+
+    always_ff @(posedge return_clk[p]) begin
+      ret_data[64*p +: 64] <= slice_feat_data[64*p +: 64];
+    end
   end
 
   assign window_credit = ret_smp_credit[0];
@@ -74,9 +90,18 @@ module fsu_return (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid) begin
-      tags[tag_wr] <= tag;
+  for (genvar entry = 0; entry < 32; entry++) begin : gen_tag_entry
+    logic entry_clk;
+
+    fsu_clock_gate u_gate_entry (
+      .clk     (clk),
+      .en      (tag_valid & (tag_wr == 5'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tags[entry] <= tag;
     end
   end
 
@@ -103,8 +128,26 @@ module fsu_return (
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_data <= {ret_data[255:64], density, tags[tag_rd]};
+  // density reduction and result register, loaded with each result
+  logic [3:0] result_clk;
+
+  for (genvar word = 0; word < 4; word++) begin : gen_result_gate
+    fsu_clock_gate u_gate_result (
+      .clk     (clk),
+      .en      (ret_valid[0]),
+      .test_en (scan_en),
+      .gclk    (result_clk[word])
+    );
+  end
+
+  always_ff @(posedge result_clk[0]) begin
+    out_data[31:0] <= {density, tags[tag_rd]};
+  end
+
+  for (genvar p = 1; p < 4; p++) begin : gen_result_word
+    always_ff @(posedge result_clk[p]) begin
+      out_data[64*p-32 +: 64] <= ret_data[64*p +: 64];
+    end
   end
 
 endmodule

@@ -1,8 +1,6 @@
 module fsu_sample_queue (
   input  logic        clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        rst_n,
   input  logic        smp_valid,
   input  logic [63:0] smp_data,
@@ -10,6 +8,7 @@ module fsu_sample_queue (
   input  logic        block,
   output logic        head_valid,
   output logic [63:0] head_data,
+  input  logic        head_ready,
   input  logic        head_take,
   output logic        empty,
   input  logic        mbist_sel,
@@ -33,7 +32,7 @@ module fsu_sample_queue (
   logic [63:0] in_data;
 
   // skid
-  logic [63:0] skid_data [4];
+  logic [3:0][63:0] skid_data;
   logic [2:0]  skid_count;
   logic [1:0]  skid_rd;
   logic [1:0]  skid_wr;
@@ -68,7 +67,6 @@ module fsu_sample_queue (
   logic        bypass;
   logic        enq;
   logic [63:0] enq_data;
-  logic        head0_load;
   logic [63:0] head0_next;
 
   // oldest sample ahead of the sram
@@ -151,9 +149,20 @@ module fsu_sample_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_wr] <= in_data;
+  // An entry loads whenever the input register holds a sample and the write pointer is on it. Without
+  // a push that slot is free, so the extra load is never read.
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_skid_entry
+    logic entry_clk;
+
+    fsu_clock_gate u_gate_entry (
+      .clk     (clk),
+      .en      (in_valid & (skid_wr == 2'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      skid_data[entry] <= in_data;
     end
   end
 
@@ -181,7 +190,10 @@ module fsu_sample_queue (
   assign req_en = read_now | write_now;
   assign req_addr = write_now ? sram_wr : sram_rd;
 
-  fsu_sram_256x64 u_ram (
+  // the request comes from the take and the bypass room, too late for a gate
+  fsu_sram_256x64 #(
+    .PIN_GATE (1'b0)
+  ) u_ram (
     .clk          (clk),
     .scan_en      (scan_en),
     .req_en       (req_en),
@@ -202,7 +214,6 @@ module fsu_sample_queue (
   // head queue, loaded by the bypass or by read data, never both in one cycle
   assign enq = bypass | read_stage2;
   assign enq_data = read_stage2 ? rdata : src_data;
-  assign head0_load = head_take | (head_count == 2'd0);
   assign head0_next = (head_count == 2'd2) ? head1 : enq_data;
 
   always_ff @(posedge clk) begin
@@ -213,13 +224,31 @@ module fsu_sample_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head0_load) begin
-      head0 <= head0_next;
-    end
-    if (enq) begin
-      head1 <= enq_data;
-    end
+  // head0 loads while the queue is empty or on a take. head1 loads under the same take and whenever it
+  // holds no sample, which covers every enqueue into it.
+  logic head0_clk;
+  logic head1_clk;
+
+  fsu_clock_gate u_gate_head0 (
+    .clk     (clk),
+    .en      ((head_count == 2'd0) | head_ready),
+    .test_en (scan_en),
+    .gclk    (head0_clk)
+  );
+
+  fsu_clock_gate u_gate_head1 (
+    .clk     (clk),
+    .en      (~head_count[1] | head_ready),
+    .test_en (scan_en),
+    .gclk    (head1_clk)
+  );
+
+  always_ff @(posedge head0_clk) begin
+    head0 <= head0_next;
+  end
+
+  always_ff @(posedge head1_clk) begin
+    head1 <= enq_data;
   end
 
   assign head_valid = head_count != 2'd0;

@@ -16,8 +16,8 @@ module fsu_slice #(
   output logic        mbist_done,
   output logic [8:0]  mbist_fail,
   // scan ports are stitched by the flow
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
@@ -95,6 +95,7 @@ module fsu_slice #(
   fsu_window u_window (
     .clk                   (clk),
     .rst_n                 (rst_n_q),
+    .scan_en               (scan_en),
     .in_valid              (smp_valid_q),
     .in_coords             (smp_data_q),
     .col_origin            (col_origin),
@@ -150,6 +151,7 @@ module fsu_slice #(
   ) u_arbiter (
     .clk                    (clk),
     .rst_n                  (rst_n_q),
+    .scan_en                (scan_en),
     .head_valid             (head_valid),
     .head_two_slot          (head_two_slot),
     .head_need0             (head_need0),
@@ -414,6 +416,7 @@ module fsu_slice #(
   ) u_gather (
     .clk                    (clk),
     .rst_n                  (rst_n_q),
+    .scan_en                (scan_en),
     .grant_valid            (grant_valid),
     .grant_last             (grant_last),
     .grant_need0            (grant_need0),
@@ -427,6 +430,7 @@ module fsu_slice #(
     .grant_col_frac         (grant_col_frac),
     .grant_row_frac         (grant_row_frac),
     .grant_line_frac        (grant_line_frac),
+    .fill_valid             (fill_valid_q),
     .line_rd_en             (line_rd_en),
     .line_rd_addr           (line_rd_addr),
     .line_wr_en             (line_wr_en),
@@ -461,6 +465,7 @@ module fsu_slice #(
     ) u_lerp_plane (
       .clk       (clk),
       .rst_n     (rst_n_q),
+      .scan_en   (scan_en),
       .in_valid  (lerp_valid),
       .in_t00    (texel00[8*LANES*t +: 8*LANES]),
       .in_t01    (texel01[8*LANES*t +: 8*LANES]),
@@ -495,6 +500,7 @@ module fsu_slice #(
   ) u_combine (
     .clk       (clk),
     .rst_n     (rst_n_q),
+    .scan_en   (scan_en),
     .in_valid  (plane_valid[0]),
     .in_p0     (plane_value[0 +: 16*LANES]),
     .in_p1     (plane_value[16*LANES +: 16*LANES]),
@@ -538,10 +544,23 @@ module fsu_slice #(
       end
     end
 
+    logic first_half_load;
+    logic first_half_clk;
+
+    assign first_half_load = combine_valid && !second_half;
+
+    fsu_clock_gate u_gate_first_half (
+      .clk     (clk),
+      .en      (first_half_load),
+      .test_en (scan_en),
+      .gclk    (first_half_clk)
+    );
+
+    always_ff @(posedge first_half_clk) begin
+      first_half_q <= feature;
+    end
+
     always_ff @(posedge clk) begin
-      if (combine_valid && !second_half) begin
-        first_half_q <= feature;
-      end
       if (combine_valid && second_half) begin
         feat_data_q <= {feature, first_half_q};
       end

@@ -1,8 +1,8 @@
-module fsu_sram_256x64 (
+module fsu_sram_256x64 #(
+  parameter bit PIN_GATE = 1'b1
+) (
   input  logic        clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        req_en,
   input  logic        req_write,
   input  logic [7:0]  req_addr,
@@ -33,17 +33,34 @@ module fsu_sram_256x64 (
 
   // collar mux into the macro pin registers
   always_ff @(posedge clk) begin
-    if (mbist_sel) begin
-      enable_q <= mbist_en;
-      write_q  <= mbist_write;
-      addr_q   <= mbist_addr;
-      wdata_q  <= {8{pattern}};
-    end else begin
-      enable_q <= req_en;
-      write_q  <= req_write;
-      addr_q   <= req_addr;
-      wdata_q  <= req_wdata;
+    enable_q <= mbist_sel ? mbist_en : req_en;
+  end
+
+  // The macro ignores its other pins while its enable is low, so they load only with a request or
+  // during a run. A level whose request is decided late in the cycle sets PIN_GATE to 0 and keeps
+  // them on the free-running clock.
+  logic [1:0] pin_clk;
+
+  for (genvar word = 0; word < 2; word++) begin : gen_pin_gate
+    if (PIN_GATE) begin : gen_gated
+      fsu_clock_gate u_gate_pins (
+        .clk     (clk),
+        .en      (mbist_sel | req_en),
+        .test_en (scan_en),
+        .gclk    (pin_clk[word])
+      );
+    end else begin : gen_free
+      assign pin_clk[word] = clk;
     end
+
+    always_ff @(posedge pin_clk[word]) begin
+      wdata_q[32*word +: 32] <= mbist_sel ? {4{pattern}} : req_wdata[32*word +: 32];
+    end
+  end
+
+  always_ff @(posedge pin_clk[0]) begin
+    write_q <= mbist_sel ? mbist_write : req_write;
+    addr_q  <= mbist_sel ? mbist_addr : req_addr;
   end
 
   fakeram_256x64 u_macro (
@@ -56,7 +73,18 @@ module fsu_sram_256x64 (
   );
 
   // expected read data, aligned with rdata
-  always_ff @(posedge clk) begin
+  // The compare pipeline is empty again before mbist_sel falls, and mbist_clear is high through every
+  // reset, which flushes it.
+  logic collar_clk;
+
+  fsu_clock_gate u_gate_collar (
+    .clk     (clk),
+    .en      (mbist_sel | mbist_clear),
+    .test_en (scan_en),
+    .gclk    (collar_clk)
+  );
+
+  always_ff @(posedge collar_clk) begin
     check_q[0]  <= mbist_sel & mbist_en & ~mbist_write;
     bg_q[0]     <= mbist_bg;
     invert_q[0] <= mbist_invert;

@@ -43,6 +43,7 @@ module fsu_top (
   logic         block;
   logic         head_valid;
   logic [63:0]  head_data;
+  logic         head_ready;
   logic         head_take;
   logic         queue_empty;
   logic         slice_smp_valid;
@@ -148,6 +149,7 @@ module fsu_top (
     .block        (block),
     .head_valid   (head_valid),
     .head_data    (head_data),
+    .head_ready   (head_ready),
     .head_take    (head_take),
     .empty        (queue_empty),
     .mbist_sel    (mbist_sel),
@@ -163,8 +165,10 @@ module fsu_top (
   fsu_issue u_issue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_data       (head_data),
+    .head_ready      (head_ready),
     .head_take       (head_take),
     .window_credit   (window_credit),
     .out_credit      (out_credit),
@@ -185,6 +189,7 @@ module fsu_top (
   fsu_fill_dist u_fill_dist (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fill_valid       (fill_valid),
     .fill_addr        (fill_addr),
     .fill_data        (fill_data),
@@ -289,6 +294,7 @@ module fsu_top (
   fsu_return u_return (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .slice_feat_valid  (slice_feat_valid),
     .slice_feat_data   (slice_feat_data),
     .slice_smp_credit  (slice_smp_credit),
@@ -388,6 +394,7 @@ module fsu_top (
     .snap_ack       (reg_snap_ack),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .clamp_event    (clamp_event),
     .mismatch_event (mismatch_event),
     .fill_cmd_event (fill_cmd_event),

@@ -1,6 +1,7 @@
 module fsu_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [47:0] in_coords,
@@ -143,16 +144,33 @@ module fsu_window (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [2:0] decode_clk;
+
+  for (genvar part = 0; part < 3; part++) begin : gen_decode_gate
+    fsu_clock_gate u_gate_decode (
+      .clk     (clk),
+      .en      (in_valid),
+      .test_en (scan_en),
+      .gclk    (decode_clk[part])
+    );
+  end
+
+  always_ff @(posedge decode_clk[0]) begin
     row <= decode_row;
     col_word0 <= decode_col_word0;
     col_word1 <= decode_col_word1;
     line_word0 <= decode_line_word0;
+  end
+
+  always_ff @(posedge decode_clk[1]) begin
     line_word1 <= decode_line_word1;
     col_odd <= decode_col_odd;
     row_odd <= decode_row_odd;
     line_odd <= decode_line_odd;
     col_frac <= decode_col_frac;
+  end
+
+  always_ff @(posedge decode_clk[2]) begin
     row_frac <= decode_row_frac;
     line_frac <= decode_line_frac;
   end
@@ -208,19 +226,33 @@ module fsu_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decoded_valid) begin
-      prev_row <= row;
-      prev_col_word0 <= col_word0;
-      prev_col_word1 <= col_word1;
-      prev_line_word0 <= line_word0;
-      prev_line_word1 <= line_word1;
-      prev_col_odd <= col_odd;
-      prev_line_odd <= line_odd;
-      for (int t = 0; t < 3; t++) begin
-        prev_col_below[4*t +: 4] <= col_word0[4*t +: 4] - 4'd1;
-        prev_line_below[7*t +: 7] <= line_word0[7*t +: 7] - 7'd1;
-      end
+  logic [1:0] prev_clk;
+
+  for (genvar part = 0; part < 2; part++) begin : gen_prev_gate
+    fsu_clock_gate u_gate_prev (
+      .clk     (clk),
+      .en      (decoded_valid),
+      .test_en (scan_en),
+      .gclk    (prev_clk[part])
+    );
+  end
+
+  always_ff @(posedge prev_clk[0]) begin
+    prev_row <= row;
+    prev_col_word0 <= col_word0;
+    prev_col_word1 <= col_word1;
+    prev_col_odd <= col_odd;
+    prev_line_odd <= line_odd;
+    for (int t = 0; t < 3; t++) begin
+      prev_col_below[4*t +: 4] <= col_word0[4*t +: 4] - 4'd1;
+    end
+  end
+
+  always_ff @(posedge prev_clk[1]) begin
+    prev_line_word0 <= line_word0;
+    prev_line_word1 <= line_word1;
+    for (int t = 0; t < 3; t++) begin
+      prev_line_below[7*t +: 7] <= line_word0[7*t +: 7] - 7'd1;
     end
   end
 
@@ -230,22 +262,22 @@ module fsu_window (
   logic [2:0]  read_pointer_next;
   logic [3:0]  count;
 
-  logic        two_slot_q [8];
-  logic [8:0]  need0_q [8];
-  logic [8:0]  need1_q [8];
-  logic [8:0]  word0_from_kept1_q [8];
-  logic [8:0]  word1_from_kept1_q [8];
-  logic [17:0] row_q [8];
-  logic [11:0] col_word0_q [8];
-  logic [11:0] col_word1_q [8];
-  logic [20:0] line_word0_q [8];
-  logic [20:0] line_word1_q [8];
-  logic [2:0]  col_odd_q [8];
-  logic [2:0]  row_odd_q [8];
-  logic [2:0]  line_odd_q [8];
-  logic [23:0] col_frac_q [8];
-  logic [23:0] row_frac_q [8];
-  logic [23:0] line_frac_q [8];
+  logic [7:0] two_slot_q;
+  logic [7:0][8:0] need0_q;
+  logic [7:0][8:0] need1_q;
+  logic [7:0][8:0] word0_from_kept1_q;
+  logic [7:0][8:0] word1_from_kept1_q;
+  logic [7:0][17:0] row_q;
+  logic [7:0][11:0] col_word0_q;
+  logic [7:0][11:0] col_word1_q;
+  logic [7:0][20:0] line_word0_q;
+  logic [7:0][20:0] line_word1_q;
+  logic [7:0][2:0] col_odd_q;
+  logic [7:0][2:0] row_odd_q;
+  logic [7:0][2:0] line_odd_q;
+  logic [7:0][23:0] col_frac_q;
+  logic [7:0][23:0] row_frac_q;
+  logic [7:0][23:0] line_frac_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,24 +301,48 @@ module fsu_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decoded_valid) begin
-      two_slot_q[write_pointer] <= two_slot;
-      need0_q[write_pointer] <= need0;
-      need1_q[write_pointer] <= need1;
-      word0_from_kept1_q[write_pointer] <= word0_from_kept1;
-      word1_from_kept1_q[write_pointer] <= word1_from_kept1;
-      row_q[write_pointer] <= row;
-      col_word0_q[write_pointer] <= col_word0;
-      col_word1_q[write_pointer] <= col_word1;
-      line_word0_q[write_pointer] <= line_word0;
-      line_word1_q[write_pointer] <= line_word1;
-      col_odd_q[write_pointer] <= col_odd;
-      row_odd_q[write_pointer] <= row_odd;
-      line_odd_q[write_pointer] <= line_odd;
-      col_frac_q[write_pointer] <= col_frac;
-      row_frac_q[write_pointer] <= row_frac;
-      line_frac_q[write_pointer] <= line_frac;
+  // entries, four gates each
+  for (genvar entry = 0; entry < 8; entry++) begin : gen_entry
+    logic       entry_load;
+    logic [3:0] entry_clk;
+
+    assign entry_load = decoded_valid && (write_pointer == entry[2:0]);
+
+    for (genvar part = 0; part < 4; part++) begin : gen_entry_gate
+      fsu_clock_gate u_gate_entry (
+        .clk     (clk),
+        .en      (entry_load),
+        .test_en (scan_en),
+        .gclk    (entry_clk[part])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0]) begin
+      two_slot_q[entry] <= two_slot;
+      need0_q[entry] <= need0;
+      need1_q[entry] <= need1;
+      word0_from_kept1_q[entry] <= word0_from_kept1;
+      word1_from_kept1_q[entry] <= word1_from_kept1;
+      row_q[entry] <= row;
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      col_word0_q[entry] <= col_word0;
+      col_word1_q[entry] <= col_word1;
+      line_word0_q[entry] <= line_word0;
+      col_odd_q[entry] <= col_odd;
+      row_odd_q[entry] <= row_odd;
+      line_odd_q[entry] <= line_odd;
+    end
+
+    always_ff @(posedge entry_clk[2]) begin
+      line_word1_q[entry] <= line_word1;
+      col_frac_q[entry] <= col_frac;
+    end
+
+    always_ff @(posedge entry_clk[3]) begin
+      row_frac_q[entry] <= row_frac;
+      line_frac_q[entry] <= line_frac;
     end
   end
 
