@@ -54,6 +54,9 @@ step slice-bench signoff_step build/ci/slice-bench.out signoff/fsu_slice.toml --
 # four-state reset check
 step reset-x bash scripts/reset_x_check.sh
 
+# directed clock-gating cases beside the locked bench
+step gating-bench sh scripts/gating_bench.sh
+
 # the slice through global placement, the top through synthesis
 step slice-place make --no-print-directory -f flow/flow.mk slice-gp NUM_CORES=8
 step top-netlist make --no-print-directory -f flow/flow.mk top-netlist NUM_CORES=8
