@@ -352,13 +352,22 @@ module fsu_gather #(
       end
 
       // A line write opens both gates, and the address compare then picks between the written word
-      // and the word held, because the compare is too deep for the enable.
+      // and the word held, because the compare is too deep for the enable. Kept word 0's enable is
+      // formed a cycle early from stage 2 and registered, since it is three levels deep at stage 3.
       logic kept0_open;
       logic kept1_open;
       logic kept0_clk;
       logic kept1_clk;
 
-      assign kept0_open = kept0_load || through_en_2[TERM];
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          kept0_open <= 1'b0;
+        end else begin
+          kept0_open <= (valid_q[2] && (last_q[2] || (need0_q[2][bank] && need1_q[2][bank])))
+                        || through_en_1[TERM];
+        end
+      end
+
       assign kept1_open = assemble || through_en_2[TERM];
 
       fsu_clock_gate u_gate_kept0 (
