@@ -14,9 +14,12 @@ WORK_ROOT ?= build/flow
 # latches, so that repair keeps the lockup latches at DLLx1; the platform
 # overwrites DONT_USE_CELLS, so it is given on the command line
 PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_* DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*
+FLOW_DONT_USE = DFFHQx4_ASAP7_75t_* DLLx2_ASAP7_75t_* DLLx3_ASAP7_75t_*
+# the clock gates are instantiated in the RTL, and after synthesis repair may
+# size them up where a gated tree needs the drive
+DONT_USE = $(filter-out ICG*,$(PLATFORM_DONT_USE)) $(FLOW_DONT_USE)
 # synthesis maps to LVT alone, and repair brings in SLVT where it must
-SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+SYNTH_DONT_USE = $(PLATFORM_DONT_USE) $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 # each ORFS call runs its steps one at a time (-j1), also under a make -j that
 # builds the two levels' stages and the checks side by side

@@ -61,6 +61,8 @@ export PRE_CTS_TCL      = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL     = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FSU_FLOW_SDC     = $(SDC_FILE)
+export FSU_MEMORY_CLOCK_ADVANCE_PS = 60
+export FSU_MEMORY_CLOCK_REACH_UM = 40
 
 # routing
 export SKIP_REPORT_METRICS = 1

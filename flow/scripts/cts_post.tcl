@@ -25,6 +25,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { ![$sink isInputSignal] } {
       continue
     }
+    # clock gates are sinks of the trunk, which the tree builder balances
+    # against their own subtrees, and neither leaves nor registers here
+    if { [string match ICG* [[[$sink getInst] getMaster] getName]] } {
+      continue
+    }
     if { [[$sink getMTerm] getName] == "CLK" } {
       lappend registers $sink
     } elseif { [string match clkbuf* [[$sink getInst] getName]] } {
@@ -73,6 +78,102 @@ foreach entry [concat $::memory_clock_pins $inner_registers] {
   incr joined
 }
 utl::info FLW 962 "$joined memory and inner-net register clock pins joined to register tree leaves"
+
+# memories ahead of their input registers
+# a memory input needs 50 ps of hold at every corner, and with the memory on
+# a leaf each input took about five hold buffers in release 1.0. Each memory
+# clock pin moves to the tree net within FSU_MEMORY_CLOCK_REACH_UM whose
+# arrival, with 0.45 ps/um of wire to the pin, comes nearest
+# FSU_MEMORY_CLOCK_ADVANCE_PS ahead of the earliest register that launches
+# into the memory (slow corner). A net two levels above the leaf, taken
+# without regard to its reach, gave the pin 128 ps of wire at FF
+if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_clock_pins] > 0 } {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf* [$inst getName]] } {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    lassign [$inst getLocation] x y
+    lappend tree_nets [list [$output getNet] "[$inst getName]/[[$output getMTerm] getName]" $x $y \
+      [tree_root [$output getNet]]]
+  }
+  set moves {}
+  foreach entry $::memory_clock_pins {
+    lassign $entry iterm root
+    set memory [$iterm getInst]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
+      if { [get_property $pin direction] == "input" && ![get_property $pin is_clock] } {
+        lappend inputs $pin
+      }
+    }
+    # the launching registers of each input's shortest paths, read before
+    # any other timing query frees the paths
+    set starts {}
+    foreach path_end [find_timing_paths -path_delay min -to $inputs -group_path_count [expr { 4 * [llength $inputs] }] \
+        -endpoint_path_count 4] {
+      lappend starts [get_full_name [get_property $path_end startpoint]]
+    }
+    set earliest ""
+    foreach name [lsort -unique $starts] {
+      set start [get_pins -quiet $name]
+      if { $start == "" } {
+        continue
+      }
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+      if { $clock_pin == "" } {
+        continue
+      }
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if { abs($arrival) < 1e9 && ($earliest == "" || $arrival < $earliest) } {
+        set earliest $arrival
+      }
+    }
+    if { $earliest == "" } {
+      continue
+    }
+    set target [expr { $earliest - $::env(FSU_MEMORY_CLOCK_ADVANCE_PS) }]
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate net pin_name net_x net_y net_root
+      if { $net_root != $root } {
+        continue
+      }
+      set distance [ord::dbu_to_microns [expr { abs($net_x - $x) + abs($net_y - $y) }]]
+      if { $distance > $::env(FSU_MEMORY_CLOCK_REACH_UM) } {
+        continue
+      }
+      set estimate [expr { [get_property [get_pins $pin_name] arrival_max_rise] + 0.45 * $distance }]
+      if { $best == "" || abs($estimate - $target) < $best_error } {
+        set best $net
+        set best_error [expr { abs($estimate - $target) }]
+        set best_estimate $estimate
+      }
+    }
+    set current [get_property [get_pins -of_objects [get_cells [$memory getName]] \
+      -filter "lib_pin_name == [[$iterm getMTerm] getName]"] arrival_max_rise]
+    if { $best == "" || $best_estimate >= $current } {
+      continue
+    }
+    lappend moves [list $iterm $best [format "%s/%s: %.0f ps estimated, earliest launch %.0f ps" \
+      [$memory getName] [[$iterm getMTerm] getName] $best_estimate $earliest]]
+  }
+  # the moves are made once every target is read on the old tree
+  foreach move $moves {
+    lassign $move iterm net text
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 1038 "memory clock $text"
+  }
+  estimate_parasitics -placement
+}
 
 # slices on a branch of their own
 # the slices' registers see the top's arrival at their pin plus their own
@@ -430,6 +531,8 @@ if { [info exists ::env(FSU_SCAN_CLOCK_MUX)] } {
     $best_name [llength $added] [scan_clock_length $best_corners] [get_property [get_pins $mux_pin] arrival_max_rise] \
     $best_estimate $target [mean_register_arrival] $behind [llength $removed] [join $removed " "]]
 }
+
+source [file dirname [info script]]/scan_leaf_order.tcl
 
 # port budgets from the built tree
 # the flow's SDC is read again, so that the port delays count from the

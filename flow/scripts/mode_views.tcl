@@ -25,6 +25,12 @@ close $stream
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1: the shift view leaves scan_en free, so that the gated registers keep
+# their arcs and count in the insertion delay
+if { $mode == "shift" } {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
 

@@ -1,7 +1,43 @@
 # setup repair on the legal placement: synthesis maps to LVT alone, so the
 # sizing and SLVT swaps made here are the ones that the placed paths need
-estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# clock gates among their flops
+# the placer pulls a gate towards the driver of its enable, up to 45 um from
+# the flops that it clocks; it goes to their centroid, so that its subtree
+# stays short, and the setup repair below mends the longer enable wire
+set gates 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    continue
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr { $x / $count - [$box getDX] / 2 }] [expr { $y / $count - [$box getDY] / 2 }]
+  incr gates
+}
+if { $gates > 0 } {
+  detailed_placement
+  utl::info FLW 1033 "$gates clock gates moved to the centroids of their flops"
+}
+estimate_parasitics -placement
 
 # a register that the placer put beside its loads, at the far end of a long
 # input wire, while its outputs have time to spare: it goes next to the cell

@@ -1,8 +1,10 @@
 # stitch the scan flops into eight chains ordered by global placement
 #
 # The flops are cut into eight strips of equal count from west to east, chain i
-# taking strip i. Each chain runs away from the scan pins' edge along the west
-# half of its strip and back along the east half. A chain starts and ends on
+# taking strip i, a clock gate's flops counted at their centroid. Each chain
+# runs away from the scan pins' edge along the west half of its strip and back
+# along the east half, and takes a gate's flops in a row where the first of
+# them comes. A chain starts and ends on
 # the clk tree, which times its scan ports, and takes the flops of any other
 # tree (the reg_clk domain behind fsu_clock_mux) as one group in between, at
 # the place where the first of them comes in placement order. A DLLx1 lockup
@@ -46,6 +48,27 @@ proc clock_root { inst } {
     }
   }
   utl::error FLW 920 "clock of [$inst getName] not traced"
+}
+
+# the clock gate a flop hangs on, through buffers and inverters, or none
+proc clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      return [$cell getName]
+    } elseif { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
 }
 
 # synchronizer first stages with their second stages: the flops of an
@@ -126,7 +149,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 922 "[$inst getName] is already stitched"
     }
     lassign [center $inst] x y
-    lappend flops [list $inst $x $y [clock_root $inst]]
+    lappend flops [list $inst $x $y [clock_root $inst] [clock_gate $inst]]
   }
 }
 set flop_count [llength $flops]
@@ -166,8 +189,33 @@ foreach flop $flops {
 }
 set main_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
 
+# a gate's flops are sorted into the strips at their centroid, so that a
+# gate's group is cut only where a strip ends inside it
+set gate_x [dict create]
+set gate_count [dict create]
+foreach flop $flops {
+  set gate [lindex $flop 4]
+  if { $gate != "" } {
+    dict incr gate_x $gate [lindex $flop 1]
+    dict incr gate_count $gate
+  }
+}
+set keyed {}
+foreach flop $flops {
+  set gate [lindex $flop 4]
+  if { $gate == "" } {
+    lappend keyed [list [lindex $flop 1] [lindex $flop 1] $flop]
+  } else {
+    lappend keyed [list [expr { [dict get $gate_x $gate] / [dict get $gate_count $gate] }] [lindex $flop 1] $flop]
+  }
+}
+set sorted {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend sorted [lindex $item 2]
+}
+
 set strip_count [llength $flops]
-set sorted [lsort -integer -index 1 $flops]
+set split_groups 0
 set lengths {}
 set latch_count 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
@@ -185,6 +233,29 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set out_leg [lsort -integer -index 2 $out_direction [lrange $strip 0 [expr { $half - 1 }]]]
   set back_leg [lsort -integer -index 2 $back_direction [lrange $strip $half end]]
   set order [concat $out_leg $back_leg]
+
+  # each gate's flops in a row, where the first of them comes in the order,
+  # so that a scan hop's launch and capture share the gate's subtree
+  set members [dict create]
+  foreach flop $order {
+    if { [lindex $flop 4] != "" } {
+      dict lappend members [lindex $flop 4] $flop
+    }
+  }
+  set compact {}
+  foreach flop $order {
+    set gate [lindex $flop 4]
+    if { $gate == "" } {
+      lappend compact $flop
+    } elseif { [dict exists $members $gate] } {
+      set compact [concat $compact [dict get $members $gate]]
+      if { [llength [dict get $members $gate]] < [dict get $gate_count $gate] } {
+        incr split_groups
+      }
+      dict unset members $gate
+    }
+  }
+  set order $compact
 
   # the other trees' flops as one group, each tree together and the larger
   # first, between two runs of clk flops
@@ -283,3 +354,4 @@ set mean [expr { double($flop_count) / $chain_count }]
 set longest [tcl::mathfunc::max {*}$lengths]
 utl::info FLW 924 [format "scan chains: %d flops, lengths %s, longest %.1f%% over the mean, %d lockup latches between trees, %d at tails, %d synchronizer first stages ahead of their second stages" \
   $flop_count [join $lengths " "] [expr { 100.0 * ($longest - $mean) / $mean }] $latch_count $chain_count [llength $pairs]]
+utl::info FLW 1032 "scan chains: [dict size $gate_count] clock gates' flops each in a row, [expr { $split_groups / 2 }] of the groups cut between two chains"

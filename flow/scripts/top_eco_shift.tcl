@@ -25,7 +25,29 @@ foreach corner [sta::get_scenes] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(FSU_SHIFT_SDC)
+# OpenSTA passes no rising edge through a clock gate whose test enable is held
+# at 1, so scan_en is left free here: the gated registers stay clocked, and the
+# scan paths are timed beside the functional ones
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# a gate that passes no rising edge still lists its clock at the flops' pins,
+# so a register counts as clocked only where its active edge arrives
+set unclocked {}
+set register_clocks [all_registers -clock_pins]
+foreach pin $register_clocks {
+  set arrivals [list [get_property $pin arrival_max_rise]]
+  if { [string match DLL* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend arrivals [get_property $pin arrival_max_fall]
+  }
+  if { [llength [lsearch -all -inline -not -regexp $arrivals {INF|inf}]] == 0 } {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+utl::info FLW 1030 "shift: [llength $unclocked] of [llength $register_clocks] register clock pins unclocked"
+if { [llength $unclocked] > 0 } {
+  utl::error FLW 1031 "shift: unclocked registers, such as [join [lrange $unclocked 0 4] {, }]"
+}
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 20 -format end
 
