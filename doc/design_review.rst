@@ -126,3 +126,44 @@ Second review
      - With one SRAM entry and an always-valid source, the sample queue needs a write and a read for every sample and locks at half rate, below the 60% target.
      - A sample is written to the SRAM only when the skid is full and the SRAM is not empty with its last read in flight. Arrivals during the last read wait in the skid and return to the bypass.
      - ``test=workload`` (86.4% of peak with the queue in use) and ``test=backpressure`` (rate after a long stall)
+
+Review of the clock-gating change
+---------------------------------
+
+The clock gates of release 1.1 were reviewed against the requirements and the plan for faults that they
+bring into operation, resets, mode changes and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - MBIST control gated from start to done cannot answer the result handshakes, which take 21 to 64 ``clk`` cycles after done, so no reader's copy updates and the TAP never reports done. A core reset in mid-run with the start held leaves an unclocked edge reference at 1, so the next start is missed.
+     - Only the engines and the collars' compare pipelines are gated, from the start pulse to one cycle after done. Start acknowledge, edge references, snapshots and handshake flip-flops stay on ``clk``.
+     - ``test=mbist``, ``test=tap`` and ``test=reset_mbist`` on the gated RTL; ``scripts/gating_bench.sh`` run ``reset_held_start`` (core reset in mid-run with a start held from the register port, the TAP and both, then a new start); gate-level MBIST from the TAP and the register port on the gated netlists (``scripts/gl_mbist.sh``, not run yet)
+   * - G2
+     - serious
+     - Kept plane words gated on a grant or a write-through are not cleared by a swap or an MBIST start, so swaps A, B, A with no sample between return brick 1's texels.
+     - A group's enable is the OR of every condition that changes any of its flip-flops. Kept words are invalidated through the window's previous-sample valid bit, which stays on ``clk``, so no kept-word group needs a clear term. Valid bits and counters stay out of data groups.
+     - ``test=cases`` (swaps case), ``test=scene``, ``test=reset_mbist`` and ``test=resets`` on the gated RTL; ``scripts/gating_bench.sh`` runs ``mbist_kept`` (an MBIST run between two reads of the same words), ``reset_kept`` (kept words and the held even beat after a reset) and ``mbist_fail_clear`` (fail bits clear at each start)
+   * - G3
+     - serious
+     - Arbiter state that loads under a grant has the grant itself as its enable, far more than two levels of logic, and the gate's earlier clock costs 55 to 80 ps on the slice's critical path. A registered enable would let an entry be granted twice.
+     - The arbiter's request registers and grant token stay on ``clk`` with their enable multiplexers.
+     - ``test=workload`` and ``test=backpressure`` on the gated RTL; ``scripts/gating_bench.sh`` run ``grant_stress`` (a full window of two-word samples under plane fills and back-pressure, two seeds); placed and routed slack at SS in func (not run yet)
+   * - G4
+     - minor
+     - The removed enable multiplexers put the slice's synthesized utilization near 50 to 51% in the 53% outline.
+     - The outline is the chip's and stays in this release. Synthesized and routed utilization are both reported, and the outline is re-derived at 53% in the area-recovery release that follows.
+     - ``scripts/check_floorplan.py`` on the gated slice at synthesis and after routing (not run yet)
+   * - G5
+     - minor
+     - With ``scan_en`` as the gates' test enable and held at 1 in shift, a timer that passes no edge through a gate held open leaves every gated register unclocked, and shift hold at FF unchecked.
+     - No timing session in shift holds ``scan_en``: the flow's shift views, the top ECO's shift session and flat timing leave it free, and the last two stop if any register clock pin gets no rising edge.
+     - ``signoff`` timing in shift at both levels; ``flow/scripts/top_eco_shift.tcl`` and ``scripts/flat_sta.sh`` in shift (not run yet)

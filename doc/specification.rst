@@ -376,6 +376,109 @@ run, because a start is taken only on a rising synchronized request while the en
 side's edge reference follows its synchronizer while the core is in reset. A request that is high while
 ``rst_n`` is asserted is therefore acknowledged without a run, and its requester's done stays 0.
 
+Clock gating
+------------
+
+Every register group that loads under one enable is clocked through a clock gate, so that its flip-flops
+and the tree below the gate take no edge in the cycles in which nothing loads. The gating was added in
+release 1.1 for power alone, after the RTL had been frozen at release 1.0. Latency, throughput, the ports
+and the registers are unchanged.
+
+Each gate is an ``fsu_clock_gate``, a wrapper around the kit's latch-based integrated clock gate
+(``ICGx1_ASAP7_75t_L``). Its test enable is the level's ``scan_en``, so that every gated flip-flop shifts
+in scan shift. In capture, and in the func and mbist modes, the functional enable alone decides.
+
+A group's enable is the OR of every condition that changes any of its flip-flops: its loads, its
+synchronous reset, swaps, MBIST starts and clears. Every reset and invalidation therefore acts in the
+cycles that the sections above give. Valid bits, pulses, pointers and counters stay on ``clk``. The rules
+for a group are:
+
+- A gate drives 8 to 64 flip-flops. A wider register is split over several gates with one enable, each
+  over a part that is placed together (an entry, a lane, a word).
+- An enable is a register output, or at most two levels of logic after registers. The gate's clock arrives
+  ahead of its flip-flops' clock, and the enable path loses that difference. An enable that would be
+  deeper is formed a cycle early and registered.
+- A group whose enable is on in more than about 80% of the cycles of the sustained workload (bench run
+  ``test=workload``, 23,634 ``clk`` cycles) is not gated. The lerp and combine stages are on in 70.3% of
+  that run.
+
+Duty is the share of ``clk`` cycles of that run in which a gate is open. The counts below are taken from the
+synthesized netlists at ``LANES`` = 2.
+
+.. table:: Gated groups of a slice
+
+   ==================  ========================================================  ======  =====  ====================================  =========
+   unit                registers                                                 flops   gates  enable                                duty
+   ==================  ========================================================  ======  =====  ====================================  =========
+   window              decode register                                           165     3      ``smp_valid_q``                       35.2%
+   window              previous sample's words                                   123     2      ``decoded_valid``                     35.2%
+   window              entries 0 to 7                                            1,568   32     ``decoded_valid`` and write pointer   4.4% each
+   arbiter             fill command queue, entries 0 to 3                        304     8      ``fill_valid`` and write pointer      3.7% each
+   arbiter             plane write data                                          64      1      queue not empty                       16.6%
+   gather              grant copies, stages 1 to 3                               414     9      grant valid, stage valid              46.3%
+   gather              line write-through, stages 1 and 2                        149     4      fill beat, line write                 14.6%, 1.6%
+   gather              read data, one register a bank                            576     9      registered read flag of the bank      6 to 13%
+   gather              kept words, plane banks                                   768     12     assemble, first slot                  35 to 38%
+   gather              kept words, line banks                                    384     6      as the plane banks, or a line write   36%
+   gather              fractions, lane inputs and held half                      648     20     assemble, second half                 35 to 70%
+   lerp, plane (x3)    four stages and the fractions                             900     21     stage valid                           70.3%
+   lerp, line (x3)     four stages and the fraction                              414     12     stage valid                           70.3%
+   combine             products, sum, saturated output                           356     8      stage valid                           70.3%
+   slice               first half of the features                                32      1      ``combine_valid``, first half         35.2%
+   plane banks (x6)    macro pin registers (address, write, data)                438     12     ``mbist_sel`` or request              14.6%
+   line memories (x3)  write pin registers                                       213     6      ``mbist_sel`` or write enable         0.5%
+   memories (x9)       collar compare pipeline                                   72      9      ``mbist_sel`` or ``mbist_clear``      0.5%
+   MBIST engine        operation sequence                                        16      1      ``mbist_en`` or ``mbist_clear``       0.5%
+   ==================  ========================================================  ======  =====  ====================================  =========
+
+A slice has 176 gates over 7,604 of its 8,263 flip-flops.
+
+.. table:: Gated groups of the top
+
+   ==================  ========================================================  ======  =====  ====================================  =========
+   unit                registers                                                 flops   gates  enable                                duty
+   ==================  ========================================================  ======  =====  ====================================  =========
+   sample queue        skid entries 0 to 3                                       256     4      push and write pointer                8.9% each
+   sample queue        bypass head registers                                     128     2      take, or room in the head             53.9%
+   issue               spine broadcast of the sample and its tag                 64      1      take                                  35.2%
+   fill distribution   even beat                                                 128     2      even texel beat, reset                15.1%
+   fill distribution   broadcast to the slices                                   272     5      odd beat or swap                      15.1%
+   return              spine return registers                                    256     4      slice 0's feature valid               35.2%
+   return              tag queue entries 0 to 31                                 512     32     tag push and write pointer            1.1% each
+   return              density reduction and result                              224     4      return valid                          35.2%
+   register port       core read data                                            32      1      core access                           0.1%
+   memories (x3)       collar compare pipeline                                   24      3      ``mbist_sel`` or ``mbist_clear``      0.5%
+   MBIST engine        operation sequence                                        16      1      ``mbist_en`` or ``mbist_clear``       0.5%
+   ==================  ========================================================  ======  =====  ====================================  =========
+
+.. table:: Registers left on ``clk``
+
+   ===============================================  ============================================================================
+   registers                                        reason
+   ===============================================  ============================================================================
+   port registers of both levels                    sign-off holds their clock arrival near the level's mean
+   synchronizer stages                              a stage must take every edge
+   lockup latches, the TAP                          test logic, clocked in every mode
+   MBIST control                                    start acknowledge, edge references, result snapshots and their handshakes act
+                                                    after done, 21 to 64 cycles later (design review G1)
+   arbiter request registers and grant token        they load under a grant, which is the slice's critical path; a registered
+                                                    enable could grant an entry twice (G3)
+   window head register                             loads on a pop, on in 99.8% of the sample phase
+   slice origins and current buffer                 loaded by a swap, whose decode is more than two levels deep
+   fill entries, top origins                        port registers; a swap's drain check is four levels deep
+   top memories' pin registers                      their request is five or more levels after a register; no registered enable
+                                                    is taken in this release
+   output queue prefetch entries                    an entry holds while ``feat_ready`` is low, so every enable that is off then
+                                                    depends on the port
+   valid bits, pulses, pointers, counters           kept out of data groups, so that they act in every cycle
+   groups of fewer than 8 flip-flops                a gate would cost more than it saves
+   ===============================================  ============================================================================
+
+Enables that open in cycles in which nothing reads the group are kept where they save logic: the
+plane banks' pin registers load with every request although the macro ignores address and data while its
+enable is low, and the line banks' kept words open on any line write, with the address compare choosing
+between the written word and the held one.
+
 MBIST
 -----
 

@@ -118,6 +118,22 @@ constrained and no test patterns have been generated. The sign-off modes are ``f
 ``shift``, and a capture cycle with scan mode set is timed by none of them. Shift hold at the fast corner
 passes in the release with 2.3 ps to spare.
 
+Clock gates in shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 most flip-flops are clocked through an ``fsu_clock_gate`` (the kit's
+``ICGx1_ASAP7_75t_L``), whose test enable is ``scan_en``. With ``scan_en`` at 1 the gate's latch holds 1
+whatever the functional enable, so a gated flip-flop takes every shift edge as an ungated one does. In a
+capture cycle, with ``scan_en`` at 0, each gate follows its functional enable, which comes from flip-flops
+loaded by the shift, so a gated flip-flop captures only when the pattern opens its gate. Test patterns must
+therefore model each gate's latch. The gates are on no chain. Their latch is open while ``clk`` is low and
+holds no state from one cycle to the next. A fault on a gate's test enable or clock shows in the flush of its
+chain, and a fault on its functional enable in capture.
+
+A chain visits one gate's flip-flops in a row where placement allows, and after the clock tree is built each
+chain is reordered so that it visits the flip-flops of one clock leaf in a row, keeping its ends and its
+lockup latches. Most hops then launch and capture on one leaf net, with little skew between them.
+
 Chains
 ------
 
