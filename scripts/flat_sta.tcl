@@ -128,6 +128,12 @@ set status [catch {
       set_case_analysis $select [get_pins "$slice/u_mbist/mbist_sel\$*/QN"]
     }
   }
+
+  # a clock gate whose test enable is held at 1 passes no rising edge in the timer, so shift leaves
+  # scan_en free and its gated registers stay clocked
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
 } message]
 set constraints [sta::redirect_string_end]
 puts -nonewline $constraints
@@ -142,6 +148,20 @@ if {$clocks eq "propagated"} {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
   }
 }
+# every register must see a rising clock edge; the clocks property lists a clock even where the
+# gate blocks its edges, so the arrival is read instead
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register clock pins get no rising edge, first [lindex $unclocked 0]"
+}
+puts "flat: every one of [llength [all_registers -clock_pins]] register clock pins is clocked"
+
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
