@@ -85,6 +85,7 @@ test=mbist_kept
 test=reset_kept
 test=reset_held_start
 test=mbist_fail_clear
+test=mbist_last_read
 test=grant_stress
 test=grant_stress seed=7 samples=4000"
 

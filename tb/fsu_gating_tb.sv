@@ -1296,6 +1296,141 @@ module fsu_gating_tb;
     mbist_run(READER_REG, 0, "run after a faulty run cut by a core reset");
   endtask
 
+  // a fault that only the last reads of a run can see. The last write of every word is M4's in
+  // background 0x0F, and the only later accesses are M5's reads in address order, so a word corrupted
+  // after that write is read once, by one of the run's final operations. Word 255 of a 256-word memory
+  // is the run's last operation. The models' own faults all sit in word 5, which M5 reads 250 cycles
+  // before the end, so the word is corrupted here instead. The memory models' arrays are reached from
+  // here, so this run needs +define+FSU_MEMORY_FAULTS as well.
+  localparam int LAST_READ_TRIALS = 4;
+  localparam int WRITES_PER_WORD = 20;
+
+  int last_read_memory [LAST_READ_TRIALS] = '{0, 21, 36, 37};
+  int last_read_word [LAST_READ_TRIALS] = '{255, 254, 255, 255};
+  logic [LAST_READ_TRIALS-1:0] watch_enable;
+  logic [LAST_READ_TRIALS-1:0] watch_write;
+  logic [7:0] watch_address [LAST_READ_TRIALS];
+
+`ifdef FSU_MEMORY_FAULTS
+  assign watch_enable[0] = dut.u_slice0.u_bank_t0_even.u_macro.ce_in;
+  assign watch_write[0] = dut.u_slice0.u_bank_t0_even.u_macro.we_in;
+  assign watch_address[0] = dut.u_slice0.u_bank_t0_even.u_macro.addr_in;
+  assign watch_enable[1] = dut.u_slice2.u_bank_t1_odd.u_macro.ce_in;
+  assign watch_write[1] = dut.u_slice2.u_bank_t1_odd.u_macro.we_in;
+  assign watch_address[1] = dut.u_slice2.u_bank_t1_odd.u_macro.addr_in;
+  assign watch_enable[2] = dut.u_sample_queue.u_ram.u_macro.ce_in;
+  assign watch_write[2] = dut.u_sample_queue.u_ram.u_macro.we_in;
+  assign watch_address[2] = dut.u_sample_queue.u_ram.u_macro.addr_in;
+  assign watch_enable[3] = dut.u_out_queue.u_ram_lo.u_macro.ce_in;
+  assign watch_write[3] = dut.u_out_queue.u_ram_lo.u_macro.we_in;
+  assign watch_address[3] = dut.u_out_queue.u_ram_lo.u_macro.addr_in;
+`else
+  assign watch_enable = '0;
+  assign watch_write = '0;
+  for (genvar trial = 0; trial < LAST_READ_TRIALS; trial++) begin : gen_no_watch
+    assign watch_address[trial] = '0;
+  end
+`endif
+
+  task automatic flip_bit(int trial, int word);
+`ifdef FSU_MEMORY_FAULTS
+    case (trial)
+      0: dut.u_slice0.u_bank_t0_even.u_macro.mem[word][0] = ~dut.u_slice0.u_bank_t0_even.u_macro.mem[word][0];
+      1: dut.u_slice2.u_bank_t1_odd.u_macro.mem[word][0] = ~dut.u_slice2.u_bank_t1_odd.u_macro.mem[word][0];
+      2: dut.u_sample_queue.u_ram.u_macro.mem[word][0] = ~dut.u_sample_queue.u_ram.u_macro.mem[word][0];
+      default: dut.u_out_queue.u_ram_lo.u_macro.mem[word][0] = ~dut.u_out_queue.u_ram_lo.u_macro.mem[word][0];
+    endcase
+`endif
+  endtask
+
+  bit watch_armed = 1'b0;
+  int watch_trial = 0;
+  bit watch_stop = 1'b0;
+  bit watch_flipped = 1'b0;
+  int watch_reads = 0;
+  int watch_writes = 0;
+  int watch_after = 0;
+
+  // the pins seen 0.6 of a cycle after an edge are taken at the next edge
+  task automatic corrupt_after_last_write(int trial);
+    int word;
+    int writes;
+    bit read_seen;
+    word = last_read_word[trial];
+    writes = 0;
+    watch_flipped = 1'b0;
+    watch_reads = 0;
+    watch_writes = 0;
+    watch_after = 0;
+    while (writes < WRITES_PER_WORD && !watch_stop) begin
+      wait_cycles(1);
+      if (watch_enable[trial] && watch_write[trial] && int'(watch_address[trial]) == word)
+        writes++;
+    end
+    if (watch_stop)
+      return;
+    wait_cycles(1);
+    flip_bit(trial, word);
+    watch_flipped = 1'b1;
+
+    // what the memory does after the flip, until the run has been read back
+    read_seen = 1'b0;
+    while (!watch_stop) begin
+      if (watch_enable[trial]) begin
+        if (int'(watch_address[trial]) == word && watch_write[trial])
+          watch_writes++;
+        else if (int'(watch_address[trial]) == word)
+          watch_reads++;
+        if (read_seen)
+          watch_after++;
+        if (!watch_write[trial] && int'(watch_address[trial]) == word)
+          read_seen = 1'b1;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (watch_armed);
+      corrupt_after_last_write(watch_trial);
+      watch_armed = 1'b0;
+    end
+  end
+
+  task automatic test_mbist_last_read();
+    int memory;
+    int word;
+    string what;
+`ifndef FSU_MEMORY_FAULTS
+    stop_run("mbist_last_read needs the memory models' arrays: build with +define+FSU_MEMORY_FAULTS");
+`endif
+    watchdog_limit = 300000;
+
+    for (int trial = 0; trial < LAST_READ_TRIALS; trial++) begin
+      memory = last_read_memory[trial];
+      word = last_read_word[trial];
+      what = $sformatf("memory %0d, word %0d corrupted after its last write", memory, word);
+      expected_fail = '0;
+      expected_fail[memory] = 1'b1;
+      watch_trial = trial;
+      watch_stop = 1'b0;
+      watch_armed = 1'b1;
+      mbist_run(trial % 2 == 0 ? READER_REG : READER_TAP, trial, what);
+      watch_stop = 1'b1;
+      wait (!watch_armed);
+      check(watch_flipped, $sformatf("%s: %0d writes to the word not seen", what, WRITES_PER_WORD));
+      check(watch_writes == 0, $sformatf("%s: written %0d times after the flip", what, watch_writes));
+      check(watch_reads == 1, $sformatf("%s: word read %0d times after the flip, expected once", what, watch_reads));
+      check(watch_after == 255 - word, $sformatf("%s: %0d accesses after its read, expected %0d", what, watch_after,
+                                                 255 - word));
+    end
+
+    // M0 rewrites the corrupted words
+    expected_fail = '0;
+    mbist_run(READER_REG, LAST_READ_TRIALS, "run after the corrupted runs");
+  endtask
+
   // grants under pressure: every sample straddles in every bank and none is kept, plane fills of the
   // other buffer compete for the banks, and feat_ready drops back-pressure the issue
   task automatic test_grant_stress();
@@ -1369,6 +1504,8 @@ module fsu_gating_tb;
       test_reset_held_start();
     else if (test_name == "mbist_fail_clear")
       test_mbist_fail_clear();
+    else if (test_name == "mbist_last_read")
+      test_mbist_last_read();
     else if (test_name == "grant_stress")
       test_grant_stress();
     else
