@@ -54,7 +54,8 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_SLICE_FLAGS ?=
 SIGNOFF_TOP_FLAGS ?=
 SIGNOFF_CHECKS = signoff-slice signoff-slice-mbist signoff-top signoff-top-mbist \
-  floorplan-final-slice floorplan-final-top flat-sta scan-shift-slice scan-shift-top gl-mbist
+  floorplan-final-slice floorplan-final-top gates-final-slice gates-final-top flat-sta scan-shift-slice \
+  scan-shift-top gl-mbist
 .PHONY: $(SIGNOFF_CHECKS)
 
 signoff:
@@ -92,6 +93,13 @@ floorplan-final-slice: slice-abstract
 
 floorplan-final-top: top-eco
 	openroad -exit -no_init -python scripts/check_floorplan.py $(TOP_FINAL)
+
+# clock gates: fanout, enable depth, placement among their flops, every register clocked
+gates-final-slice: slice-abstract
+	openroad -exit -no_init -python scripts/check_gates.py $(SLICE_FINAL)
+
+gates-final-top: top-eco
+	openroad -exit -no_init -python scripts/check_gates.py $(TOP_FINAL)
 
 # shift through every chain of the final netlists; the chain lengths go to the hand-off
 .PHONY: scan-shift
