@@ -16,8 +16,18 @@ netlists the scan shift passes all 40 chains, flat timing has no violation in fu
 FF, and the gate-level MBIST passes through the TAP and the register port. The rebuild ran in three steps at
 three commits (4f94205 for the slice, 648e21c and 427b16b after it), and each stage ran once, because a stage
 reruns only when its inputs' content changes (runs/seventh_pass.rst gives the times and the steps). The RTL
-is frozen at commit `e9da878`, the last change to `rtl/`. From there on an RTL change needs a reason from a
-report, a review finding or a failing test, recorded with the change.
+was frozen for release 1.0 at commit `e9da878`. It was reopened after the release for one reason, power: release
+1.1 gates the clock of every register group that loads under one enable (specification, section Clock
+gating). Any other RTL change still needs a reason from a report, a review finding or a failing test,
+recorded with the change.
+
+**Release 1.1 is in progress, and release 1.0 stays the signed-off release.** The gated RTL of both levels
+passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with release 1.0's throughput,
+latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 8 of 8 runs). The gated
+slice has been taken through the clock tree and routing, without its ECO and without sign-off; the record
+is runs/eighth_pass.rst. Its targets (slice power at most 54.0 mW and its clock and flip-flop power 25%
+below release 1.0's, top power at most 243 mW, every target of release 1.0) are not yet measured on a
+signed-off design.
 
 ## Targets and measured figures
 
@@ -52,7 +62,7 @@ typical-only views.
 | `rtl/` | SystemVerilog of both levels, one module per file; macros and synchronizers behind wrappers |
 | `models/` | simulation models of the three macros (the kit's models differ from their Liberty, or merge writes) |
 | `model/` | the Python reference model, its self-test and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level bench, the scan shift bench and the four-state reset check |
+| `tb/` | the self-checking top-level bench, the directed clock-gating bench, the scan shift bench and the four-state reset check |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) per level |
 | `flow/` | OpenROAD-flow-scripts configurations and the hook scripts (floorplan, pins, grid, scan, clock tree, ECOs) |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the MBIST-load configurations, the design files and the pending list |
@@ -66,12 +76,14 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
 | `make -k release` | the release: `make signoff` with the slice's run under the release bars (`--release`, against the committed figures) and the top's figures recorded (`--record`), then the top's `--release` run beside `make handoff`; `signoff` takes `--release` and `--record` only in runs of their own |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
+| `sh scripts/gating_bench.sh` | the directed clock-gating bench (`tb/fsu_gating_tb.sv`) beside the locked one, on Verilator; part of `make ci` |
+| `python3 scripts/power_breakdown.py DIR/power/instances.tsv` | a level's power from a `signoff` run, by part (tree, gates, flip-flops, hold buffers, logic) and by unit |
 | `make gl-mbist` | MBIST on the final netlists of the top and its four slices, from the TAP, with one memory's model faulty, and from the register port (runs/gl_mbist.rst) |
 | `make handoff` | from the final databases: GDS, LEF, Liberty of every mode at SS, TT and FF, netlists, SPEF at each corner, the SDC of each mode and the chain list in `build/handoff/`, then `scripts/check_handoff.py` (runs/handoff.rst) |
 
@@ -85,7 +97,7 @@ only the stages whose inputs differ. `make -n -f flow/flow.mk top-eco` lists the
 The project's own checks stand beside `signoff` for what it does not measure: the scan shift
 (`scripts/scan_shift.sh`), flat timing across the hierarchy (`scripts/flat_sta.sh`), the floorplan, scan
 and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and the 1.25-times IR sum
-(`scripts/check_targets.py`), the gate-level MBIST (`scripts/gl_mbist.sh`) and the hand-off folder
+(`scripts/check_targets.py`), the clock gates' fanout, enable depth and placement (`scripts/check_gates.py`), the gate-level MBIST (`scripts/gl_mbist.sh`) and the hand-off folder
 (`scripts/check_handoff.py`, `scripts/chain_list.py`). Each was seen to fail on a bad input
 (runs/own_checks.rst, runs/gl_mbist.rst, runs/handoff.rst).
 
