@@ -63,6 +63,7 @@ signoff:
 	$(PYTHON) scripts/check_targets.py mbist build/signoff/fsu_top/bench
 	$(PYTHON) scripts/check_targets.py ir build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
 	$(PYTHON) scripts/check_targets.py ir --factor 1 $(SIGNOFF_OUT)/fsu_slice_mbist/report.json $(SIGNOFF_OUT)/fsu_top_mbist/report.json
+	$(PYTHON) scripts/check_targets.py power build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
 
 signoff-slice: macro-views slice-abstract
 	signoff run signoff/fsu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SLICE_FLAGS)

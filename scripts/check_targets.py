@@ -2,6 +2,7 @@
 #   python3 scripts/check_targets.py mbist build/signoff/fsu_top/bench [LOG ...]
 #   python3 scripts/check_targets.py ir build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
 #   python3 scripts/check_targets.py ir --factor 1 SLICE_MBIST/report.json TOP_MBIST/report.json
+#   python3 scripts/check_targets.py power build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
 
 import argparse
 import json
@@ -17,6 +18,13 @@ MBIST_MAX_CYCLES = 20000
 IR_LOAD_FACTOR = 1.25
 IR_MAX_PCT = 3.0
 IR_LEVELS = ("fsu_slice", "fsu_top")
+
+# release 1.1's power targets at SS on the sustained workload. Release 1.0's slice drew 10.07 mW in its
+# clock network and 10.71 mW in its flip-flops (signoff run of its rebuild, runs/eighth_pass.rst), and
+# the gated slice must draw at least 25% less in the two together
+POWER_MAX_MW = {"fsu_slice": 54.0, "fsu_top": 243.0}
+RELEASE_1_0_CLOCK_AND_SEQUENTIAL_MW = 10.069 + 10.710
+CLOCK_AND_SEQUENTIAL_SAVING = 0.25
 
 MBIST_LINES = (re.compile(r"^FIGURE mbist_cycles (\d+)\s*$"),
                re.compile(r": run \d+, (\d+) cycles from (?:request|Update-DR) to done"))
@@ -118,18 +126,67 @@ def check_ir(paths, factor):
     return 1 if failures else 0
 
 
+def check_power(paths):
+    failures, seen = 0, set()
+    for path in map(Path, paths):
+        if not path.is_file():
+            failures += fail("power", f"{path} not found")
+            continue
+        try:
+            report = json.loads(path.read_text())
+        except json.JSONDecodeError as error:
+            failures += fail("power", f"{path} is not JSON ({error})")
+            continue
+        name = report.get("name")
+        figures = report.get("figures", {})
+        if name not in POWER_MAX_MW:
+            failures += fail("power", f"{path} is the report of {name}, not of {' or '.join(POWER_MAX_MW)}")
+            continue
+        seen.add(name)
+        power = figures.get("power_mw")
+        if not isinstance(power, (int, float)):
+            failures += fail(f"power/{name}", f"{path} has no figure power_mw (the power check did not finish)")
+            continue
+        detail = f"{power:.1f} mW at SS on the workload, target at most {POWER_MAX_MW[name]:g} mW"
+        if power > POWER_MAX_MW[name]:
+            failures += fail(f"power/{name}", detail)
+        else:
+            print(f"PASS  power/{name}: {detail}")
+        if name == "fsu_slice":
+            clock, sequential = figures.get("clock_power_mw"), figures.get("sequential_power_mw")
+            if not isinstance(clock, (int, float)) or not isinstance(sequential, (int, float)):
+                failures += fail("power/clock_and_flops", f"{path} lacks clock_power_mw or sequential_power_mw")
+                continue
+            limit = (1 - CLOCK_AND_SEQUENTIAL_SAVING) * RELEASE_1_0_CLOCK_AND_SEQUENTIAL_MW
+            detail = (f"clock {clock:.2f} + flip-flops {sequential:.2f} = {clock + sequential:.2f} mW, at most "
+                      f"{limit:.2f} mW ({CLOCK_AND_SEQUENTIAL_SAVING:.0%} below release 1.0's "
+                      f"{RELEASE_1_0_CLOCK_AND_SEQUENTIAL_MW:.2f})")
+            if clock + sequential > limit:
+                failures += fail("power/clock_and_flops", detail)
+            else:
+                print(f"PASS  power/clock_and_flops: {detail}")
+    for name in POWER_MAX_MW:
+        if name not in seen:
+            failures += fail(f"power/{name}", "no report of this level was given")
+    return 1 if failures else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="MBIST cycle and static IR targets")
+    parser = argparse.ArgumentParser(description="MBIST cycle, static IR and power targets")
     commands = parser.add_subparsers(dest="command", required=True)
     mbist = commands.add_parser("mbist", help="MBIST cycles from bench logs, or folders of them")
     mbist.add_argument("logs", nargs="+")
     ir = commands.add_parser("ir", help="slice plus top static drop from signoff's report.json of each level")
     ir.add_argument("--factor", type=float, default=IR_LOAD_FACTOR, help=f"load over the run's power (default {IR_LOAD_FACTOR:g})")
     ir.add_argument("reports", nargs="+")
+    power = commands.add_parser("power", help="release 1.1's power targets from signoff's report.json of each level")
+    power.add_argument("reports", nargs="+")
     args = parser.parse_args()
 
     if args.command == "mbist":
         return check_mbist(args.logs)
+    if args.command == "power":
+        return check_power(args.reports)
     return check_ir(args.reports, args.factor)
 
 
