@@ -36,6 +36,9 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    t10's ECO with slew (t10b)  GDS, ECO         +1.4      0         +5.8   0         0         0       SIGNOFF PASS (t10b, sign-off)
    top from synthesis (t11)    GDS, ECO         +21.9     0         -7.2   0         not run   0       port registers moved at the tree; hold at FF on 2 endpoints (sign-off, no deck)
    t11's ECO again (t11b)      GDS, ECO         +25.1     0         +2.3   0         not run   0       23 of 23 classes run pass (sign-off, no deck)
+   release 1.0 rebuilt (r10)   GDS, ECO         +3.5      0         +8.0   0         0         --      slice SIGNOFF PASS, 59.7 mW (baseline of release 1.1)
+   gated slice, first tree     clock tree       -54.4     --        +10.0  --        --        --      g2: 3,772 hold cells; gate groups 258 to 339 ps
+   gated slice, gates balanced clock tree       -34.9     --        +9.3   --        --        --      g4: 4,057 hold cells; groups mostly -10 to +20 ps of the mean
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -57,6 +60,7 @@ Records:
 * ``fifth_pass.rst``: patches kept, the scan clock, corridor buffers and port skew; s5d signed off, t9's whole sign-off
 * ``sixth_pass.rst``: t9's faults at their causes (corridor port names, constant nets, the shift session's slack, port buffers, slew after the ECO); t10 and t10b
 * ``seventh_pass.rst``: the ECO's clock arrival measure aligned with sign-off's, port registers moved at the clock tree stage; t11, t11b and the release run
+* ``eighth_pass.rst``: clock gating for release 1.1: release 1.0's power by part and unit, the gated RTL and its checks, the tree through the gates, hold cells by cause
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results
