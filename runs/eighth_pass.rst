@@ -76,7 +76,7 @@ cycle early from stage 2 and registered; ``scripts/check_gates.py`` then reads e
    coverage, top                                   lines 1,076 of 1,076, branches 463 of 463
    mutants, top                                    28 of 30 (bar 26), control 19 of 20 (bar 14)
    gating bench (``scripts/gating_bench.sh``)       8 of 8 runs
-   four-state reset check                          passes (on the RTL before the lerp gates)
+   four-state reset check                          passes (``make ci`` on commit 1088361)
    ==============================================  ==========================================================
 
 The top's surviving mutants are a rounding bit of the plane lerp that never carries into the result, the
@@ -165,3 +165,32 @@ estimate missed: ``u_bank_t0_even`` is clocked at 311.3 ps against its wrapper r
 no net within reach was early enough, and memory inputs still take 2,160 cells. Moving a memory's clock earlier
 also moves its read data earlier, which shows as the larger count on flip-flop D pins (the gather's read
 registers). The aim of at most half of release 1.0's 4,929 is not met at the tree stage.
+
+Global route of g4
+------------------
+
+g4 routed globally with no overflow (M2 32%, M3 33%, M4 17% of resources). Repair at global route left
+setup at -34.4 ps on 17 endpoints, all in the combine (``u_combine/g_lane[1].high_q[71]``), and added 653
+hold buffers at the 10 ps margin, so about 4,710 hold cells stand at global route against release 1.0's 4,729
+at the same stage (its 4,490 after the tree and 239 at global route). The combine's miss comes from skew under
+the constraints' derates: the path launches from a lerp output register behind its gate at 301.2 ps (late) and
+captures at a product register behind another gate at 242.3 ps (early), and the two clock paths share only the
+root buffer, so the common-path credit is 7.6 ps. Each gate adds its own stage and a subtree of two buffer levels
+to a path that release 1.0's tree shared.
+
+Open
+----
+
+* Power of the gated slice: not measured. g4's detailed routing was still running when this record was
+  written; ``signoff`` power needs the routed database.
+* Hold cells: the aim of at most half of release 1.0's 4,929 is not met (about 4,710 at global route). The
+  memory clock move reached too few early nets within 40 um; the hold cells on scan inputs fell by 61%.
+* Setup: -34.4 ps at global route in the combine, from gate-to-gate skew under the derates. Shallower subtrees
+  under the gates (a gate driving its flip-flops through one buffer level, or directly at a larger drive) and
+  a gate balance read at the early and late arrival both are the next steps.
+* ``scripts/check_gates.py`` on g4 after the tree: 5 gates of the gather's stage copies lie 11.2 to 12.7 um from
+  their flip-flops' centroid, over its 10 um bar; the other checks pass.
+* The top: gated RTL synthesized (59 gates), not laid out. Release 1.0's top breakdown from r10 is not yet
+  recorded.
+* Not run on the gated design: the slice's mutants on the final RTL, gate simulation, equivalence, scan shift,
+  gate-level MBIST, flat timing, sign-off.
