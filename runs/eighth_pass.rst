@@ -14,10 +14,10 @@ Runs
    run       what                                                                        reached
    ========  ==========================================================================  ==================================
    r10       release 1.0 (427b16b) rebuilt from an empty ``build/`` in a clone of its    slice to GDS, ECO and sign-off;
-             own, to measure the baseline on this machine                                top to GDS and sign-off
+             own, to measure the baseline on this machine                                top to GDS, ECO and power
    g2        gated slice, first tree (gates on the tree builder's macro tree)            clock tree
    g3        g2 with the gates balanced after the tree                                   clock tree
-   g4        g3 with the gates balanced before the memories' clock move                  GDS (no ECO)
+   g4        g3 with the gates balanced before the memories' clock move                  detailed route (no ECO)
    ========  ==========================================================================  ==================================
 
 Baseline
@@ -44,6 +44,26 @@ repair's and the ECO's):
 
 By unit, flip-flops and logic only: gather 5.99, lerp planes 5.07, combine 4.41, window 2.71, lerp lines 1.61,
 arbiter 0.94, the slice's own port registers 0.65, memory wrappers 0.12 each, MBIST engine 0.03 mW.
+
+.. table:: Top power at SS on the sustained workload, release 1.0 (r10, the top's own cells)
+
+   ================================  =====  ======
+   part                              cells  mW
+   ================================  =====  ======
+   four slices (their own runs)      4      238.8
+   memories (specification's         3      13.0 +
+   estimates, and the macros' pins)          0.39
+   clock tree                        635    7.63
+   flip-flops and latches            3,972  4.60
+   hold buffers                      6,130  0.77
+   other logic                       --     1.95
+   whole top                         --     267.1
+   ================================  =====  ======
+
+By unit, the top's own flip-flops and logic: return 1.59, fill distribution 1.53, output queue 1.49, sample
+queue 1.01, the top's port registers 0.41, issue 0.21, MBIST control 0.20, register port 0.07, MBIST engine
+0.03, TAP 0.01 mW. These come from the power check of r10's top sign-off run; the run's other checks had not
+finished when this record was written.
 
 The workload run lasts 23,634 ``clk`` cycles, of which the bench's sample phase is 19,246; power is taken over
 the whole run, since the configurations set no window.
@@ -178,6 +198,9 @@ captures at a product register behind another gate at 242.3 ps (early), and the 
 root buffer, so the common-path credit is 7.6 ps. Each gate adds its own stage and a subtree of two buffer levels
 to a path that release 1.0's tree shared.
 
+Detailed routing of g4 ended with no violation (``DRT-0199 Number of violations = 0``) after 1 h 46 min on 6
+threads, on a machine shared with other runs.
+
 Open
 ----
 
@@ -190,7 +213,6 @@ Open
   a gate balance read at the early and late arrival both are the next steps.
 * ``scripts/check_gates.py`` on g4 after the tree: 5 gates of the gather's stage copies lie 11.2 to 12.7 um from
   their flip-flops' centroid, over its 10 um bar; the other checks pass.
-* The top: gated RTL synthesized (59 gates), not laid out. Release 1.0's top breakdown from r10 is not yet
-  recorded.
+* The top: gated RTL synthesized (59 gates), not laid out.
 * Not run on the gated design: the slice's mutants on the final RTL, gate simulation, equivalence, scan shift,
   gate-level MBIST, flat timing, sign-off.
