@@ -201,11 +201,45 @@ to a path that release 1.0's tree shared.
 Detailed routing of g4 ended with no violation (``DRT-0199 Number of violations = 0``) after 1 h 46 min on 6
 threads, on a machine shared with other runs.
 
+Power of the routed gated slice
+-------------------------------
+
+``signoff run signoff/fsu_slice.toml --only power`` on g4's routed database (its ``5_route.odb``, before the
+final report, the fill and the ECO; ``-D results`` pointing at it) gave 51.182 mW at SS on the workload, with
+``clock_power_mw`` 7.736 and ``sequential_power_mw`` 5.769, and ``scripts/check_targets.py power`` passes the
+slice's two targets on it:
+
+::
+
+   PASS  power/fsu_slice: 51.2 mW at SS on the workload, target at most 54 mW
+   PASS  power/clock_and_flops: clock 7.74 + flip-flops 5.77 = 13.51 mW, at most 15.58 mW (25% below release 1.0's 20.78)
+
+.. table:: Slice power by part, release 1.0 (r10) and the gated slice (g4, routed, no ECO)
+
+   =================================  ===============  ===============
+   part                               r10 cells, mW    g4 cells, mW
+   =================================  ===============  ===============
+   clock tree                         990, 10.07       1,835, 7.54
+   clock gates                        --               176, 0.20
+   flip-flops and latches             8,238, 10.71     8,265, 5.77
+   hold buffers                       4,929, 0.46      4,710, 0.33
+   other logic                        11.75            10.65
+   memories (estimates and pins)      26.70            26.70
+   whole slice                        59.70            51.18
+   =================================  ===============  ===============
+
+By unit (flip-flops and logic, mW, r10 then g4): gather 5.99 and 3.52, lerp planes 5.07 and 4.78, combine 4.41
+and 4.41, window 2.71 and 0.84, lerp lines 1.61 and 1.50, arbiter 0.94 and 0.55, port registers 0.65 and 0.55.
+The flip-flops' power fell by 46% and the tree's by 25%. The tree has nearly twice the cells, since every gate
+has a subtree of two buffer levels and 94 gates have delay buffers in front, so shallower subtrees are where
+most of the remaining saving lies. This figure is not sign-off: g4 misses setup, has no ECO, and its
+database is the routed one before the final stage.
+
 Open
 ----
 
-* Power of the gated slice: not measured. g4's detailed routing was still running when this record was
-  written; ``signoff`` power needs the routed database.
+* Power of the gated top: not measured (the top is not laid out). The slice's figure above is from a
+  database without its ECO.
 * Hold cells: the aim of at most half of release 1.0's 4,929 is not met (about 4,710 at global route). The
   memory clock move reached too few early nets within 40 um; the hold cells on scan inputs fell by 61%.
 * Setup: -34.4 ps at global route in the combine, from gate-to-gate skew under the derates. Shallower subtrees

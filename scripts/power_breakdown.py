@@ -31,7 +31,10 @@ def column(header, *names):
 
 
 def part_of(name, cell):
+    # a gated subtree's buffers are named after the gated net, which holds the hierarchy
     leaf = name.rsplit("/", 1)[-1]
+    if name.startswith(("clkbuf", "clkload", "delaybuf")):
+        leaf = name
     if cell.startswith(("fakeram", "fakeregfile", "fsu_slice")):
         return "memories"
     if cell.startswith("ICG"):
