@@ -39,6 +39,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    release 1.0 rebuilt (r10)   GDS, ECO         +3.5      0         +8.0   0         0         --      slice SIGNOFF PASS, 59.7 mW (baseline of release 1.1)
    gated slice, first tree     clock tree       -54.4     --        +10.0  --        --        --      g2: 3,772 hold cells; gate groups 258 to 339 ps
    gated slice, gates balanced clock tree       -34.9     --        +9.3   --        --        --      g4: 4,057 hold cells; groups mostly -10 to +20 ps of the mean
+   g4 routed                   detailed route   -34.4     -2.2      +10.0  0         --        0       51.2 mW (power check only; no ECO)
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted

@@ -24,10 +24,10 @@ recorded with the change.
 **Release 1.1 is in progress, and release 1.0 stays the signed-off release.** The gated RTL of both levels
 passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with release 1.0's throughput,
 latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 8 of 8 runs). The gated
-slice has been taken through the clock tree and routing, without its ECO and without sign-off; the record
-is runs/eighth_pass.rst. Its targets (slice power at most 54.0 mW and its clock and flip-flop power 25%
-below release 1.0's, top power at most 243 mW, every target of release 1.0) are not yet measured on a
-signed-off design.
+slice has been routed, without its ECO and without sign-off: `signoff`'s power check on it reads 51.2 mW
+at SS on the workload against release 1.0's 59.7 mW, with 13.5 mW in the clock network and flip-flops against
+20.8 mW, which meets both slice targets of release 1.1 (at most 54.0 mW, and 25% less in the clock and
+flip-flops). It misses setup by 34.4 ps at global route, and the top is not yet laid out (runs/eighth_pass.rst).
 
 ## Targets and measured figures
 
