@@ -83,6 +83,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 runs="test=model_check
 test=mbist_kept
 test=reset_kept
+test=reset_line_kept
 test=reset_held_start
 test=mbist_fail_clear
 test=mbist_last_read

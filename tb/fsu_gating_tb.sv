@@ -1110,6 +1110,56 @@ module fsu_gating_tb;
     reg_expect(REG_CLAMP_COUNT, 32'hFFFF_FFFF, 32'(model_clamps), "reset_kept: CLAMP_COUNT");
   endtask
 
+  // line words rewritten between a core reset and the first sample after it. A reset that falls
+  // between the two slots of a sample leaves that sample's line address in the gather beside the kept
+  // words of the sample before it, and the line writes that follow must still reach every later sample.
+  task automatic test_reset_line_kept();
+    int after [4][3];
+    int offsets;
+    watchdog_limit = 600000;
+    if (!$value$plusargs("offsets=%d", offsets))
+      offsets = 32;
+    after = '{'{3, 4, 5}, '{11, 10, 11}, '{2, 3, 4}, '{10, 11, 12}};
+    load_lines();
+    load_window();
+    swap(48'h0, "scene, buffer B");
+    load_window();
+    swap(48'h0, "scene, buffer A");
+
+    for (int trial = 0; trial < 4 * offsets; trial++) begin
+      string what;
+      int order;
+      order = trial % 4;
+      what = $sformatf("reset %0d cycles into traffic, order %0d", trial / 4, order);
+
+      // two-slot samples P1 and P2 in turn, cut by the reset
+      sink_percent = 70;
+      for (int i = 0; i < 60; i++)
+        send_sample(brick_point(0, 0, 0, i % 2 == 0 ? 3 : 21, i % 2 == 0 ? 3 : 11, i % 2 == 0 ? 3 : 11),
+                    {what, ", before the reset"});
+      wait_cycles(24 + trial / 4);
+      core_reset(16);
+      sink_percent = 100;
+      wait_cycles(5);
+
+      // new texels 0 to 31 on every line, so every word P1 and P2 used or kept changes
+      for (int t = 0; t < 3; t++)
+        for (int index = 0; index < 32; index++)
+          fill_beat({2'd1, 2'(t), 4'd0, 8'(index)}, random_texel());
+      wait_fills_taken(what);
+
+      // one texel apart, so that each sample reuses words of the one before
+      for (int i = 0; i < 3; i++)
+        send_sample(brick_point(0, 0, 0, after[order][i] + (order % 2 == 1 ? 10 : 0), after[order][i],
+                                after[order][i]), $sformatf("%s, sample %0d after the lines", what, i));
+      for (int i = 0; i < 6; i++)
+        send_sample(brick_point(0, 0, 0, random_range(0, 12), random_range(0, 12), random_range(0, 12)),
+                    {what, ", later"});
+      wait_board_empty(what);
+    end
+    reg_expect(REG_CLAMP_COUNT, 32'hFFFF_FFFF, 32'(model_clamps), "reset_line_kept: CLAMP_COUNT");
+  endtask
+
   // a start held through a core reset: acknowledged without a run, and the next start from that
   // reader must run. phase < 0 resets before the start is taken, with the sample path held full by
   // a stalled sink; otherwise the reset comes phase cycles after the ports closed for the starter's run.
@@ -1500,6 +1550,8 @@ module fsu_gating_tb;
       test_mbist_kept();
     else if (test_name == "reset_kept")
       test_reset_kept();
+    else if (test_name == "reset_line_kept")
+      test_reset_line_kept();
     else if (test_name == "reset_held_start")
       test_reset_held_start();
     else if (test_name == "mbist_fail_clear")
