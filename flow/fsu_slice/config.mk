@@ -61,12 +61,22 @@ export PRE_CTS_TCL      = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL     = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FSU_FLOW_SDC     = $(SDC_FILE)
+# memories clocked ahead of their input registers at the fast corner, each
+# behind a buffer of its own (cts_post.tcl)
 export FSU_MEMORY_CLOCK_ADVANCE_PS = 60
-export FSU_MEMORY_CLOCK_REACH_UM = 40
+export FSU_MEMORY_CLOCK_REACH_UM = 120
+export FSU_MEMORY_CLOCK_WIRE_PS_UM = 0.25
+export FSU_MEMORY_CLOCK_BUFFER_PS = 28
 export FSU_GATE_BALANCE_PS = 10
-export FSU_GATE_PASSES  = 1
+export FSU_GATE_PASSES  = 2
 export FSU_GATE_DELAY_PS = 16
 export FSU_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export FSU_GATE_SKEW_ROUNDS = 3
+# each gate's subtree at most one level deep (gate_flatten.tcl)
+export FSU_GATE_DIRECT_SINKS = 16
+export FSU_GATE_LEAF_SINKS = 32
+export FSU_GATE_LEAF_CELL = BUFx12_ASAP7_75t_L
+export FSU_GATE_FLAT_CELL = ICGx5_ASAP7_75t_L
 
 # routing
 export SKIP_REPORT_METRICS = 1

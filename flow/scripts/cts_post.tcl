@@ -79,185 +79,27 @@ foreach entry [concat $::memory_clock_pins $inner_registers] {
 }
 utl::info FLW 962 "$joined memory and inner-net register clock pins joined to register tree leaves"
 
-# clock gates balanced against the ungated registers
-# the tree builder hangs the gates on a tree of their own, whose leaves reach
-# them up to 80 ps apart, while the flops behind one gate lie within a few ps
-# of each other. A gate whose flops' mean arrival is more than
-# FSU_GATE_BALANCE_PS late against the ungated registers' mean takes its
-# clock from the net one or more buffers up its own branch, the first whose
-# estimated arrival (driver's slow arrival + 0.45 ps/um to the gate) is not
-# too late. A gate still early then gets delay buffers of about
-# FSU_GATE_DELAY_PS each in front of its clock pin (slow corner). Moving a
-# gate onto another branch's leaf was tried first, and the longer leaf wires
-# made that branch's own registers late.
-proc gate_registers { pin } {
-  set found {}
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    if { [regexp {^(BUF|INV|HB)} [get_property $cell ref_name]] } {
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        set found [concat $found [gate_registers $output]]
-      }
-    } elseif { [get_property $load is_clock] } {
-      lappend found $load
-    }
-  }
-  return $found
-}
-
-proc gate_error { cell registers target } {
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr { $sum + [get_property $register arrival_max_rise] }]
-  }
-  return [expr { $sum / [llength $registers] - $target }]
-}
-
-if { [info exists ::env(FSU_GATE_BALANCE_PS)] } {
-  set block [ord::get_db_block]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set delays 0
-  set delay_master [[ord::get_db] findMaster $::env(FSU_GATE_DELAY_CELL)]
-
-  # each pass corrects the estimates of the one before
-  for { set pass 1 } { $pass <= $::env(FSU_GATE_PASSES) } { incr pass } {
-  set gates {}
-  set gated [dict create]
-  foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
-    set registers [gate_registers [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
-    if { [llength $registers] > 0 } {
-      lappend gates [list $cell $registers]
-    }
-    foreach register $registers {
-      dict set gated [get_full_name $register] 1
-    }
-  }
-
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    if { [dict exists $gated [get_full_name $pin]] || [get_property [get_cells -of_objects $pin] is_macro] } {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if { abs($arrival) < 1e9 } {
-      set total [expr { $total + $arrival }]
-      incr count
-    }
-  }
-  set target [expr { $total / $count }]
-  set tolerance $::env(FSU_GATE_BALANCE_PS)
-
-  # late gates up their branch; the errors are read before any change
-  set plan {}
-  foreach entry $gates {
-    lassign $entry cell registers
-    lappend plan [list $cell [gate_error $cell $registers $target]]
-  }
-  set raised 0
-  set padding {}
-  foreach entry $plan {
-    lassign $entry cell error
-    set inst [sta::sta_to_db_inst $cell]
-    set iterm [$inst findITerm CLK]
-    lassign [$inst getLocation] x y
-    set current [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
-    set wanted [expr { $current - $error }]
-    set net [$iterm getNet]
-    set estimate $current
-    while { $estimate > $wanted + $tolerance } {
-      set driver [$net getFirstOutput]
-      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-        break
-      }
-      set parent [[[$driver getInst] findITerm A] getNet]
-      set parent_driver [$parent getFirstOutput]
-      if { $parent_driver == "NULL" } {
-        break
-      }
-      set parent_inst [$parent_driver getInst]
-      lassign [$parent_inst getLocation] parent_x parent_y
-      set distance [ord::dbu_to_microns [expr { abs($parent_x - $x) + abs($parent_y - $y) }]]
-      set pin_name "[$parent_inst getName]/[[$parent_driver getMTerm] getName]"
-      set estimate [expr { [get_property [get_pins $pin_name] arrival_max_rise] + 0.45 * $distance }]
-      set net $parent
-    }
-    if { $net != [$iterm getNet] } {
-      $iterm disconnect
-      $iterm connect $net
-      incr raised
-    }
-    set early [expr { $wanted - $estimate }]
-    if { $early > $tolerance } {
-      lappend padding [list $cell [expr { int(round($early / $::env(FSU_GATE_DELAY_PS))) }]]
-    }
-  }
-
-  # early gates behind delay buffers, placed on the gate and legalized later
-  set padded 0
-  foreach entry $padding {
-    lassign $entry cell buffers
-    set inst [sta::sta_to_db_inst $cell]
-    set iterm [$inst findITerm CLK]
-    lassign [$inst getLocation] x y
-    for { set i 0 } { $i < min($buffers, 6) } { incr i } {
-      set buffer [odb::dbInst_create $block $delay_master "gate_delay_$delays"]
-      set net [odb::dbNet_create $block "gate_delay_net_$delays"]
-      $net setSigType CLOCK
-      set source [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-      [$buffer findITerm A] connect $source
-      [$buffer getFirstOutput] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr delays
-      incr padded
-    }
-  }
-  global_connect
-
-  # tree buffers left driving nothing
-  set removed 1
-  set idle 0
-  while { $removed } {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if { ![string match clkbuf* [$inst getName]] && ![string match gate_delay_* [$inst getName]] } {
-        continue
-      }
-      set output [$inst getFirstOutput]
-      set net [expr { $output == "NULL" ? "NULL" : [$output getNet] }]
-      if { $net != "NULL" && [llength [$net getITerms]] > 1 } {
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if { $net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
-        odb::dbNet_destroy $net
-      }
-      set removed 1
-      incr idle
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 1041 [format "pass %d, clock gates against the ungated mean of %.1f ps: %d of %d moved up their branch, %d delay buffers before %d, %d idle tree buffers removed" \
-    $pass $target $raised [llength $gates] $padded [llength $padding] $idle]
-  }
-}
+# each gate's subtree cut to one level before the gates are balanced
+source [file dirname [info script]]/gate_flatten.tcl
 
 # memories ahead of their input registers
 # a memory input needs 50 ps of hold at every corner, and with the memory on
 # a leaf each input took about five hold buffers in release 1.0. Each memory
-# clock pin moves to the tree net within FSU_MEMORY_CLOCK_REACH_UM whose
-# arrival, with 0.45 ps/um of wire to the pin, comes nearest
-# FSU_MEMORY_CLOCK_ADVANCE_PS ahead of the earliest register that launches
-# into the memory (slow corner). A net two levels above the leaf, taken
-# without regard to its reach, gave the pin 128 ps of wire at FF
+# gets a clock buffer of its own (FSU_MEMORY_CLOCK_BUFFER, at its clock pins)
+# fed from the tree net within FSU_MEMORY_CLOCK_REACH_UM whose estimated
+# arrival at the memory comes nearest FSU_MEMORY_CLOCK_ADVANCE_PS ahead of the
+# earliest register that launches into it. All of it is read at the fast
+# corner (early arrivals), where hold binds: g4 judged the advance at the
+# slow corner, and its memories, 60 to 100 ps ahead there, were still short
+# of hold at the fast corner (1,900 hold cells on their inputs). The estimate
+# is the tap's arrival, FSU_MEMORY_CLOCK_WIRE_PS_UM for each micron to the
+# memory, and FSU_MEMORY_CLOCK_BUFFER_PS for the buffer. The buffer's name
+# starts with memory_clock_buffer, which the slice's ECO leaves alone.
 if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_clock_pins] > 0 } {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  set buffer_master [[ord::get_db] findMaster $::env(FSU_MEMORY_CLOCK_BUFFER)]
   set tree_nets {}
   foreach inst [$block getInsts] {
     if { ![string match clkbuf* [$inst getName]] } {
@@ -268,12 +110,18 @@ if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_cloc
     lappend tree_nets [list [$output getNet] "[$inst getName]/[[$output getMTerm] getName]" $x $y \
       [tree_root [$output getNet]]]
   }
-  set moves {}
+  # the clock pins of each memory, with the root they were taken from
+  set memories [dict create]
   foreach entry $::memory_clock_pins {
     lassign $entry iterm root
-    set memory [$iterm getInst]
+    dict lappend memories [[$iterm getInst] getName] $iterm
+    dict set roots [[$iterm getInst] getName] $root
+  }
+  set moves {}
+  dict for {name iterms} $memories {
+    set root [dict get $roots $name]
     set inputs {}
-    foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
       if { [get_property $pin direction] == "input" && ![get_property $pin is_clock] } {
         lappend inputs $pin
       }
@@ -286,8 +134,8 @@ if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_cloc
       lappend starts [get_full_name [get_property $path_end startpoint]]
     }
     set earliest ""
-    foreach name [lsort -unique $starts] {
-      set start [get_pins -quiet $name]
+    foreach start_name [lsort -unique $starts] {
+      set start [get_pins -quiet $start_name]
       if { $start == "" } {
         continue
       }
@@ -295,7 +143,7 @@ if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_cloc
       if { $clock_pin == "" } {
         continue
       }
-      set arrival [get_property $clock_pin arrival_max_rise]
+      set arrival [get_property $clock_pin arrival_min_rise]
       if { abs($arrival) < 1e9 && ($earliest == "" || $arrival < $earliest) } {
         set earliest $arrival
       }
@@ -304,7 +152,7 @@ if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_cloc
       continue
     }
     set target [expr { $earliest - $::env(FSU_MEMORY_CLOCK_ADVANCE_PS) }]
-    set box [$iterm getBBox]
+    set box [[lindex $iterms 0] getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     set best ""
@@ -317,30 +165,53 @@ if { [info exists ::env(FSU_MEMORY_CLOCK_ADVANCE_PS)] && [llength $::memory_cloc
       if { $distance > $::env(FSU_MEMORY_CLOCK_REACH_UM) } {
         continue
       }
-      set estimate [expr { [get_property [get_pins $pin_name] arrival_max_rise] + 0.45 * $distance }]
+      set estimate [expr { [get_property [get_pins $pin_name] arrival_min_rise] \
+        + $::env(FSU_MEMORY_CLOCK_WIRE_PS_UM) * $distance + $::env(FSU_MEMORY_CLOCK_BUFFER_PS) }]
       if { $best == "" || abs($estimate - $target) < $best_error } {
         set best $net
         set best_error [expr { abs($estimate - $target) }]
         set best_estimate $estimate
+        set best_distance $distance
       }
     }
-    set current [get_property [get_pins -of_objects [get_cells [$memory getName]] \
-      -filter "lib_pin_name == [[$iterm getMTerm] getName]"] arrival_max_rise]
-    if { $best == "" || $best_estimate >= $current } {
+    if { $best == "" } {
+      utl::warn FLW 1039 "memory clock $name: no tree net within $::env(FSU_MEMORY_CLOCK_REACH_UM) um"
       continue
     }
-    lappend moves [list $iterm $best [format "%s/%s: %.0f ps estimated, earliest launch %.0f ps" \
-      [$memory getName] [[$iterm getMTerm] getName] $best_estimate $earliest]]
+    lappend moves [list $name $iterms $best $x $y $best_estimate $earliest $best_distance]
   }
   # the moves are made once every target is read on the old tree
+  set count 0
+  set placed {}
   foreach move $moves {
-    lassign $move iterm net text
-    $iterm disconnect
-    $iterm connect $net
-    utl::info FLW 1038 "memory clock $text"
+    lassign $move name iterms net x y estimate earliest distance
+    set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_cts_$count]
+    set memory_net [odb::dbNet_create $block memory_clock_cts_$count]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $memory_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $memory_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend placed [list $name [lindex $iterms 0] $estimate $earliest $distance]
+    incr count
   }
+  global_connect
   estimate_parasitics -placement
+  foreach entry $placed {
+    lassign $entry name iterm estimate earliest distance
+    set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    utl::info FLW 1038 [format "memory clock %s: tap %.0f um away, %.0f ps estimated, %.0f ps on its buffer, earliest launch %.0f ps (fast corner)" \
+      $name $distance $estimate [get_property $pin arrival_min_rise] $earliest]
+  }
 }
+
+# clock gates balanced against the ungated registers, the memories' clock
+# buffers included
+source [file dirname [info script]]/gate_balance.tcl
 
 # slices on a branch of their own
 # the slices' registers see the top's arrival at their pin plus their own
@@ -709,6 +580,8 @@ read_sdc $::env(FSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+repair_timing_helper -setup
+source [file dirname [info script]]/gate_skew.tcl
 repair_timing_helper
 detailed_placement
 utl::info FLW 963 "placement violations after tree repair: [check_placement -verbose]"

@@ -29,7 +29,7 @@ proc eco_route_mark { nets } {
   }
 }
 
-proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
+proc eco_route { block drc_report {before_global ""} {before_detail ""} {all_nets 1} } {
   set ::eco_route_cleanups 0
   set ::eco_route_last ""
   set ::eco_route_full 0
@@ -40,15 +40,19 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
 
   # every wire goes and the whole level is routed again on the kept guides:
   # an extraction earlier in the session takes the router's patches out of
-  # every wire it reads, and the router keeps the wires that it finds
-  set count 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+  # every wire it reads, and the router keeps the wires that it finds. With
+  # no extraction in the session (all_nets 0), only the edited nets, whose
+  # wires are already gone, are routed
+  if { $all_nets } {
+    set count 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
     }
+    utl::info FLW 995 "$count nets routed again on their guides"
   }
-  utl::info FLW 995 "$count nets routed again on their guides"
   for { set attempt 1 } { 1 } { incr attempt } {
     if { $::eco_route_full == 1 } {
       if { $before_global != "" } {

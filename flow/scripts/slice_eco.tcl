@@ -113,9 +113,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "$count memories given a clock buffer of their own"
 
-# the new clock nets are routed and extracted before any repair, so that the
-# memories' capture clock is timed on its wires
-detailed_placement
 proc reroute { block names } {
   set nets {}
   foreach name [lsort -unique $names] {
@@ -131,21 +128,32 @@ proc reroute { block names } {
     }
   }
 }
-reroute $block $touched
-eco_route $block $::env(REPORTS_DIR)/6_eco_clock_drc.rpt
-# this extraction takes the router's patches out of every wire, which the
-# last route makes anew (eco_route.tcl routes every net again)
-eco_extract 6_eco_clock
+
+# new memory clock nets are routed and extracted before any repair, so that
+# the memories' capture clock is timed on its wires. The slice's tree gives
+# each memory a buffer of its own, and then nothing is routed here
+set extracted 0
+if { $count > 0 } {
+  detailed_placement
+  reroute $block $touched
+  eco_route $block $::env(REPORTS_DIR)/6_eco_clock_drc.rpt
+  # this extraction takes the router's patches out of every wire, which the
+  # last route makes anew (eco_route.tcl routes every net again)
+  eco_extract 6_eco_clock
+  set extracted 1
+  set touched {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+} else {
+  global_route -end_incremental
+}
 report_worst_slack -max
 report_worst_slack -min
-set touched {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
 # setup
 # paths short of the margin with the extracted wires are mended by sizing;
@@ -170,9 +178,13 @@ eco_route_start
 # a buffer of its own, where that flip-flop's hold checks and its own launches
 # have room for the buffer's delay
 set skewed 0
+# the endpoints are listed first, since each later query frees the paths
+set short {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path_end endpoint]]
-  set name [get_full_name $cell]
+  lappend short [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+}
+foreach name [lsort -unique $short] {
+  set cell [get_cells $name]
   if { [get_pins -quiet $name/CLK] == "" } {
     continue
   }
@@ -266,7 +278,7 @@ foreach inst [$block getInsts] {
 }
 reroute $block $touched
 utl::info FLW 972 "[llength [lsort -unique $touched]] nets rerouted"
-eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
+eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt "" "" $extracted
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
