@@ -34,6 +34,8 @@ proc clock_pin_of { cell } {
   return ""
 }
 
+source [file dirname [info script]]/clock_root.tcl
+
 proc move_port_registers { max_offset mean leaf_um { target 0 } } {
   set block [ord::get_db_block]
   # the registers that the input ports reach and that reach the output ports
@@ -88,7 +90,8 @@ proc move_port_registers { max_offset mean leaf_um { target 0 } } {
     }
     if { $count > 0 } {
       lassign [$inst getLocation] x y
-      lappend leaves [list [sta::sta_to_db_net $net] [expr { $total / $count }] $x $y]
+      set db_net [sta::sta_to_db_net $net]
+      lappend leaves [list $db_net [expr { $total / $count }] $x $y [tree_root $db_net]]
     }
   }
   set moves {}
@@ -115,10 +118,12 @@ proc move_port_registers { max_offset mean leaf_um { target 0 } } {
     incr over
     lassign [$inst getLocation] x y
     set best ""
+    # a register stays behind its own clock gate, or on the free clock
+    set root [tree_root [$iterm getNet]]
     foreach leaf $leaves {
-      lassign $leaf net arrival leaf_x leaf_y
+      lassign $leaf net arrival leaf_x leaf_y leaf_root
       set distance [expr { (abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0 }]
-      if { $distance > $leaf_um || $net == [$iterm getNet]
+      if { $distance > $leaf_um || $net == [$iterm getNet] || $leaf_root != $root
            || ([dict exists $leaf_moves $net] && [dict get $leaf_moves $net] >= 4) } {
         continue
       }
