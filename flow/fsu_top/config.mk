@@ -87,9 +87,15 @@ export FSU_SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export FSU_BALANCE_CLOCK = clk
 export FSU_CLOCK_BALANCE_PS = 10
 export FSU_GATE_BALANCE_PS = 10
-export FSU_GATE_PASSES  = 1
+export FSU_GATE_PASSES  = 2
 export FSU_GATE_DELAY_PS = 16
 export FSU_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export FSU_GATE_SKEW_ROUNDS = 3
+# each gate's subtree at most one level deep (gate_flatten.tcl)
+export FSU_GATE_DIRECT_SINKS = 16
+export FSU_GATE_LEAF_SINKS = 32
+export FSU_GATE_LEAF_CELL = BUFx12_ASAP7_75t_L
+export FSU_GATE_FLAT_CELL = ICGx5_ASAP7_75t_L
 # in scan mode the register port's tree hangs behind this mux on clk
 export FSU_SCAN_CLOCK_MUX = u_clock_mux/u_cell
 export FSU_SCAN_CLOCK_TREE = reg_clk
