@@ -139,6 +139,9 @@ if { [info exists ::env(FSU_GATE_DIRECT_SINKS)] } {
     if { [$inst getMaster] != $flat_master } {
       $inst swapMaster $flat_master
     }
+    # the tree builder moves gates up to 18 um off their flip-flops
+    $inst setLocation {*}[gate_centroid $sinks]
+    $inst setPlacementStatus PLACED
   }
   global_connect
   utl::info FLW 1051 "$gate_count clock gates as $::env(FSU_GATE_FLAT_CELL): $direct drive their registers directly,\
