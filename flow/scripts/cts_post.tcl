@@ -1,15 +1,7 @@
 # memories on the register tree
 # each memory clock pin joins the leaf net of the nearest tree buffer that
 # drives registers from the net the pin was taken from
-proc tree_root { net } {
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
+source [file dirname [info script]]/clock_root.tcl
 
 # leaves drive registers and no further tree buffer
 set leaves {}

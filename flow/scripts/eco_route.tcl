@@ -29,6 +29,18 @@ proc eco_route_mark { nets } {
   }
 }
 
+# every signal and clock net loses its wires; returns their number
+proc eco_route_clear { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 proc eco_route { block drc_report {before_global ""} {before_detail ""} {all_nets 1} } {
   set ::eco_route_cleanups 0
   set ::eco_route_last ""
@@ -44,14 +56,7 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} {all_net
   # no extraction in the session (all_nets 0), only the edited nets, whose
   # wires are already gone, are routed
   if { $all_nets } {
-    set count 0
-    foreach net [$block getNets] {
-      if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    utl::info FLW 995 "$count nets routed again on their guides"
+    utl::info FLW 995 "[eco_route_clear $block] nets routed again on their guides"
   }
   for { set attempt 1 } { 1 } { incr attempt } {
     if { $::eco_route_full == 1 } {
@@ -115,13 +120,7 @@ proc eco_route_cleanup { block drc_report } {
   }
   if { $::eco_route_cleanups >= 3 || ($::eco_route_last != "" && $violations >= $::eco_route_last) } {
     set ::eco_route_full 1
-    set count 0
-    foreach net [$block getNets] {
-      if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
+    set count [eco_route_clear $block]
     utl::info FLW 993 "$violations routing violations after $::eco_route_cleanups rounds: all $count nets routed again"
     return 1
   }
