@@ -79,22 +79,32 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} {all_net
       eco_route_unrouted $block
       return
     }
-    if { $attempt == 5 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $output -> name] } {
+    # every pin that the router names loses its cell's wires, not only the first
+    set names {}
+    foreach {match name} [regexp -all -inline {Pin (\S+)/[^/ ]+ does not have access point} $output] {
+      lappend names $name
+    }
+    if { $attempt == 5 || [llength $names] == 0 } {
       error $message
     }
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } {
-      error "$message (no instance $name)"
-    }
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr count
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {"\\" ""} $name]]
       }
+      if { $inst == "NULL" } {
+        error "$message (no instance $name)"
+      }
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+      utl::warn FLW 975 "no access point on a pin of $name: its $count nets are routed again"
     }
-    utl::warn FLW 975 "no access point on a pin of $name: its $count nets are routed again"
   }
 }
 
