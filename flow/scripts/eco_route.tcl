@@ -41,7 +41,7 @@ proc eco_route_clear { block } {
   return $count
 }
 
-proc eco_route { block drc_report {before_global ""} {before_detail ""} {all_nets 1} } {
+proc eco_route { block drc_report {before_global ""} {before_detail ""} } {
   set ::eco_route_cleanups 0
   set ::eco_route_last ""
   set ::eco_route_full 0
@@ -52,12 +52,10 @@ proc eco_route { block drc_report {before_global ""} {before_detail ""} {all_net
 
   # every wire goes and the whole level is routed again on the kept guides:
   # an extraction earlier in the session takes the router's patches out of
-  # every wire it reads, and the router keeps the wires that it finds. With
-  # no extraction in the session (all_nets 0), only the edited nets, whose
-  # wires are already gone, are routed
-  if { $all_nets } {
-    utl::info FLW 995 "[eco_route_clear $block] nets routed again on their guides"
-  }
+  # every wire it reads, and the router keeps the wires that it finds. Routed
+  # alone, the edited nets of f6's ECO left 878 to 2,287 violations after the
+  # first pass, where the new cells stand under untouched wires
+  utl::info FLW 995 "[eco_route_clear $block] nets routed again on their guides"
   for { set attempt 1 } { 1 } { incr attempt } {
     if { $::eco_route_full == 1 } {
       if { $before_global != "" } {

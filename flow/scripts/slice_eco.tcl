@@ -132,7 +132,6 @@ proc reroute { block names } {
 # new memory clock nets are routed and extracted before any repair, so that
 # the memories' capture clock is timed on its wires. The slice's tree gives
 # each memory a buffer of its own, and then nothing is routed here
-set extracted 0
 if { $count > 0 } {
   detailed_placement
   reroute $block $touched
@@ -140,7 +139,6 @@ if { $count > 0 } {
   # this extraction takes the router's patches out of every wire, which the
   # last route makes anew (eco_route.tcl routes every net again)
   eco_extract 6_eco_clock
-  set extracted 1
   set touched {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -278,7 +276,7 @@ foreach inst [$block getInsts] {
 }
 reroute $block $touched
 utl::info FLW 972 "[llength [lsort -unique $touched]] nets rerouted"
-eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt "" "" $extracted
+eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
