@@ -5,7 +5,7 @@ usage: scripts/power_breakdown.py INSTANCES_TSV [--level slice|top]
 
 Parts: memories (the macros, whose power signoff adds from the specification's
 estimates), clock tree (tree buffers and inverters, clock gates, gate delay
-buffers), flops and latches, hold buffers, and the other cells. Units are the
+buffers, the leaf buffers under the gates), flops and latches, hold buffers, and the other cells. Units are the
 first level of hierarchy below the level; the tree, the hold buffers and the
 level's own cells (port registers) count under their own names.
 """
@@ -39,7 +39,8 @@ def part_of(name, cell):
         return "memories"
     if cell.startswith("ICG"):
         return "clock gates"
-    if leaf.startswith(("clkbuf", "clkload", "delaybuf", "gate_delay", "clkinv", "scan_clock", "memory_clock", "eco_skew")):
+    if leaf.startswith(("clkbuf", "clkload", "delaybuf", "gate_delay", "gate_leaf", "gate_skew", "clkinv", "scan_clock",
+                        "memory_clock", "eco_skew")):
         return "clock tree"
     if leaf.startswith(("hold", "eco_hold", "eco_shift_hold")):
         return "hold buffers"

@@ -23,11 +23,13 @@ recorded with the change.
 
 **Release 1.1 is in progress, and release 1.0 stays the signed-off release.** The gated RTL of both levels
 passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with release 1.0's throughput,
-latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 8 of 8 runs). The gated
-slice has been routed, without its ECO and without sign-off: `signoff`'s power check on it reads 51.2 mW
-at SS on the workload against release 1.0's 59.7 mW, with 13.5 mW in the clock network and flip-flops against
-20.8 mW, which meets both slice targets of release 1.1 (at most 54.0 mW, and 25% less in the clock and
-flip-flops). It misses setup by 34.4 ps at global route, and the top is not yet laid out (runs/eighth_pass.rst).
+latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 9 of 9 runs); the slice's
+mutants on it are 30 of 30 and 18 of 20 in control logic. With one buffer level under each gate, each memory on a
+clock buffer of its own ahead at the fast corner, and gates delayed where their flip-flops miss setup, the gated
+slice (run f6) routed with setup +6.6 ps and hold -2.2 ps before its ECO, against release 1.0's structure missing
+setup by 34.4 ps at global route. SLICE_RESULT. The top's tree stage closes on these steps, but at global route its
+ungated registers' tree crosses the slices and misses hold by up to 130 ps, so the top is not laid out and its
+power target is not measured (runs/ninth_pass.rst, runs/eighth_pass.rst).
 
 ## Targets and measured figures
 
