@@ -75,6 +75,7 @@ export FSU_GATE_SKEW_ROUNDS = 3
 # each gate's subtree at most one level deep (gate_flatten.tcl)
 export FSU_GATE_DIRECT_SINKS = 16
 export FSU_GATE_LEAF_SINKS = 32
+export FSU_GATE_LEAF_SPAN_UM = 40
 export FSU_GATE_LEAF_CELL = BUFx12_ASAP7_75t_L
 export FSU_GATE_FLAT_CELL = ICGx5_ASAP7_75t_L
 

@@ -3,10 +3,13 @@
 # 8 to 64 registers within a few microns of it (g4: 1,835 tree cells against
 # release 1.0's 990), and the ±5% derates turn that depth into skew between
 # gates. Each subtree is replaced here: a gate of at most
-# FSU_GATE_DIRECT_SINKS registers drives them itself, and a larger group is
-# cut along its longer side into slices of about FSU_GATE_LEAF_SINKS, each
-# behind one FSU_GATE_LEAF_CELL at its centroid. FSU_GATE_FLAT_CELL has the
-# ICGx1's clock input capacitance and takes 92 fF at its output.
+# FSU_GATE_DIRECT_SINKS registers within FSU_GATE_LEAF_SPAN_UM drives them
+# itself, and a larger or wider group is halved until each part fits, each
+# part behind one FSU_GATE_LEAF_CELL at its centroid. In f6, cut by count
+# alone, three leaves of 23 to 32 registers spread over 71 to 118 um gave 67
+# clock pins 62 to 108 ps of slew at TT (sign-off's limit is 60).
+# FSU_GATE_FLAT_CELL has the ICGx1's clock input capacitance and takes 92 fF
+# at its output.
 
 proc gate_subtree { net buffers_var sinks_var } {
   upvar 1 $buffers_var buffers
@@ -37,6 +40,39 @@ proc gate_subtree { net buffers_var sinks_var } {
     }
   }
   return 1
+}
+
+# a gate's registers halved along the longer side of their box until each
+# half has at most FSU_GATE_LEAF_SINKS of them within FSU_GATE_LEAF_SPAN_UM
+# (half perimeter)
+proc gate_span { iterms } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [list [ord::dbu_to_microns [expr { $width + $height }]] [expr { $width >= $height ? 0 : 1 }]]
+}
+
+proc gate_groups { iterms } {
+  lassign [gate_span $iterms] span axis
+  if { [llength $iterms] <= $::env(FSU_GATE_LEAF_SINKS) && $span <= $::env(FSU_GATE_LEAF_SPAN_UM) } {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $entry 1]
+  }
+  set half [expr { [llength $ordered] / 2 }]
+  return [concat [gate_groups [lrange $ordered 0 [expr { $half - 1 }]]] [gate_groups [lrange $ordered $half end]]]
 }
 
 proc gate_centroid { iterms } {
@@ -91,36 +127,13 @@ if { [info exists ::env(FSU_GATE_DIRECT_SINKS)] } {
       incr removed_buffers
     }
     set count [llength $sinks]
-    if { $count <= $::env(FSU_GATE_DIRECT_SINKS) } {
+    if { $count <= $::env(FSU_GATE_DIRECT_SINKS) && [lindex [gate_span $sinks] 0] <= $::env(FSU_GATE_LEAF_SPAN_UM) } {
       foreach iterm $sinks {
         $iterm connect $net
       }
       incr direct
     } else {
-      # slices along the group's longer side
-      set xs {}
-      set ys {}
-      foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-      set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-      set axis [expr { $width >= $height ? 0 : 1 }]
-      set keyed {}
-      foreach iterm $sinks {
-        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-      }
-      set ordered {}
-      foreach entry [lsort -integer -index 0 $keyed] {
-        lappend ordered [lindex $entry 1]
-      }
-      set slices [expr { int(ceil(double($count) / $::env(FSU_GATE_LEAF_SINKS))) }]
-      for { set i 0 } { $i < $slices } { incr i } {
-        set first [expr { $i * $count / $slices }]
-        set last [expr { ($i + 1) * $count / $slices - 1 }]
-        set group [lrange $ordered $first $last]
+      foreach group [gate_groups $sinks] {
         set name "gate_leaf_$leaves"
         set leaf [odb::dbInst_create $block $leaf_master $name]
         set leaf_net [odb::dbNet_create $block "gate_leaf_net_$leaves"]
