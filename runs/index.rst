@@ -40,6 +40,11 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    gated slice, first tree     clock tree       -54.4     --        +10.0  --        --        --      g2: 3,772 hold cells; gate groups 258 to 339 ps
    gated slice, gates balanced clock tree       -34.9     --        +9.3   --        --        --      g4: 4,057 hold cells; groups mostly -10 to +20 ps of the mean
    g4 routed                   detailed route   -34.4     -2.2      +10.0  0         --        0       51.2 mW (power check only; no ECO)
+   one level under gates (f1)  global route     -36.9     --        --     0         --        --      3,496 hold cells
+   f6, gates delayed           global route     -11.5     --        --     0         --        --      2,048 hold cells
+   f6 routed, before its ECO   GDS              +6.6      --        -4.1   0         0         0       only hold, scan_out buffers, clock slew fail (sign-off)
+   f6 after its ECO            GDS, ECO         +4.6      0         +7.5   0         --        0       47.5 mW; clock slew at TT fails (sign-off in part)
+   gated top on g4 (x1, x2)    global route     --        --        -130.4 0         --        --      register tree round the slices; stopped
    ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -62,6 +67,7 @@ Records:
 * ``sixth_pass.rst``: t9's faults at their causes (corridor port names, constant nets, the shift session's slack, port buffers, slew after the ECO); t10 and t10b
 * ``seventh_pass.rst``: the ECO's clock arrival measure aligned with sign-off's, port registers moved at the clock tree stage; t11, t11b and the release run
 * ``eighth_pass.rst``: clock gating for release 1.1: release 1.0's power by part and unit, the gated RTL and its checks, the tree through the gates, hold cells by cause
+* ``ninth_pass.rst``: one buffer level under each gate, memories ahead at the fast corner, gates delayed for setup; f6 routed with its ECO and signed off in part; the slice's mutants on the final RTL; the gated top's tree at global route
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results

@@ -24,12 +24,17 @@ recorded with the change.
 **Release 1.1 is in progress, and release 1.0 stays the signed-off release.** The gated RTL of both levels
 passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with release 1.0's throughput,
 latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 9 of 9 runs); the slice's
-mutants on it are 30 of 30 and 18 of 20 in control logic. With one buffer level under each gate, each memory on a
-clock buffer of its own ahead at the fast corner, and gates delayed where their flip-flops miss setup, the gated
-slice (run f6) routed with setup +6.6 ps and hold -2.2 ps before its ECO, against release 1.0's structure missing
-setup by 34.4 ps at global route. SLICE_RESULT. The top's tree stage closes on these steps, but at global route its
-ungated registers' tree crosses the slices and misses hold by up to 130 ps, so the top is not laid out and its
-power target is not measured (runs/ninth_pass.rst, runs/eighth_pass.rst).
+mutants on it are 30 of 30, and 18 of 20 in control logic. With one buffer level under each gate, each memory
+on a clock buffer of its own ahead at the fast corner, and gates delayed where their flip-flops miss setup, the
+gated slice (run f6) was routed and taken through its ECO, where the eighth pass's gated slice had missed setup
+by 34.4 ps at global route. On f6, `signoff` reads 47.5 mW at SS on the workload (release 1.0: 59.7 mW), with
+10.0 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets, and setup +4.6 ps and
+hold +7.5 ps in every mode; it has 2,248 hold cells against 4,929. f6 is not signed off: clock slew at TT
+reaches 106 ps (limit 60 ps) on 67 pins behind three wide leaves, and five gates stand over 10 um from their
+flip-flops. The flow now cuts and places both at their cause, which has not yet run through a tree stage. The
+top's tree stage closes on the same steps, but at global route its ungated registers' tree crosses the slices
+and misses hold by up to 130 ps, so the top is not laid out and its power target is not measured
+(runs/ninth_pass.rst, runs/eighth_pass.rst).
 
 ## Targets and measured figures
 
