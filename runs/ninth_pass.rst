@@ -226,9 +226,11 @@ on f6 after its ECO, with the project's own checks on its final database:
                                                    centroid (bar 10 um); the other 6 checks pass
    ==============================================  ==========================================================
 
-The whole sign-off before the ECO (on f6's routed database, above) also ran drc (pass), gatesim (24 of 24) and
-the function checks; its run had not ended when this record was written, so equiv, structure and the project
-group were not read. The ECO changed cells and wires but no clock, so neither failure is the ECO's: both sit in
+The whole sign-off before the ECO (on f6's routed database, above) ended with 25 checks passed, among them
+size, structure, equiv, grid, drc, lvs, rtl, gatesim and mutants, and four failed: slack (hold), electrical and
+clocks as above, and record, which compares the figures with release 1.0's rows in ``runs/signoff.csv``
+(``power_mw`` 47.498 against 59.695, ``synth_cells`` 60,745 against 65,917, ``cell_area_um2`` 8,715.7 against
+9,608.7). Release 1.1's own rows are written by its release run. The ECO changed cells and wires but no clock, so neither failure is the ECO's: both sit in
 the tree stage, and both have a fix in the flow that has not been run through a tree stage (the cut by span,
 above, and each gate moved back to its flip-flops' centroid when its subtree is cut, which in a scratch session
 on f6's tree left the largest distance at 2.1 um).
@@ -254,5 +256,5 @@ Open
   power target (243 mW) is not measured.
 * Slice mutants 104 and 108 survive sign-off's count; the arguments above are partly proved, partly not.
 * The eight-cycle fill wait of the arbiter is reached by no test at two lanes.
-* Not run on f6: equivalence and structure after the ECO, gate-level MBIST, flat timing, the slice views and
-  anything at the top.
+* Not run on f6 after its ECO: drc, lvs, equiv, structure and the function checks (all passed on its database
+  before the ECO), gate-level MBIST, flat timing, the slice views and anything at the top.
