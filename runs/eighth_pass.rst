@@ -1,5 +1,5 @@
 Eighth pass: clock gating (release 1.1, in progress)
-===================================================
+====================================================
 
 Release 1.0 has no clock gate. This pass records its power by part and by unit, adds clock gates to the RTL
 of both levels, tests them, and takes the gated slice through the clock tree and routing. Figures name their
@@ -90,12 +90,12 @@ cycle early from stage 2 and registered; ``scripts/check_gates.py`` then reads e
    ==============================================  ==========================================================
    check                                           result
    ==============================================  ==========================================================
-   locked bench, top (``--only lock,design,bench``) 17 of 17 runs; throughput 86.4%, latency 23, MBIST 10,330
+   locked bench, top (lock, design, bench)         17 of 17 runs; throughput 86.4%, latency 23, MBIST 10,330
                                                    cycles, unchanged
    locked bench, slice                             15 of 15 runs
    coverage, top                                   lines 1,076 of 1,076, branches 463 of 463
    mutants, top                                    28 of 30 (bar 26), control 19 of 20 (bar 14)
-   gating bench (``scripts/gating_bench.sh``)       8 of 8 runs
+   gating bench (``scripts/gating_bench.sh``)      8 of 8 runs
    four-state reset check                          passes (``make ci`` on commit 1088361)
    ==============================================  ==========================================================
 

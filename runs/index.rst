@@ -6,46 +6,47 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
 
 .. table::
 
-   ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
-   run                         stage reached    WNS       TNS       hold   overflow  DRC deck  router  area
-   ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
-   slice, LANES 4 (sizing)     placement        -0.55     -1.3      -15.0  not run   --        --      188 x 183 um, 54.5%, 99,036 cells
-   slice, LANES 2              placement        -3.43     -12.8     -14.9  0         --        --      166.5 x 161.7 um, 53.1%, 66,086 cells
-   top, with LANES 2 slices    placement        +52.1     0         -15.2  0         --        --      373.1 x 373.7 um, 19,004 own cells
-   slice, hold margin 20 ps    clock tree       -0.65     --        +18.5  --        --        --      10,827 hold buffers
-   slice, hold margin 10 ps    GDS              +16.6     0         -2.3   0         0         --      55.7%, 72,245 cells (sign-off)
-   slice, after its ECO        GDS              +14.6     0         +1.8   0         0         --      55.8%, 72,319 cells (sign-off)
-   top, first pins             global route     --        --        --     0         --        --      router found no access to 439 west and east pins
-   top, pins along the layer   GDS              --        --        -10.2  0         1         --      edge-row cells without ground
-   top, after its ECO          GDS              +0.7      0         -4.8   0         1         --      23,900 own cells (sign-off)
-   top, pins along the slices  global route     --        --        --     ~1,300    --        --      t3 to t5 (closure.rst)
-   top, pins below the strip   global route     --        --        --     0         --        --      t6 (third_pass.rst)
-   slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0   0         0         56      55.9%, 72,743 cells (sign-off)
-   top on s4b (t7)             GDS, ECO         +33.8     0         -21.2  0         0         1       25,465 own cells (sign-off)
-   slice rtl proof (e1 to e4)  synthesis        --        --        --     --        --        --      e1 65,926, e3 58,508, e4 66,229 cells (synthesized)
-   t7 read for integration     GDS, ECO         --        --        --     --        --        --      clk insertion 362.7 to 535.6 ps (SS)
-   flow stamps, fake results   stage graph      --        --        --     --        --        --      47 of 47 checks pass, 0 on the date-based flow.mk
-   hand-off of s4b and t7      hand-off views   --        --        --     --        --        --      50 of 50 folder checks, 40 chains traced
-   MBIST, s4b and t7 netlists  simulation       --        --        --     --        --        --      39 of 39 pass, 10,530 cycles
-   bench, memory faults        RTL bench        --        --        --     --        --        --      bench_faults.rst
-   slice ECO again (s5c)       GDS, ECO         +3.5      0         +8.0   0         18,609    0       patches lost; drc, routing, lvs fail (sign-off)
-   top on s4b/s5b views (t8)   GDS, ECO         -27.2     --        -109.7 0         lost      0       func and mbist pass, shift fails; deck has the lost patches (sign-off)
-   slice ECO, patches kept     GDS, ECO         +3.5      0         +8.0   0         0         0       SIGNOFF PASS (s5d, sign-off)
-   top from the tree (t9)      GDS, ECO         -62.6     --        -9.4   0         0         0       loops at scan_out[0:1], select net slew (sign-off)
-   top from global route (t10) GDS, ECO         +3.1      0         +3.8   0         0         0       only electrical fails: 10 pins to 350 ps slew after the ECO's routing (sign-off)
-   t10's ECO with slew (t10b)  GDS, ECO         +1.4      0         +5.8   0         0         0       SIGNOFF PASS (t10b, sign-off)
-   top from synthesis (t11)    GDS, ECO         +21.9     0         -7.2   0         not run   0       port registers moved at the tree; hold at FF on 2 endpoints (sign-off, no deck)
-   t11's ECO again (t11b)      GDS, ECO         +25.1     0         +2.3   0         not run   0       23 of 23 classes run pass (sign-off, no deck)
-   release 1.0 rebuilt (r10)   GDS, ECO         +3.5      0         +8.0   0         0         --      slice SIGNOFF PASS, 59.7 mW (baseline of release 1.1)
-   gated slice, first tree     clock tree       -54.4     --        +10.0  --        --        --      g2: 3,772 hold cells; gate groups 258 to 339 ps
-   gated slice, gates balanced clock tree       -34.9     --        +9.3   --        --        --      g4: 4,057 hold cells; groups mostly -10 to +20 ps of the mean
-   g4 routed                   detailed route   -34.4     -2.2      +10.0  0         --        0       51.2 mW (power check only; no ECO)
-   one level under gates (f1)  global route     -36.9     --        --     0         --        --      3,496 hold cells
-   f6, gates delayed           global route     -11.5     --        --     0         --        --      2,048 hold cells
-   f6 routed, before its ECO   GDS              +6.6      --        -4.1   0         0         0       only hold, scan_out buffers, clock slew fail (sign-off)
-   f6 after its ECO            GDS, ECO         +4.6      0         +7.5   0         --        0       47.5 mW; clock slew at TT fails (sign-off in part)
-   gated top on g4 (x1, x2)    global route     --        --        -130.4 0         --        --      register tree round the slices; stopped
-   ==========================  ===============  ========  ========  =====  ========  ========  ======  ===============================
+   ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
+   run                         stage reached    WNS       TNS       hold    overflow  DRC deck  router  area
+   ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
+   slice, LANES 4 (sizing)     placement        -0.55     -1.3      -15.0   not run   --        --      188 x 183 um, 54.5%, 99,036 cells
+   slice, LANES 2              placement        -3.43     -12.8     -14.9   0         --        --      166.5 x 161.7 um, 53.1%, 66,086 cells
+   top, with LANES 2 slices    placement        +52.1     0         -15.2   0         --        --      373.1 x 373.7 um, 19,004 own cells
+   slice, hold margin 20 ps    clock tree       -0.65     --        +18.5   --        --        --      10,827 hold buffers
+   slice, hold margin 10 ps    GDS              +16.6     0         -2.3    0         0         --      55.7%, 72,245 cells (sign-off)
+   slice, after its ECO        GDS              +14.6     0         +1.8    0         0         --      55.8%, 72,319 cells (sign-off)
+   top, first pins             global route     --        --        --      0         --        --      router found no access to 439 west and east pins
+   top, pins along the layer   GDS              --        --        -10.2   0         1         --      edge-row cells without ground
+   top, after its ECO          GDS              +0.7      0         -4.8    0         1         --      23,900 own cells (sign-off)
+   top, pins along the slices  global route     --        --        --      ~1,300    --        --      t3 to t5 (closure.rst)
+   top, pins below the strip   global route     --        --        --      0         --        --      t6 (third_pass.rst)
+   slice, outline held (s4b)   GDS, ECO         +3.9      0         -2.0    0         0         56      55.9%, 72,743 cells (sign-off)
+   top on s4b (t7)             GDS, ECO         +33.8     0         -21.2   0         0         1       25,465 own cells (sign-off)
+   slice rtl proof (e1 to e4)  synthesis        --        --        --      --        --        --      e1 65,926, e3 58,508, e4 66,229 cells (synthesized)
+   t7 read for integration     GDS, ECO         --        --        --      --        --        --      clk insertion 362.7 to 535.6 ps (SS)
+   flow stamps, fake results   stage graph      --        --        --      --        --        --      47 of 47 checks pass, 0 on the date-based flow.mk
+   hand-off of s4b and t7      hand-off views   --        --        --      --        --        --      50 of 50 folder checks, 40 chains traced
+   MBIST, s4b and t7 netlists  simulation       --        --        --      --        --        --      39 of 39 pass, 10,530 cycles
+   bench, memory faults        RTL bench        --        --        --      --        --        --      bench_faults.rst
+   slice ECO again (s5c)       GDS, ECO         +3.5      0         +8.0    0         18,609    0       patches lost; drc, routing, lvs fail (sign-off)
+   top on s4b/s5b views (t8)   GDS, ECO         -27.2     --        -109.7  0         lost      0       func and mbist pass, shift fails; deck has the lost patches (sign-off)
+   slice ECO, patches kept     GDS, ECO         +3.5      0         +8.0    0         0         0       SIGNOFF PASS (s5d, sign-off)
+   top from the tree (t9)      GDS, ECO         -62.6     --        -9.4    0         0         0       loops at scan_out[0:1], select net slew (sign-off)
+   top from GRT (t10)          GDS, ECO         +3.1      0         +3.8    0         0         0       only electrical fails: 10 pins to 350 ps slew after the ECO's routing (sign-off)
+   t10's ECO with slew (t10b)  GDS, ECO         +1.4      0         +5.8    0         0         0       SIGNOFF PASS (t10b, sign-off)
+   top from synthesis (t11)    GDS, ECO         +21.9     0         -7.2    0         not run   0       port registers moved at the tree; hold at FF on 2 endpoints (sign-off, no deck)
+   t11's ECO again (t11b)      GDS, ECO         +25.1     0         +2.3    0         not run   0       23 of 23 classes run pass (sign-off, no deck)
+   release 1.0 rebuilt (r10)   GDS, ECO         +3.5      0         +8.0    0         0         --      slice SIGNOFF PASS, 59.7 mW (baseline of release 1.1)
+   gated slice, first tree     clock tree       -54.4     --        +10.0   --        --        --      g2: 3,772 hold cells; gate groups 258 to 339 ps
+   gated slice, balanced (g4)  clock tree       -34.9     --        +9.3    --        --        --      g4: 4,057 hold cells; groups mostly -10 to +20 ps of the mean
+   g4 routed                   detailed route   -34.4     -2.2      +10.0   0         --        0       51.2 mW (power check only; no ECO)
+   one level under gates (f1)  global route     -36.9     --        --      0         --        --      3,496 hold cells
+   f6, gates delayed           global route     -11.5     --        --      0         --        --      2,048 hold cells
+   f6 routed, before its ECO   GDS              +6.6      --        -4.1    0         0         0       only hold, scan_out buffers, clock slew fail (sign-off)
+   f6 after its ECO            GDS, ECO         +4.6      0         +7.5    0         --        0       47.5 mW; clock slew at TT fails (sign-off in part)
+   committed tree stage (f7)   global route     -2.4      --        --      0         --        --      2,226 hold cells; TT clock slew 38.7 ps (placement)
+   gated top on g4 (x1, x2)    global route     --        --        -130.4  0         --        --      register tree round the slices; stopped
+   ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
 parasitics and propagated clocks. "DRC deck" counts the violations of sign-off's ``drc`` check, "router" those

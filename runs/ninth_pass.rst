@@ -20,6 +20,7 @@ Runs
    f2 to f5  f1 with each memory on a clock buffer of its own, timed at the fast         clock tree
              corner, with the tree steps in four orders
    f6        f5 with gates delayed where their flip-flops miss setup after repair        GDS, ECO; sign-off in part
+   f7        the committed flow: f6, leaves cut by span, gates at their centroid         global route
    x0        the gated top on g4's slice views with g4's flow                            clock tree
    x1, x2    the gated top on g4's slice views with f6's tree steps                      global route (stopped)
    ========  ==========================================================================  ==================================
@@ -104,7 +105,7 @@ the advance worse and was dropped.
    f1     one level; gates balanced; memories moved, SS            -20.6        2,969       -36.9        3,496
    f2     f1, memories on own buffers at FF                        -20.7        1,573       --           --
    f3     memories first, one level, two balance passes            -18.8        1,561       --           --
-   f4     one level, two passes, memories, third pass             -32.7        1,990       --           --
+   f4     one level, two passes, memories, third pass              -32.7        1,990       --           --
    f5     one level, memories, two passes                          -24.9        1,602       --           --
    f6     f5, gates delayed where their flip-flops miss setup      -1.2         1,605       -11.5        2,048
    =====  =======================================================  ===========  ==========  ===========  ==========
@@ -246,6 +247,16 @@ on f6's tree left the largest distance at 2.1 um).
    clock network and flip-flops          20.78        10.04 (-52%)
    hold cells                            4,929        2,248
    ====================================  ===========  ===========
+
+The committed flow (f7)
+-----------------------
+
+f7 ran the committed tree stage on f6's placement: 10 gates drive their flip-flops directly and 166 drive 365
+leaves (f6: 287). After the tree it stands at setup -1.0 ps and hold +6.7 ps with 1,727 hold cells (f6: -1.2 ps,
+1,605). ``scripts/check_gates.py`` on its tree database passes the distance (mean 0.7 um, largest 2.1 um), and
+the largest flip-flop clock pin slew at TT is 38.7 ps on placement parasitics (no pin over 60 ps).
+At global route it stands at setup -2.4 ps (f6: -11.5 ps) with 499 more hold cells, 2,226 in all (f6: 2,048).
+It has not been routed in detail.
 
 Open
 ----

@@ -31,7 +31,9 @@ by 34.4 ps at global route. On f6, `signoff` reads 47.5 mW at SS on the workload
 10.0 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets, and setup +4.6 ps and
 hold +7.5 ps in every mode; it has 2,248 hold cells against 4,929. f6 is not signed off: clock slew at TT
 reaches 106 ps (limit 60 ps) on 67 pins behind three wide leaves, and five gates stand over 10 um from their
-flip-flops. The flow now cuts and places both at their cause, which has not yet run through a tree stage. The
+flip-flops. The flow now cuts and places both at their cause; on f6's placement its tree stage (f7) passes the
+gate distance, gives at most 38.7 ps of clock slew at TT on placement parasitics and reaches -2.4 ps at global
+route, but it has not been routed. The
 top's tree stage closes on the same steps, but at global route its ungated registers' tree crosses the slices
 and misses hold by up to 130 ps, so the top is not laid out and its power target is not measured
 (runs/ninth_pass.rst, runs/eighth_pass.rst).
