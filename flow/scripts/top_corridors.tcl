@@ -1,102 +1,20 @@
 # buffers along the routable path of nets that cross a slice
 #
-# The slices block M2 to M6, and over them the top has only vertical M7, so a
-# connection whose two L-shaped paths both cross a slice is routed round it:
-# up or down its own vertical channel (the one between the slice columns or
-# the east strip) to the spine, along the spine and into the other end's
-# channel. Repair sizes such nets on their straight length and places their
-# buffers where the straight path leaves the channels, and the routed wire
-# then breaks the slew limit (the east strip's scan and register port nets,
-# 662 ps in run t7). Each such connection is buffered here along the spine
-# path instead, before global routing, and the buffers are kept from repair
-source [file dirname [info script]]/top_geometry.tcl
+# Repair sizes such nets on their straight length and places their buffers
+# where the straight path leaves the channels, and the routed wire then breaks
+# the slew limit (the east strip's scan and register port nets, 662 ps in run
+# t7). Each such connection is buffered here along the spine path instead,
+# before global routing, and the buffers are kept from repair
+source [file dirname [info script]]/top_slice_paths.tcl
 
-# the flow sources hooks inside a procedure: what the procedures below read
-# is global
 set block [ord::get_db_block]
-set ::dbu [expr { double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
 set dbu $::dbu
-set ::corridor_step 60.0
-set ::spine_bottom $spine_bottom
-set ::spine_top $spine_top
 set corridor_buffer [[ord::get_db] findMaster $::env(FSU_CORRIDOR_BUFFER)]
 # names of the buffers and nets; a later pass (top_corridors_grt.tcl) gives its own
 if { ![info exists ::corridor_prefix] } {
   set ::corridor_prefix corridor
 }
 set prefix $::corridor_prefix
-
-# each slice a micrometre inside its outline, so that its own pins stand
-# clear of it, except where it meets the die's edge: no wire passes there
-set die [$block getDieArea]
-set ::slices {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "fsu_slice" } {
-    set box [$inst getBBox]
-    set edges {}
-    foreach { edge die_edge step } [list [$box xMin] [$die xMin] 1 [$box yMin] [$die yMin] 1 \
-        [$box xMax] [$die xMax] -1 [$box yMax] [$die yMax] -1] {
-      if { abs($edge - $die_edge) < $dbu } {
-        lappend edges [expr { $edge / $dbu - 10 * $step }]
-      } else {
-        lappend edges [expr { $edge / $dbu + $step }]
-      }
-    }
-    lappend ::slices $edges
-  }
-}
-
-proc crosses_slice { x1 y1 x2 y2 } {
-  foreach box $::slices {
-    lassign $box bx1 by1 bx2 by2
-    if { max($x1, $x2) > $bx1 && min($x1, $x2) < $bx2 && max($y1, $y2) > $by1 && min($y1, $y2) < $by2 } {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc blocked { x1 y1 x2 y2 } {
-  set horizontal_first [expr { [crosses_slice $x1 $y1 $x2 $y1] || [crosses_slice $x2 $y1 $x2 $y2] }]
-  set vertical_first [expr { [crosses_slice $x1 $y1 $x1 $y2] || [crosses_slice $x1 $y2 $x2 $y2] }]
-  return [expr { $horizontal_first && $vertical_first }]
-}
-
-proc pin_center { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
-}
-
-proc bterm_center { bterm } {
-  set box [$bterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
-}
-
-# points every corridor_step along the path through the spine, which runs
-# clear of the keep-out along the spine's edge on the south ends' side
-proc corridor_points { x1 y1 x2 y2 } {
-  if { min($y1, $y2) < $::spine_bottom } {
-    set lane [expr { $::spine_bottom + 4.0 }]
-  } else {
-    set lane [expr { $::spine_top - 4.0 }]
-  }
-  set corners [list [list $x1 $y1] [list $x1 $lane] [list $x2 $lane] [list $x2 $y2]]
-  set points {}
-  set start 0.0
-  set next $::corridor_step
-  for { set i 0 } { $i < 3 } { incr i } {
-    lassign [lindex $corners $i] ax ay
-    lassign [lindex $corners [expr { $i + 1 }]] bx by
-    set length [expr { abs($bx - $ax) + abs($by - $ay) }]
-    while { $next < $start + $length } {
-      set fraction [expr { ($next - $start) / $length }]
-      lappend points [list [expr { $ax + ($bx - $ax) * $fraction }] [expr { $ay + ($by - $ay) * $fraction }]]
-      set next [expr { $next + $::corridor_step }]
-    }
-    set start [expr { $start + $length }]
-  }
-  return $points
-}
 
 # connections from each net's driver to its sinks
 set connections {}
@@ -145,7 +63,7 @@ set added {}
 foreach connection $connections {
   lassign $connection net driver sink point
   lassign $sink kind term
-  set points [corridor_points {*}$driver {*}$point]
+  set points [step_points [path_corners {*}$driver {*}$point]]
   if { [llength $points] == 0 } {
     continue
   }
@@ -184,28 +102,6 @@ utl::info FLW 940 "[llength $connections] connections cross a slice: $count buff
 # chain from its driver towards its loads' centre, along an L-shaped path that
 # stays clear of the slices or else along the spine; the last buffer drives the
 # loads
-proc l_points { x1 y1 x2 y2 horizontal_first } {
-  if { $horizontal_first } {
-    set corners [list [list $x1 $y1] [list $x2 $y1] [list $x2 $y2]]
-  } else {
-    set corners [list [list $x1 $y1] [list $x1 $y2] [list $x2 $y2]]
-  }
-  set points {}
-  set start 0.0
-  set next $::corridor_step
-  for { set i 0 } { $i < 2 } { incr i } {
-    lassign [lindex $corners $i] ax ay
-    lassign [lindex $corners [expr { $i + 1 }]] bx by
-    set length [expr { abs($bx - $ax) + abs($by - $ay) }]
-    while { $next < $start + $length } {
-      set fraction [expr { ($next - $start) / $length }]
-      lappend points [list [expr { $ax + ($bx - $ax) * $fraction }] [expr { $ay + ($by - $ay) * $fraction }]]
-      set next [expr { $next + $::corridor_step }]
-    }
-    set start [expr { $start + $length }]
-  }
-  return $points
-}
 set constant_nets 0
 set constant_buffers 0
 foreach net [$block getNets] {
@@ -253,13 +149,7 @@ foreach net [$block getNets] {
   }
   set x2 [expr { $sx / [llength $loads] }]
   set y2 [expr { $sy / [llength $loads] }]
-  if { ![crosses_slice $x1 $y1 $x2 $y1] && ![crosses_slice $x2 $y1 $x2 $y2] } {
-    set points [l_points $x1 $y1 $x2 $y2 1]
-  } elseif { ![crosses_slice $x1 $y1 $x1 $y2] && ![crosses_slice $x1 $y2 $x2 $y2] } {
-    set points [l_points $x1 $y1 $x2 $y2 0]
-  } else {
-    set points [corridor_points $x1 $y1 $x2 $y2]
-  }
+  set points [step_points [path_corners $x1 $y1 $x2 $y2]]
   if { [llength $points] == 0 } {
     continue
   }

@@ -8,6 +8,7 @@
 # routed database. They move here instead, before the timing repair after the
 # tree, global routing and detailed routing see them; the ECO moves only what
 # routing shifts past FSU_PORT_SKEW_PS.
+source [file dirname [info script]]/top_clock_paths.tcl
 source [file dirname [info script]]/cts_post.tcl
 source [file dirname [info script]]/port_registers.tcl
 
