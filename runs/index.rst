@@ -46,6 +46,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    f6 after its ECO            GDS, ECO         +4.6      0         +7.5    0         --        0       47.5 mW; clock slew at TT fails (sign-off in part)
    committed tree stage (f7)   global route     -2.4      --        --      0         --        --      2,226 hold cells; TT clock slew 38.7 ps (placement)
    gated top on g4 (x1, x2)    global route     --        --        -130.4  0         --        --      register tree round the slices; stopped
+   f7 after its ECO            GDS, ECO         +10.8     0         +6.0    0         0         0       47.8 mW; 27 pass, clock slew 60.18 ps at TT fails (sign-off)
+   gated top on g4 (x3)        GDS, ECO         -44.6     --        -9.7    0         --        0       clock path step; 397 port registers over 47 ps from the mean
    ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -69,6 +71,7 @@ Records:
 * ``seventh_pass.rst``: the ECO's clock arrival measure aligned with sign-off's, port registers moved at the clock tree stage; t11, t11b and the release run
 * ``eighth_pass.rst``: clock gating for release 1.1: release 1.0's power by part and unit, the gated RTL and its checks, the tree through the gates, hold cells by cause
 * ``ninth_pass.rst``: one buffer level under each gate, memories ahead at the fast corner, gates delayed for setup; f6 routed with its ECO and signed off in part; the slice's mutants on the final RTL; the gated top's tree at global route
+* ``tenth_pass.rst``: f7 routed, through its ECO and the whole sign-off; the ECO's clock slew step (f7e2); the top's clock kept off paths round the slices (x3) and its ECO on g4's views
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results

@@ -26,17 +26,16 @@ passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with r
 latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 9 of 9 runs); the slice's
 mutants on it are 30 of 30, and 18 of 20 in control logic. With one buffer level under each gate, each memory
 on a clock buffer of its own ahead at the fast corner, and gates delayed where their flip-flops miss setup, the
-gated slice (run f6) was routed and taken through its ECO, where the eighth pass's gated slice had missed setup
-by 34.4 ps at global route. On f6, `signoff` reads 47.5 mW at SS on the workload (release 1.0: 59.7 mW), with
-10.0 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets, and setup +4.6 ps and
-hold +7.5 ps in every mode; it has 2,248 hold cells against 4,929. f6 is not signed off: clock slew at TT
-reaches 106 ps (limit 60 ps) on 67 pins behind three wide leaves, and five gates stand over 10 um from their
-flip-flops. The flow now cuts and places both at their cause; on f6's placement its tree stage (f7) passes the
-gate distance, gives at most 38.7 ps of clock slew at TT on placement parasitics and reaches -2.4 ps at global
-route, but it has not been routed. The
-top's tree stage closes on the same steps, but at global route its ungated registers' tree crosses the slices
-and misses hold by up to 130 ps, so the top is not laid out and its power target is not measured
-(runs/ninth_pass.rst, runs/eighth_pass.rst).
+gated slice was routed and taken through its ECO (runs f6 and f7), where the eighth pass's gated slice had
+missed setup by 34.4 ps at global route. On f7, the committed flow, the whole `signoff run` passed 27 checks
+and failed only clock slew at TT (60.18 ps against 60 ps on three pins); it reads 47.8 mW at SS on the workload
+(release 1.0: 59.7 mW), 10.2 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets,
+setup +10.8 ps and hold +6.0 ps in every mode, and 2,426 hold cells against 4,929. The slice ECO now upsizes
+the clock leaves behind such pins (f7e2). The top's tree stage now keeps its clock off paths round the slices,
+and on g4's slice views (ninth pass) the top then closes global route (hold repair from -56 ps instead of
+-130 ps) and routes with no violation, but its ECO ends at setup -44.6 ps with 397 port registers outside
+sign-off's port skew, so the gated top is not signed off and its power target is not measured
+(runs/tenth_pass.rst, runs/ninth_pass.rst, runs/eighth_pass.rst).
 
 ## Targets and measured figures
 
