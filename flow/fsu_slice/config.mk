@@ -88,6 +88,3 @@ export FSU_MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export FSU_ECO_SETUP_MARGIN = 10
 export FSU_ECO_SKEW_ROOM = 25
 export FSU_ECO_HOLD_MARGIN = 12
-# clock slew at the slow corner above which a leaf is upsized along this list
-export FSU_ECO_CLOCK_SLEW_PS = 60
-export FSU_ECO_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

@@ -169,42 +169,6 @@ foreach inst $locked {
   }
 }
 utl::info FLW 976 "$resized cells resized for setup"
-
-# clock slew
-# sign-off limits a register's clock slew at TT, and f7 read 60.18 ps against
-# 60 on three pins behind gate_leaf_335, whose wires the tree stage estimated
-# shorter. The flow has no TT corner loaded, so a leaf buffer with a register
-# clock pin over FSU_ECO_CLOCK_SLEW_PS at the slow corner, which reads about 8%
-# above TT there, takes the next larger buffer
-set slow_leaves {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if { [string match ICG* [get_property $cell ref_name]] } {
-    continue
-  }
-  set slew [get_property $pin slew_max_rise]
-  if { $slew == "" || $slew <= $::env(FSU_ECO_CLOCK_SLEW_PS) } {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if { $driver != "" } {
-    lappend slow_leaves [get_full_name [get_cells -of_objects $driver]]
-  }
-}
-set upsized 0
-foreach name [lsort -unique $slow_leaves] {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  set index [lsearch -exact $::env(FSU_ECO_CLOCK_BUFFERS) $master]
-  if { $index < 0 || $index == [llength $::env(FSU_ECO_CLOCK_BUFFERS)] - 1 } {
-    utl::warn FLW 958 "$name ($master) drives clock pins over $::env(FSU_ECO_CLOCK_SLEW_PS) ps and has no larger size here"
-    continue
-  }
-  replace_cell $cell [lindex $::env(FSU_ECO_CLOCK_BUFFERS) [expr { $index + 1 }]]
-  [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
-  incr upsized
-}
-utl::info FLW 959 "$upsized clock leaf buffers upsized for slew"
 eco_route_start
 
 # useful skew
