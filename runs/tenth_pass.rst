@@ -16,7 +16,7 @@ Runs
    run       what                                                                        reached
    ========  ==========================================================================  ==================================
    f7        the committed slice flow on f6's placement                                  GDS, ECO, views, sign-off
-   f7e2      f7's ECO again, with clock leaves upsized for slew                          GDS, ECO, views, sign-off
+   f7e2      f7's ECO again, with clock leaves upsized for slew (taken out again)        GDS, ECO, views, sign-off
    x3        the gated top on g4's slice views with the clock path step                  GDS, ECO (no GDS merge)
    r11       the gated top from synthesis on f7's views                                  global route (stopped)
    ========  ==========================================================================  ==================================
@@ -39,13 +39,27 @@ mutants (30 of 30, control 18 of 20), power and ir, and failed one:
 
     fail slew/func/TT 60.18 ps (at most 60), u_window/row_frac_q[116]$_DFF_P_/CLK; 3 of 8265 pins over
 
-The three pins hang on ``gate_leaf_335``, a BUFx12 leaf of the window's fraction registers (65.3 ps at the
-slow corner on the routed wires). The tree stage sizes the leaves on placement estimates, and the routed
-wires came out a little longer. The slice ECO now upsizes a leaf buffer whose register clock pins pass
-``FSU_ECO_CLOCK_SLEW_PS`` (60 ps) at the slow corner, the only one it loads, which reads about 8% above TT
-there; the list of sizes is ``FSU_ECO_CLOCK_BUFFERS``. On f7's routed database it upsized two leaves (f7e2).
+The three pins hang on ``gate_leaf_335``, a BUFx12 leaf of 24 of the window's fraction registers that lie within
+14 by 14 um (65.3 ps at the slow corner on the routed wires). As a second attempt the slice ECO upsized a leaf
+buffer whose register clock pins passed 60 ps at the slow corner, the only corner it loads, which reads about 8%
+above TT. On f7's routed database it upsized ``gate_leaf_335`` and ``gate_leaf_183`` to BUFx16f (f7e2), and
+``signoff run`` on f7e2 read 64.19 ps on 7 pins, still behind ``gate_leaf_335``. That run was stopped in
+gatesim once every other check but mutants had ended, all of them passed except clocks. The cause is the leaf
+net's wire, not its driver: at the slow corner the buffer's output edge is 24.1 ps, and the wire to
+``u_window/row_frac_q[116]`` adds 16.7 ps of delay and takes the edge to 59.4 ps. The net has 61.8 um of wire,
+15.8 um on M2, 28.7 um on M3 and 17.3 um on M4, for a box of 14 by 14 um. The upsizing was taken out of the ECO
+again. The next attempt goes at the wire: smaller leaves where the registers are dense, or the leaf nets kept
+off M2 and M3 apart from the pin access.
 
-The project's own checks on f7's ECO database passed: ``scripts/check_floorplan.py`` (utilization 52.7%,
+After three attempts at this limit (leaves cut by count in f6, 106 ps; cut by span in f7, 60.18 ps; the leaf
+upsized in the ECO, 64.19 ps) the item is listed in ``signoff/pending`` with its best figure and cause. It is the slice's
+only open item, and the slice is not signed off. ``runs/signoff.csv`` holds f7's figures from its ``--record``
+run; the top's rows are still release 1.0's.
+
+``runs/fsu_slice_gated_final.png`` is f7e2's final database, drawn by ``flow/scripts/layout_dump.tcl`` and
+``scripts/flow_layout_png.py``.
+
+The project's own checks on f7's and on f7e2's ECO database passed: ``scripts/check_floorplan.py`` (utilization 52.7%,
 chains 1,032 to 1,033, SLVT 4.2%), ``scripts/check_gates.py`` (176 gates, 7,604 of 8,265 registers gated,
 distance mean 0.7 um and largest 2.1 um) and ``scripts/scan_shift.sh`` (SCAN SHIFT PASS, 8 chains, 3,918
 cycles).

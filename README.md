@@ -30,8 +30,10 @@ gated slice was routed and taken through its ECO (runs f6 and f7), where the eig
 missed setup by 34.4 ps at global route. On f7, the committed flow, the whole `signoff run` passed 27 checks
 and failed only clock slew at TT (60.18 ps against 60 ps on three pins); it reads 47.8 mW at SS on the workload
 (release 1.0: 59.7 mW), 10.2 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets,
-setup +10.8 ps and hold +6.0 ps in every mode, and 2,426 hold cells against 4,929. The slice ECO now upsizes
-the clock leaves behind such pins (f7e2). The top's tree stage now keeps its clock off paths round the slices,
+setup +10.8 ps and hold +6.0 ps in every mode, and 2,426 hold cells against 4,929. Upsizing the leaf buffer behind those pins in the ECO
+(f7e2) raised the slew to 64.19 ps, since it is the leaf net's wire on M2 and M3 that slows the edge, so that
+step was taken out again. After these three attempts the slew item stands in `signoff/pending` with its best
+figure and cause, and the slice is not signed off. The top's tree stage now keeps its clock off paths round the slices,
 and on g4's slice views (ninth pass) the top then closes global route (hold repair from -56 ps instead of
 -130 ps) and routes with no violation, but its ECO ends at setup -44.6 ps with 397 port registers outside
 sign-off's port skew, so the gated top is not signed off and its power target is not measured
@@ -111,11 +113,13 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 
 ## Open items
 
-`signoff/pending` is empty: every check of the release's runs passes or has nothing to judge
-(runs/seventh_pass.rst). What is still open:
+Every check of release 1.0's runs passes or has nothing to judge (runs/seventh_pass.rst). `signoff/pending`
+holds one row, for release 1.1's gated slice: clock slew at TT (runs/tenth_pass.rst). What is still open:
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
+| clock slew at TT | slice, release 1.1 | 60.18 ps against 60 ps on 3 of 8,265 register clock pins (f7), all behind `gate_leaf_335` | on f7e2's routing the leaf net's 61.8 um of wire on M2 to M4 slows the edge from 24 ps to 59 ps at SS; next: smaller leaves where registers are dense, or leaf nets kept off M2 and M3 |
+| gated top | top, release 1.1 | ECO on g4's slice views: setup -44.6 ps, hold -9.7 ps, 397 port registers over 47 ps from the mean | the ungated port registers sit early against a mean that includes the gated registers; next: balance the port registers' leaves to sign-off's mean at the tree stage |
 | hold margin | top | +2.3 ps at FF (release), in every mode, on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads the same | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back; met, with little to spare |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
