@@ -101,9 +101,10 @@ x3 ran the top's tree stage and global route with the step, from x2's placement.
 and put 8 buffers on ``reg_clk``; no clock connection was left blocked (``FLW-0947``). The tree stage ended at
 setup +3.1 ps and hold +9.9 ps with 1,678 hold cells by name. Global route had no overflow; its repair started from
 -56.0 ps of hold (x1: -109.8 ps, x2: -130.4 ps) and ended at setup +0.3 ps and hold +10.0 ps after 801 s, with
-2,273 hold cells in all (release 1.0's top had 4,528 after its tree stage alone). The remaining misses at the start were the return path's
-registers behind ``u_return``'s gate 1, whose flip-flops the skew step had delayed and whose tree grew by about
-43 ps between placement and global-route parasitics.
+2,273 hold cells in all (release 1.0's top had 4,528 after its tree stage alone). The worst misses at its start were the return path's
+registers (``u_return/ret_data``), which capture from the slices. In the scratch session on x2's tree their
+branch, behind ``u_return``'s gate 1 and a delay buffer of the skew step, grew by about 43 ps between placement
+and global-route parasitics.
 
 x3 then routed in detail in 51 minutes on 6 threads with no violation, and went through the top's ECO (the
 GDS merge left out, since the trial's slice folder holds only views). The ECO ended at setup -44.6 ps and
