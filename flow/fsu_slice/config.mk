@@ -74,7 +74,12 @@ export FSU_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FSU_GATE_SKEW_ROUNDS = 3
 # each gate's subtree at most one level deep (gate_flatten.tcl)
 export FSU_GATE_DIRECT_SINKS = 16
-export FSU_GATE_LEAF_SINKS = 32
+# a leaf's registers at most 16: in f7, at 32, gate_leaf_335 drove 24 of them
+# in a 14 x 14 um box over 61.8 um of wire (M2 15.8, M3 28.7, M4 17.3), which
+# took its edge from 24.1 ps at the buffer to 59.4 ps at the far register at
+# SS, and sign-off read 60.18 ps at TT (limit 60); an upsized leaf (f7e2) read
+# 64.19 ps, so the wire, not the driver, sets the edge
+export FSU_GATE_LEAF_SINKS = 16
 export FSU_GATE_LEAF_SPAN_UM = 40
 export FSU_GATE_LEAF_CELL = BUFx12_ASAP7_75t_L
 export FSU_GATE_FLAT_CELL = ICGx5_ASAP7_75t_L
