@@ -91,9 +91,18 @@ export FSU_GATE_PASSES  = 2
 export FSU_GATE_DELAY_PS = 16
 export FSU_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export FSU_GATE_SKEW_ROUNDS = 3
+# the ungated tree's subtrees to within this of its median (top_tree_balance.tcl)
+export FSU_TREE_BALANCE_PS = 10
+export FSU_TREE_BALANCE_PASSES = 2
+export FSU_TREE_BALANCE_RANK = 97
+export FSU_TREE_LIFT_UM = 40
+# a FSU_GATE_DELAY_CELL in front of a BUFx24 tree buffer (y2: 29.7 ps on
+# average over 89 of them at SS)
+export FSU_TREE_DELAY_PS = 28
 # each gate's subtree at most one level deep (gate_flatten.tcl)
 export FSU_GATE_DIRECT_SINKS = 16
-export FSU_GATE_LEAF_SINKS = 32
+# at most 16 registers a leaf, as in the slice (flow/fsu_slice/config.mk)
+export FSU_GATE_LEAF_SINKS = 16
 export FSU_GATE_LEAF_SPAN_UM = 40
 export FSU_GATE_LEAF_CELL = BUFx12_ASAP7_75t_L
 export FSU_GATE_FLAT_CELL = ICGx5_ASAP7_75t_L

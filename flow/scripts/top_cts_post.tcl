@@ -9,6 +9,7 @@
 # tree, global routing and detailed routing see them; the ECO moves only what
 # routing shifts past FSU_PORT_SKEW_PS.
 source [file dirname [info script]]/top_clock_paths.tcl
+source [file dirname [info script]]/top_tree_balance.tcl
 source [file dirname [info script]]/cts_post.tcl
 source [file dirname [info script]]/port_registers.tcl
 
