@@ -80,6 +80,9 @@ step gating-bench sh scripts/gating_bench.sh
 # the arbiter alone at 4 and 2 lanes
 step arbiter-bench sh scripts/arbiter_bench.sh
 
+# the gather alone at 4 and 2 lanes
+step gather-bench sh scripts/gather_bench.sh
+
 # the slice through global placement, the top through synthesis
 step slice-place make --no-print-directory -f flow/flow.mk slice-gp NUM_CORES="$FLOW_CORES"
 step top-netlist make --no-print-directory -f flow/flow.mk top-netlist NUM_CORES="$FLOW_CORES"
