@@ -73,6 +73,7 @@ Records:
 * ``ninth_pass.rst``: one buffer level under each gate, memories ahead at the fast corner, gates delayed for setup; f6 routed with its ECO and signed off in part; the slice's mutants on the final RTL; the gated top's tree at global route
 * ``tenth_pass.rst``: f7 routed, through its ECO and the whole sign-off; the ECO's clock slew step (f7e2); the top's clock kept off paths round the slices (x3) and its ECO on g4's views
 * ``arbiter_bench.rst``: the arbiter alone at four and two lanes, the eight-cycle fill wait reached with four lanes
+* ``gather_bench.rst``: the gather alone at four and two lanes, slice mutant 108 caught through a hold between two slots
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results
