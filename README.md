@@ -86,13 +86,14 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter and gather benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
 | `make -k release` | the release: `make signoff` with the slice's run under the release bars (`--release`, against the committed figures) and the top's figures recorded (`--record`), then the top's `--release` run beside `make handoff`; `signoff` takes `--release` and `--record` only in runs of their own |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
 | `sh scripts/gating_bench.sh` | the directed clock-gating bench (`tb/fsu_gating_tb.sv`) beside the locked one, on Verilator; part of `make ci` |
+| `sh scripts/arbiter_bench.sh`, `sh scripts/gather_bench.sh` | the arbiter and the gather alone at four and two lanes (`tb/fsu_arbiter_tb.sv`, `tb/fsu_gather_tb.sv`; runs/arbiter_bench.rst, runs/gather_bench.rst); part of `make ci` |
 | `python3 scripts/power_breakdown.py DIR/power/instances.tsv` | a level's power from a `signoff` run, by part (tree, gates, flip-flops, hold buffers, logic) and by unit |
 | `make gl-mbist` | MBIST on the final netlists of the top and its four slices, from the TAP, with one memory's model faulty, and from the register port (runs/gl_mbist.rst) |
 | `make handoff` | from the final databases: GDS, LEF, Liberty of every mode at SS, TT and FF, netlists, SPEF at each corner, the SDC of each mode and the chain list in `build/handoff/`, then `scripts/check_handoff.py` (runs/handoff.rst) |
