@@ -99,6 +99,8 @@ export FSU_TREE_LIFT_UM = 40
 # a FSU_GATE_DELAY_CELL in front of a BUFx24 tree buffer (y2: 29.7 ps on
 # average over 89 of them at SS)
 export FSU_TREE_DELAY_PS = 28
+# the resizer's buffer budget in the tree stage's repair (top_cts_post.tcl)
+export FSU_MAX_BUFFER_PERCENT = 30
 # each gate's subtree at most one level deep (gate_flatten.tcl)
 export FSU_GATE_DIRECT_SINKS = 16
 # at most 16 registers a leaf, as in the slice (flow/fsu_slice/config.mk)

@@ -8,6 +8,14 @@
 # routed database. They move here instead, before the timing repair after the
 # tree, global routing and detailed routing see them; the ECO moves only what
 # routing shifts past FSU_PORT_SKEW_PS.
+# hold repair after the top's tree can need more buffers than the resizer's
+# budget of 20% of the instances: r12 stopped there (RSZ-0060) after 5,240
+# hold buffers. In y5, 1,447 of the tree stage's 4,894 stood in the output queue
+rename ::repair_timing_helper ::flow_repair_timing_helper
+proc ::repair_timing_helper { args } {
+  ::flow_repair_timing_helper -max_buffer_percent $::env(FSU_MAX_BUFFER_PERCENT) {*}$args
+}
+
 source [file dirname [info script]]/top_clock_paths.tcl
 source [file dirname [info script]]/top_tree_balance.tcl
 source [file dirname [info script]]/cts_post.tcl
