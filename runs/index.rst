@@ -48,6 +48,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    gated top on g4 (x1, x2)    global route     --        --        -130.4  0         --        --      register tree round the slices; stopped
    f7 after its ECO            GDS, ECO         +10.8     0         +6.0    0         0         0       47.8 mW; 27 pass, clock slew 60.18 ps at TT fails (sign-off)
    gated top on g4 (x3)        GDS, ECO         -44.6     --        -9.7    0         --        0       clock path step; 397 port registers over 47 ps from the mean
+   f8, leaves of 16            GDS, ECO         +11.0     0         +5.9    0         0         0       slice SIGNOFF PASS, 48.3 mW; 2,921 hold cells; clock slew 27.2 ps at TT (sign-off)
+   gated top on g4 (y5)        ECO (no GDS)     +3.5      --        +1.8    0         --        0       subtree balance; port registers within 35.6 ps; flow's figures
    ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -72,6 +74,7 @@ Records:
 * ``eighth_pass.rst``: clock gating for release 1.1: release 1.0's power by part and unit, the gated RTL and its checks, the tree through the gates, hold cells by cause
 * ``ninth_pass.rst``: one buffer level under each gate, memories ahead at the fast corner, gates delayed for setup; f6 routed with its ECO and signed off in part; the slice's mutants on the final RTL; the gated top's tree at global route
 * ``tenth_pass.rst``: f7 routed, through its ECO and the whole sign-off; the ECO's clock slew step (f7e2); the top's clock kept off paths round the slices (x3) and its ECO on g4's views
+* ``eleventh_pass.rst``: slice leaves of 16 (f8) signed off with SIGNOFF PASS; the top's ungated tree balanced at its subtrees (y1 to y5 on g4's views, r12 on f8's)
 * ``arbiter_bench.rst``: the arbiter alone at four and two lanes, the eight-cycle fill wait reached with four lanes
 * ``gather_bench.rst``: the gather alone at four and two lanes, slice mutant 108 caught through a hold between two slots
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them

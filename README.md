@@ -23,21 +23,18 @@ recorded with the change.
 
 **Release 1.1 is in progress, and release 1.0 stays the signed-off release.** The gated RTL of both levels
 passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with release 1.0's throughput,
-latency and MBIST cycles) and the directed gating bench (`scripts/gating_bench.sh`, 9 of 9 runs); the slice's
-mutants on it are 30 of 30, and 18 of 20 in control logic. With one buffer level under each gate, each memory
-on a clock buffer of its own ahead at the fast corner, and gates delayed where their flip-flops miss setup, the
-gated slice was routed and taken through its ECO (runs f6 and f7), where the eighth pass's gated slice had
-missed setup by 34.4 ps at global route. On f7, the committed flow, the whole `signoff run` passed 27 checks
-and failed only clock slew at TT (60.18 ps against 60 ps on three pins); it reads 47.8 mW at SS on the workload
-(release 1.0: 59.7 mW), 10.2 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets,
-setup +10.8 ps and hold +6.0 ps in every mode, and 2,426 hold cells against 4,929. Upsizing the leaf buffer behind those pins in the ECO
-(f7e2) raised the slew to 64.19 ps, since it is the leaf net's wire on M2 and M3 that slows the edge, so that
-step was taken out again. After these three attempts the slew item stands in `signoff/pending` with its best
-figure and cause, and the slice is not signed off. The top's tree stage now keeps its clock off paths round the slices,
-and on g4's slice views (ninth pass) the top then closes global route (hold repair from -56 ps instead of
--130 ps) and routes with no violation, but its ECO ends at setup -44.6 ps with 397 port registers outside
-sign-off's port skew, so the gated top is not signed off and its power target is not measured
-(runs/tenth_pass.rst, runs/ninth_pass.rst, runs/eighth_pass.rst).
+latency and MBIST cycles), the directed gating bench (`scripts/gating_bench.sh`, 9 of 9 runs) and the unit
+benches of the arbiter and the gather at four and two lanes. The gated slice, with one buffer level of at most
+16 flip-flops under each gate, each memory on a clock buffer of its own ahead at the fast corner, and gates
+delayed where their flip-flops miss setup, was taken from its tree stage through routing and its ECO (run f8),
+and the whole `signoff run` on it gave **SIGNOFF PASS**: 48.3 mW at SS on the workload (release 1.0: 59.7
+mW), 10.7 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets, setup +11.0 ps and
+hold +5.9 ps in every mode, clock slew at TT 27.2 ps, and 2,921 hold cells against 4,929 (the aim of half is
+missed by 456). The top's tree stage now keeps its clock off paths round the slices and balances its ungated
+tree at its subtrees; on g4's slice views (run y5) the top then routes with no violation and ends its ECO at
+setup +3.5 ps and hold +1.8 ps on the flow's extraction, with no port register outside sign-off's port skew.
+The top on f8's views (run r12) is not yet through its ECO, so the gated top is not signed off and its power
+target is not measured (runs/eleventh_pass.rst, runs/tenth_pass.rst, runs/ninth_pass.rst).
 
 ## Targets and measured figures
 
@@ -72,7 +69,7 @@ typical-only views.
 | `rtl/` | SystemVerilog of both levels, one module per file; macros and synchronizers behind wrappers |
 | `models/` | simulation models of the three macros (the kit's models differ from their Liberty, or merge writes) |
 | `model/` | the Python reference model, its self-test and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level bench, the directed clock-gating bench, the scan shift bench and the four-state reset check |
+| `tb/` | the self-checking top-level bench, the directed clock-gating bench, the arbiter and gather unit benches, the scan shift bench and the four-state reset check |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) per level |
 | `flow/` | OpenROAD-flow-scripts configurations and the hook scripts (floorplan, pins, grid, scan, clock tree, ECOs) |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the MBIST-load configurations, the design files and the pending list |
@@ -115,12 +112,12 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 ## Open items
 
 Every check of release 1.0's runs passes or has nothing to judge (runs/seventh_pass.rst). `signoff/pending`
-holds one row, for release 1.1's gated slice: clock slew at TT (runs/tenth_pass.rst). What is still open:
+is empty: release 1.1's gated slice f8 passes every sign-off check (runs/eleventh_pass.rst). What is still open:
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| clock slew at TT | slice, release 1.1 | 60.18 ps against 60 ps on 3 of 8,265 register clock pins (f7), all behind `gate_leaf_335` | on f7e2's routing the leaf net's 61.8 um of wire on M2 to M4 slows the edge from 24 ps to 59 ps at SS; next: smaller leaves where registers are dense, or leaf nets kept off M2 and M3 |
-| gated top | top, release 1.1 | ECO on g4's slice views: setup -44.6 ps, hold -9.7 ps, 397 port registers over 47 ps from the mean | the ungated port registers sit early against a mean that includes the gated registers; next: balance the port registers' leaves to sign-off's mean at the tree stage |
+| hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32 | leaves of at most 16 flip-flops put about 250 more scan hops between leaves (not traced path by path); next: scan order that keeps a gate's leaves adjacent, or leaves of 20 to 24 now that the worst clock pin reads 27.2 ps at TT |
+| gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) not yet through its ECO | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
 | hold margin | top | +2.3 ps at FF (release), in every mode, on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads the same | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back; met, with little to spare |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
