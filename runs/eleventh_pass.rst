@@ -22,7 +22,7 @@ Runs
    y1 to y4  the gated top's tree stage on g4's views with the subtree balance in        clock tree
              three forms (y4 repeats y3 with a message for each late subtree)
    y5        the committed top flow on g4's views from x2's placement                    ECO (no GDS merge)
-   r12       the gated top on f8's views, from synthesis                                 detailed route
+   r12       the gated top on f8's views, from synthesis                                 GDS; ECO (stopped)
    ========  ==========================================================================  ==================================
 
 Slice clock slew (f8)
@@ -172,8 +172,13 @@ ps on that register (y5: -88.8 ps on ``u_regs/core_rdata[12]``); the scan clock 
 now gives the repair a budget of 30% (``FSU_MAX_BUFFER_PERCENT``), and r12's tree stage then ended at setup
 +2.0 ps and hold +5.3 ps with 5,350 hold buffers inserted, and 0 of 1,239 port registers over 38 ps from the
 mean (furthest 31.7 ps). Global route's hold repair started at -60.6 ps (582 endpoints) and ended at +10.0 ps
-with 509 hold buffers, setup +1.2 ps, with no overflow. Its detailed route (8 threads) was still running
-when this pass ended.
+with 509 hold buffers, setup +1.2 ps, with no overflow. Its detailed route took 63 minutes on 8 threads and
+ended with no violation. At the ECO's start, on the flow's extraction, func setup at SS was +20.7 ps and
+shift-mode hold at FF -42.8 ps. The ECO put in 552 shift hold buffers with none left short, found no port
+register over 45 ps from the mean (furthest 42.5 ps early, sign-off's limit 47.2 ps) and put in 57 func hold
+buffers. Three endpoints stayed short because their setup slack left no room for a hold buffer
+(``u_fill_dist/entry1_data[70]`` and ``u_out_queue/prefetch_count[0]`` and ``[1]``). The ECO's route was
+still running when this pass ended, so r12 has no final figures.
 
 Unit benches
 ------------

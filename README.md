@@ -33,8 +33,8 @@ hold +5.9 ps in every mode, clock slew at TT 27.2 ps, and 2,921 hold cells again
 missed by 456). The top's tree stage now keeps its clock off paths round the slices and balances its ungated
 tree at its subtrees; on g4's slice views (run y5) the top then routes with no violation and ends its ECO at
 setup +3.5 ps and hold +1.8 ps on the flow's extraction, with no port register outside sign-off's port skew.
-The top on f8's views (run r12) is not yet through its ECO, so the gated top is not signed off and its power
-target is not measured (runs/eleventh_pass.rst, runs/tenth_pass.rst, runs/ninth_pass.rst).
+The top on f8's views (run r12) routed with no violation, and its ECO was stopped in its route, so the
+gated top is not signed off and its power target is not measured (runs/eleventh_pass.rst, runs/tenth_pass.rst, runs/ninth_pass.rst).
 
 ## Targets and measured figures
 
@@ -117,7 +117,7 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32 | leaves of at most 16 flip-flops put about 250 more scan hops between leaves (not traced path by path); next: scan order that keeps a gate's leaves adjacent, or leaves of 20 to 24 now that the worst clock pin reads 27.2 ps at TT |
-| gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) not yet through its ECO | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
+| gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) routed with no violation, its ECO stopped in its route | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
 | hold margin | top | +2.3 ps at FF (release), in every mode, on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads the same | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back; met, with little to spare |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
