@@ -5,9 +5,9 @@ source constraints/fsu_slice.common.sdc
 # memory test, with every scan flop taking D
 set_case_analysis 0 [get_ports scan_en]
 
-# the engine holds every collar on the memory test path for the whole run. Its select flop stores
-# mbist_sel, and its QN pin carries the inverse
-set_case_analysis 0 [get_pins {u_mbist/mbist_sel$*/QN}]
+# the collar select is left free. The engine raises it with mbist_en at the start of a run and
+# lowers it at the end, and on the next edge the collars' pin registers and their gates load
+# through it, so its paths are single-cycle paths of this mode
 
 source constraints/fsu_slice.ports.sdc
 

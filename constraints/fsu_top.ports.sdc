@@ -38,9 +38,9 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
-# the three resets are asynchronous at the pins. rst_n and reg_rst_n only reach the first stage of a
-# two-stage synchronizer and tap_trst_n resets the tap, so each is bounded to one core clock period
-# and has no hold check
+# the three resets are asynchronous at the pins. rst_n and reg_rst_n only reach the clears of their
+# own two-stage reset synchronizers and tap_trst_n resets the tap, so each is bounded to one core
+# clock period and has no hold check
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n reg_rst_n tap_trst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n tap_trst_n}]
 

@@ -16,6 +16,7 @@
     "rtl/fsu_out_queue.sv",
     "rtl/fsu_regfile_128x64.sv",
     "rtl/fsu_regs.sv",
+    "rtl/fsu_reset_sync.sv",
     "rtl/fsu_return.sv",
     "rtl/fsu_sample_queue.sv",
     "rtl/fsu_slice.sv",

@@ -81,16 +81,16 @@ module fsu_arbiter #(
   assign term = fill_addr[13:12];
   assign fill_bank = {term, 1'b0} + {2'd0, fill_addr[8]};
 
+  // a swap ignores its term; term 3 of a plane or line beat is reserved
   always_comb begin
-    if (term == 2'd3) begin
+    case (command)
+      2'd0: fill_kind = KIND_PLANE;
+      2'd1: fill_kind = KIND_LINE;
+      2'd2: fill_kind = KIND_SWAP;
+      default: fill_kind = KIND_NONE;
+    endcase
+    if (~command[1] & (term == 2'd3)) begin
       fill_kind = KIND_NONE;
-    end else begin
-      case (command)
-        2'd0: fill_kind = KIND_PLANE;
-        2'd1: fill_kind = KIND_LINE;
-        2'd2: fill_kind = KIND_SWAP;
-        default: fill_kind = KIND_NONE;
-      endcase
     end
   end
 

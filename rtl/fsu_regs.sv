@@ -44,6 +44,7 @@ module fsu_regs (
   logic [31:0] local_rdata;
   logic [31:0] scratch;
   logic        core_busy;
+  logic        core_dropped;
   logic        core_req;
   logic [3:0]  core_addr_q;
   logic        core_write_q;
@@ -54,6 +55,7 @@ module fsu_regs (
   logic        mbist_want;
   logic        mbist_ack_sync;
   logic        mbist_pending;
+  logic        mbist_waiting;
   logic        mbist_raise;
   logic        mbist_done;
   logic [7:0]  result_run;
@@ -92,7 +94,7 @@ module fsu_regs (
     .q   (snap_req_sync)
   );
 
-  // the acknowledge is low from the second edge of a reset
+  // the acknowledge falls with the reset
   assign reg_ack = ack_q & reg_rst_n;
 
   // access decode
@@ -121,13 +123,14 @@ module fsu_regs (
       ack_q <= 1'b0;
       reg_rdata <= 32'd0;
       core_busy <= 1'b0;
+      core_dropped <= 1'b0;
       core_req <= 1'b0;
       scratch <= 32'd0;
     end else begin
       if (ack_q) begin
         ack_q <= reg_req;
       end else begin
-        ack_q <= start_local | core_done;
+        ack_q <= start_local | (core_done & reg_req & ~core_dropped);
       end
       if (start_local) begin
         reg_rdata <= local_rdata;
@@ -138,6 +141,13 @@ module fsu_regs (
         core_busy <= 1'b1;
       end else if (core_done) begin
         core_busy <= 1'b0;
+      end
+
+      // a core access whose request falls before its acknowledge completes without one
+      if (start_core) begin
+        core_dropped <= 1'b0;
+      end else if (core_busy & ~reg_req) begin
+        core_dropped <= 1'b1;
       end
       core_req <= core_busy & ~core_done;
       if (start_local & reg_write & (reg_addr == ADDR_SCRATCH)) begin
@@ -157,6 +167,7 @@ module fsu_regs (
 
   // mbist start request, a level held until the core acknowledges it
   assign mbist_pending = mbist_want | mbist_req | mbist_ack_sync;
+  assign mbist_waiting = mbist_want | (mbist_req & ~mbist_ack_sync);
   assign mbist_raise = mbist_want & ~mbist_req & ~mbist_ack_sync;
   assign snap_copy = snap_req_sync & ~snap_ack;
 
@@ -178,9 +189,10 @@ module fsu_regs (
       end else begin
         mbist_req <= mbist_raise;
       end
+      // once the acknowledge has been seen, every transfer is of this reader's run or a later one
       if (start_write) begin
         mbist_done <= 1'b0;
-      end else if (snap_copy & ~mbist_pending) begin
+      end else if (snap_copy & ~mbist_waiting) begin
         mbist_done <= 1'b1;
       end
       if (snap_copy) begin

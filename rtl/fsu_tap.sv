@@ -51,7 +51,9 @@ module fsu_tap (
   logic        mbist_want;
   logic        mbist_ack_sync;
   logic        mbist_pending;
+  logic        mbist_waiting;
   logic        mbist_raise;
+  logic        test_reset;
   logic        mbist_done;
   logic [7:0]  result_run;
   logic [38:0] result_fail;
@@ -183,7 +185,11 @@ module fsu_tap (
     .q   (snap_req_sync)
   );
 
+  // test-logic-reset withdraws a request that the core has not taken, as trst_n does
+  assign test_reset = (state == RESET) | (state_next == RESET);
+
   assign mbist_pending = mbist_want | mbist_req | mbist_ack_sync;
+  assign mbist_waiting = mbist_want | (mbist_req & ~mbist_ack_sync);
   assign mbist_raise = mbist_want & ~mbist_req & ~mbist_ack_sync;
   assign snap_copy = snap_req_sync & ~snap_ack;
 
@@ -195,19 +201,25 @@ module fsu_tap (
       result_run <= 8'd0;
       result_fail <= 39'd0;
     end else begin
-      if (start_update & ~(mbist_req & ~mbist_ack_sync)) begin
+      if (test_reset) begin
+        mbist_want <= 1'b0;
+      end else if (start_update & ~(mbist_req & ~mbist_ack_sync)) begin
         mbist_want <= 1'b1;
       end else if (mbist_raise) begin
         mbist_want <= 1'b0;
       end
-      if (mbist_req) begin
+      if (test_reset) begin
+        mbist_req <= 1'b0;
+      end else if (mbist_req) begin
         mbist_req <= ~mbist_ack_sync;
       end else begin
         mbist_req <= mbist_raise;
       end
+
+      // once the acknowledge has been seen, every transfer is of this reader's run or a later one
       if (start_update) begin
         mbist_done <= 1'b0;
-      end else if (snap_copy & ~mbist_pending) begin
+      end else if (snap_copy & ~mbist_waiting) begin
         mbist_done <= 1'b1;
       end
       if (snap_copy) begin

@@ -114,10 +114,10 @@ module fsu_top (
   logic         tap_snap_ack;
 
   // core reset, one register more on its way to the slices
-  fsu_sync u_core_reset_sync (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (core_rst_n)
+  fsu_reset_sync u_core_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .q     (core_rst_n)
   );
 
   always_ff @(posedge clk) begin
@@ -132,10 +132,10 @@ module fsu_top (
     .reg_domain_clk (reg_domain_clk)
   );
 
-  fsu_sync u_reg_reset_sync (
-    .clk (reg_domain_clk),
-    .d   (reg_rst_n),
-    .q   (reg_reset_n)
+  fsu_reset_sync u_reg_reset_sync (
+    .clk   (reg_domain_clk),
+    .rst_n (reg_rst_n),
+    .q     (reg_reset_n)
   );
 
   // sample path

@@ -121,8 +121,8 @@ set status [catch {
   set_timing_derate -late -cell_delay 1.10 $register_files
 
   # the top's constraints hold only the top's memory test select. Each copy's own select is held as
-  # the slice's mode constraints hold it, and shift leaves it free at both levels
-  set select [dict get {func 1 mbist 0 shift {}} $mode]
+  # the slice's func constraints hold it, and mbist and shift leave it free at both levels
+  set select [dict get {func 1 mbist {} shift {}} $mode]
   if {$select ne ""} {
     foreach slice $slices {
       set_case_analysis $select [get_pins "$slice/u_mbist/mbist_sel\$*/QN"]

@@ -69,8 +69,8 @@ reason = "DLLx1 lockup latches at the tail of every scan chain"
 
 [[coverage.exclude]]
 module = "fsu_arbiter"
-text = ["if (term == 2'd3) begin", "fill_kind = KIND_NONE;"]
-reason = "the slice is driven only by the top's fill distribution, which drops reserved commands and reserved terms without sending them, so the slice's decode of a reserved command is never taken"
+text = ["if (~command[1] & (term == 2'd3)) begin", "fill_kind = KIND_NONE;"]
+reason = "the fill distribution drops reserved commands and the plane and line beats of the reserved term without sending them, and it sends a swap of any term, which the slice decodes as a swap, so the slice's decode of a reserved command or term is never taken"
 
 # power at the slow corner; the memories' views are read without the kit's placeholder power
 # tables (scripts/macro_views.py), and each memory adds the specification's full-rate estimate

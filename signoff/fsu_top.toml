@@ -68,19 +68,26 @@ what = "latch"
 names = ["scan_lockup_*", "scan_tail_*"]
 reason = "DLLx1 lockup latches at the tail of every scan chain and where a chain passes between the clk and reg_clk trees"
 
+# the register port, MBIST reader, Test-Logic-Reset and swap decode cases that the locked bench cannot
+# take; the power-up case needs random start states and runs in scripts/repair_bench.sh alone
+[[extra_bench]]
+top = "fsu_repair_tb"
+files = ["tb/fsu_repair_tb.sv"]
+plusargs = ["+test=reg_reset_reserve", "+test=slow_reader +reader=tap +period_ns=0 +resume=100", "+test=slow_reader +reader=reg +period_ns=4000", "+test=tlr_withdraw", "+test=swap_term"]
+
 [[coverage.exclude]]
 module = "fsu_arbiter"
-text = ["if (term == 2'd3) begin", "fill_kind = KIND_NONE;"]
-reason = "the fill distribution drops reserved commands and reserved terms without sending them, so a slice only ever receives plane and line beats of terms 0 to 2 and swaps, and its decode of a reserved command is never taken"
+text = ["if (~command[1] & (term == 2'd3)) begin", "fill_kind = KIND_NONE;"]
+reason = "the fill distribution drops reserved commands and the plane and line beats of the reserved term without sending them, and it sends a swap of any term, which the slice decodes as a swap, so the slice's decode of a reserved command or term is never taken"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin feeds only the first stage of its own two-stage synchronizer"
+reason = "each reset pin clears only the two stages of its own reset synchronizer, which release it in their own domain"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["mbist", "shift"]
 reason = "the test modes keep the reset synchronizers of func, since no reset is bypassed for scan"
