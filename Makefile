@@ -4,7 +4,7 @@ include flow/flow.mk
 SIGNOFF_OUT = build/signoff-runs
 PYTHON ?= python3
 
-.PHONY: bumps macro-views ci cases model-test reset-check bench early floorplan-check signoff handoff handoff-views flat-sta scan-shift
+.PHONY: bumps macro-views ci cases model-test reset-check bench early floorplan-check ci-top-floorplan signoff handoff handoff-views flat-sta scan-shift
 
 # the checks that run on every landing
 ci:
@@ -36,6 +36,26 @@ early: slice-place top-synth
 
 floorplan-check: slice-place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(SLICE_BASE)/3_place.odb
+
+# the top's floorplan for CI, from the globally placed slice and the top's netlist
+# (slice-gp and top-netlist), in a folder of its own so that the flow's stamps
+# stand. The slice's outline and pins are fixed at its floorplan, so its abstract
+# from placement has the final ones; the top's stages read a timing model too,
+# so the slow one is written, and only the slow corner is loaded.
+CI_FLOORPLAN = build/ci/top-floorplan
+CI_SLICE_BASE = $(CI_FLOORPLAN)/slice/results/asap7/fsu_slice/base
+CI_TOP_BASE = $(CI_FLOORPLAN)/top/results/asap7/fsu_top/base
+CI_TOP = WORK_HOME=$(CI_FLOORPLAN)/top SLICE_DIR=$(CI_SLICE_BASE) CORNERS=slow
+
+ci-top-floorplan:
+	rm -rf $(CI_FLOORPLAN)
+	mkdir -p $(CI_SLICE_BASE) $(CI_TOP_BASE)
+	cp $(SLICE_BASE)/3_3_place_gp.odb $(CI_SLICE_BASE)/
+	cp $(TOP_BASE)/1_2_yosys.v $(TOP_BASE)/1_2_yosys.sdc $(CI_TOP_BASE)/
+	$(SLICE_AFTER_SYNTH) WORK_HOME=$(CI_FLOORPLAN)/slice ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow \
+	  RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_slow run
+	$(TOP) $(CI_TOP) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-1_synth
+	$(TOP_AFTER_SYNTH) $(CI_TOP) do-floorplan
 
 # every level to GDS, then the whole sign-off and the project's own checks
 # (hours; outside CI; make -k runs every check past the first that fails). Full runs write to build/signoff/NAME, where the top's

@@ -2,14 +2,15 @@ Floorplan, scan, MBIST and IR target checks
 ===========================================
 
 Two scripts hold the design to the targets that ``signoff`` does not measure.
-``scripts/check_floorplan.py`` reads a placed or routed database of either level and judges the
-floorplan, scan and threshold-voltage targets. ``scripts/check_targets.py`` judges the MBIST cycle count
+``scripts/check_floorplan.py`` reads a placed or routed database of either level, or with ``--floorplan``
+the top's floorplan, and judges the floorplan, scan and threshold-voltage targets. ``scripts/check_targets.py`` judges the MBIST cycle count
 from the bench's logs and the static drop of both levels together from the report of each level's
 sign-off run. Every item prints PASS, FAIL or INFO, and either script exits with 1 when an item fails or
 cannot be decided::
 
    openroad -exit -no_init -python scripts/check_floorplan.py build/flow/slice/results/asap7/fsu_slice/base/3_place.odb
    openroad -exit -no_init -python scripts/check_floorplan.py build/flow/top/results/asap7/fsu_top/base/3_place.odb
+   openroad -exit -no_init -python scripts/check_floorplan.py --floorplan build/ci/top-floorplan/top/results/asap7/fsu_top/base/2_floorplan.odb
    python3 scripts/check_targets.py mbist build/signoff/fsu_top/bench build/signoff/fsu_top/gatesim
    python3 scripts/check_targets.py ir build/signoff/fsu_slice/report.json build/signoff/fsu_top/report.json
    python3 scripts/check_targets.py ir --factor 1 build/signoff-runs/fsu_slice_mbist/report.json build/signoff-runs/fsu_top_mbist/report.json
@@ -25,12 +26,16 @@ Rules
    utilization          slice cells and macros over the core, as the outline is sized, 53% within 5 points
    aspect               top die between 1:1 and 1:1.5
    channels             gaps between the slices of each row at most 12 um
-   keepout/instances    no cell or macro overlaps the 25 x 25 um keep-out, 40 um west of the die centre
+   keepout/placement    a placement blockage of exactly the 25 x 25 um keep-out, 40 um west of the die centre
+                        on the spine's axis
+   keepout/rows         no row across the keep-out
+   keepout/instances    no placed cell or macro overlaps the keep-out
    keepout/blockages    routing blockages cover the keep-out on M1 to M6
    keepout/wires        no signal or supply wire or via with a layer below M7 in the keep-out
    pins/sides           samples and fill on the west edge, features on the east, control and test on the
                         south, every slice pin on the spine edge
    macros/orientation   every macro of the level in its planned orientation, and no macro outside the plan
+   routing/slices       the slice abstract's pins and obstructions in the top on M6 and below
    slvt                 SLVT cells at most 28% of the standard cells
    chains/count         8 chains from ``scan_in`` to ``scan_out`` at each level, with every scan flop on one
    chains/balance       the longest chain at most 5% over its level's mean
@@ -156,8 +161,75 @@ kit's placeholder power tables of the memories. The sign-off configurations now 
 those tables (``scripts/macro_views.py``) and add the specification's estimates, and the figures of the
 final runs are in ``runs/signoff.rst``.
 
+Top floorplan in CI
+-------------------
+
+CI lays out only the slice, so the top's keep-out, pin sides and layers were judged only on the routed top
+in ``make signoff``. CI now also runs the top's floorplan stage (step ``top-floorplan``, ``make
+ci-top-floorplan``) and the check on its database (step ``top-floorplan-check``). The stage reads the
+top's netlist from step ``top-netlist``, and the abstract and slow timing model that
+``flow/scripts/slice_views.tcl`` writes from the slice of step ``slice-place`` after global placement. It
+runs in ``build/ci/top-floorplan``, so the flow's stamps in ``build/flow`` stay as they are. The slice's
+outline and pins are set in its floorplan stage, and the flow's own pin placement is skipped because the
+footprint script places them, so the abstract from placement has the outline and pins of the final one.
+Its grid and via stacks already occupy M1 to M6, so it obstructs the same layers over the whole slice as
+the routed abstract does.
+
+With ``--floorplan`` the check asks only the macros to be placed and leaves the chains out, which are
+stitched at global placement. Three items were added for every top database: ``keepout/placement``,
+``keepout/rows`` and ``routing/slices``. ``keepout/blockages`` asks only that the obstructions cover the
+keep-out, so a larger keep-out passes it, and only ``keepout/placement`` fails on one.
+
+Each bad setting was one change in a copy of the checkout, run through the same stage and check. The
+runs started from a clean checkout whose slice took 11 min 34 s through global placement at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - setting
+     - result
+   * - as committed
+     - ``fsu_top: 17 passed, 0 failed``, with ``INFO  spine: y 161.73 to 211.95 um; keep-out x 134.04 to
+       159.04, y 174.34 to 199.34 um`` on a 373.09 x 373.68 um die
+   * - ``keepout_west_offset`` 50.0 in ``top_geometry.tcl``
+     - ``FAIL  keepout/placement: a placement blockage of exactly the keep-out; blockages: x 124.04 to
+       149.04, y 174.34 to 199.34``, and ``keepout/rows`` (94 rows), ``keepout/instances`` (94 endcaps),
+       ``keepout/blockages`` (open on M1 to M6) and ``keepout/wires`` (12 supply shapes on M1 to M6) fail;
+       ``fsu_top: 12 passed, 5 failed``
+   * - ``keepout_size`` 30.0 in ``top_geometry.tcl``
+     - ``FAIL  keepout/placement: a placement blockage of exactly the keep-out; blockages: x 131.54 to
+       161.54, y 171.84 to 201.84``, the only failure
+   * - ``fill_ready`` placed with the features in ``top_pins.tcl``
+     - ``FAIL  pins/sides: 1 signal pins off their edge: fill_ready on east (wanted west)``
+   * - ``MAX_ROUTING_LAYER = M8`` in ``flow/fsu_top/config.mk``
+     - ``FAIL  routing/setting: MAX_ROUTING_LAYER is M8, the plan's top signal layer is M7``
+   * - an M7 obstruction of 1 x 1 um added to the slice abstract
+     - ``FAIL  routing/slices: the slice abstract's pins and obstructions on M1, M2, M3, M4, M5, M6, M7 (at
+       most M6)``. Across the whole slice it stops the stage itself: ``[ERROR PDN-0006] VSS on M6 is
+       blocked by obstructions on M7 for u_slice0``
+   * - no placed slice
+     - the stage fails (``cp: cannot stat .../3_3_place_gp.odb``) and so does the check: ``FAIL  database:
+       build/ci/top-floorplan/top/results/asap7/fsu_top/base/2_floorplan.odb not found``
+
+The check exits with 1 in every bad case and with 0 as committed. Run as steps of a trimmed copy of
+``scripts/ci.sh`` at four threads, the stage took 83 s and the check 5 s. Of the stage, the top's netlist
+read takes 7 s, the floorplan, macro, tapcell and grid steps 38 s, and the rest, mostly the slice's views,
+38 s. Nearly all of it runs on one thread, so CI's flow lane at eight threads is about 1.5 minutes longer.
+
 Misses and what was not checked
 -------------------------------
+
+CI judges the top's floorplan only. The top's chains, its SLVT share after repair and its signal wires
+are judged on the routed top in ``make signoff`` alone, and CI does not place the top. The slice's timing
+model in CI comes from a globally placed slice with estimated wires, and only the slow corner is loaded,
+so the floorplan stage's timing repair in CI is not that of the flow. That repair moves no macro or pin.
+On a floorplan, ``keepout/wires`` sees the grid's shapes alone.
+
+The new items also pass on the top after global placement from the same floorplan (``3_3_place_gp.odb``,
+20 of 21 items with 8 chains of 477 to 482 flops). The one failure there is ``keepout/instances``: global
+placement leaves five buffers in the keep-out (``place3349``, ``place3772``, ...) ahead of legalization,
+so that item is meant for ``3_place.odb`` and later.
 
 The utilization rule follows the specification, which sizes the outline so that cells and macros fill
 53% of the core. The cells alone fill 41.9% of the area that the macros leave, which the script prints as

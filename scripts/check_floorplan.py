@@ -1,5 +1,5 @@
 # usage, from the repository root:
-#   openroad -exit -no_init -python scripts/check_floorplan.py DATABASE [--config flow/LEVEL/config.mk]
+#   openroad -exit -no_init -python scripts/check_floorplan.py DATABASE [--config flow/LEVEL/config.mk] [--floorplan]
 
 import argparse
 import re
@@ -131,6 +131,8 @@ def check_layers(block, level, config, report):
                 if number is None or number > layer_number(limit):
                     high.append(f"{bterm.getName()} on {box.getTechLayer().getName()}")
     report.item("routing/pins", not high, f"{len(high)} signal pins above {limit}" + (f": {', '.join(high[:5])}" if high else ""))
+    if level == "fsu_top":
+        check_slice_abstract(block, report)
     above = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
@@ -152,6 +154,23 @@ def check_layers(block, level, config, report):
         report.item("routing/wires", not above, f"{len(above)} signal nets with wires above {limit}" + (f": {', '.join(sorted(above)[:5])}" if above else ""))
     else:
         report.info("routing/wires", "no signal wires yet; the setting and pins stand for the layer limit")
+
+
+def check_slice_abstract(block, report):
+    """The slices' abstract: pins and obstructions on the slice's own routing layers only."""
+    masters = {inst.getMaster().getName(): inst.getMaster() for inst in block.getInsts() if inst.getName().startswith("u_slice")}
+    if list(masters) != ["fsu_slice"]:
+        report.item("routing/slices", False, f"slice instances of {', '.join(masters) or 'no master'}, not of the fsu_slice abstract")
+        return
+    master = masters["fsu_slice"]
+    boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    boxes += list(master.getObstructions())
+    layers = {box.getTechLayer().getName() for box in boxes if box.getTechLayer() is not None}
+    metals = sorted((name for name in layers if layer_number(name) is not None), key=layer_number)
+    limit = TOP_LAYER["fsu_slice"]
+    high = [name for name in metals if layer_number(name) > layer_number(limit)]
+    report.item("routing/slices", bool(metals) and not high,
+                f"the slice abstract's pins and obstructions on {', '.join(metals) or 'no layer'} (at most {limit})")
 
 
 def wire_shapes(wire):
@@ -402,7 +421,15 @@ def check_top(block, report):
                 + (f"; {'; '.join(wrong)}" if wrong else ""))
     report.info("spine", f"y {spine[0]:.2f} to {spine[1]:.2f} um; keep-out x {keepout[0]:.2f} to {keepout[2]:.2f}, y {keepout[1]:.2f} to {keepout[3]:.2f} um")
 
-    inside = [inst for inst in block.getInsts() if overlap(box_um(block, inst.getBBox()), keepout)]
+    blockages = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages()]
+    exact = any(all(abs(box[i] - keepout[i]) <= EDGE_TOLERANCE_UM for i in range(4)) for box in blockages)
+    found = "; ".join(f"x {box[0]:.2f} to {box[2]:.2f}, y {box[1]:.2f} to {box[3]:.2f}" for box in blockages[:3]) or "none"
+    report.item("keepout/placement", exact, "a placement blockage of exactly the keep-out" + ("" if exact else f"; blockages: {found}"))
+    rows = [row.getName() for row in block.getRows() if overlap(box_um(block, row.getBBox()), keepout)]
+    report.item("keepout/rows", not rows, f"{len(rows)} rows across the keep-out" + (f": {', '.join(rows[:5])}" if rows else ""))
+
+    inside = [inst for inst in block.getInsts()
+              if inst.getPlacementStatus() not in ("NONE", "UNPLACED") and overlap(box_um(block, inst.getBBox()), keepout)]
     inside = [inst.getName() for inst in sorted(inside, key=lambda inst: not inst.getMaster().isBlock())]
     report.item("keepout/instances", not inside, f"{len(inside)} cells or macros in the keep-out" + (f": {', '.join(inside[:5])}" if inside else ""))
     gaps = []
@@ -456,9 +483,11 @@ def check_top(block, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed or routed level")
+    parser = argparse.ArgumentParser(description="floorplan and scan targets of a level's floorplan, placed or routed database")
     parser.add_argument("database")
     parser.add_argument("--config", help="the flow's settings (default flow/LEVEL/config.mk)")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="a floorplan database: macros placed, cells not yet placed and chains not yet stitched")
     args = parser.parse_args()
 
     report = Report()
@@ -485,8 +514,11 @@ def main():
         report.item("floorplan", False, f"{args.database} has no die or core area yet")
         print(f"{level}: {report.passed} passed, {report.failed} failed")
         return 1
-    placed = [inst for inst in block.getInsts() if inst.getPlacementStatus() in ("NONE", "UNPLACED")]
-    report.item("placed", not placed, f"{len(placed)} of {len(block.getInsts())} instances unplaced" + (f": {', '.join(inst.getName() for inst in placed[:3])}" if placed else ""))
+    judged = [inst for inst in block.getInsts() if inst.getMaster().isBlock() or not args.floorplan]
+    placed = [inst for inst in judged if inst.getPlacementStatus() in ("NONE", "UNPLACED")]
+    report.item("placed", bool(judged) and not placed,
+                f"{len(placed)} of {len(judged)} {'macros' if args.floorplan else 'instances'} unplaced"
+                + (f": {', '.join(inst.getName() for inst in placed[:3])}" if placed else ""))
 
     if level == "fsu_slice":
         check_slice(block, report)
@@ -494,7 +526,10 @@ def main():
         check_top(block, report)
     check_orientations(block, level, report)
     check_layers(block, level, config, report)
-    check_chains(block, level, report)
+    if args.floorplan:
+        report.info("chains", "stitched at global placement, not judged on a floorplan")
+    else:
+        check_chains(block, level, report)
     check_slvt(block, report)
 
     print(f"{level}: {report.passed} passed, {report.failed} failed")

@@ -83,6 +83,9 @@ step arbiter-bench sh scripts/arbiter_bench.sh
 # the gather alone at 4 and 2 lanes
 step gather-bench sh scripts/gather_bench.sh
 
+# register port reset, MBIST readers, power-up, Test-Logic-Reset and swap decode
+step repair-bench sh scripts/repair_bench.sh
+
 # the slice through global placement, the top through synthesis
 step slice-place make --no-print-directory -f flow/flow.mk slice-gp NUM_CORES="$FLOW_CORES"
 step top-netlist make --no-print-directory -f flow/flow.mk top-netlist NUM_CORES="$FLOW_CORES"
@@ -93,6 +96,12 @@ step top-early signoff_step build/ci/top-early.out signoff/fsu_top.toml --early 
 
 # floorplan, scan and layer targets on the placed slice
 step floorplan-check openroad -exit -no_init -python scripts/check_floorplan.py build/flow/slice/results/asap7/fsu_slice/base/3_3_place_gp.odb
+
+# the top's floorplan on the placed slice's abstract: outline, keep-out, pin
+# sides, macros and layers
+step top-floorplan make --no-print-directory ci-top-floorplan NUM_CORES="$FLOW_CORES"
+step top-floorplan-check openroad -exit -no_init -python scripts/check_floorplan.py --floorplan \
+    build/ci/top-floorplan/top/results/asap7/fsu_top/base/2_floorplan.odb
 
 wait "$bench_pid"
 
