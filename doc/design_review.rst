@@ -21,7 +21,7 @@ First review
    * - R1
      - serious
      - Rays marched one at a time give a window about 20 samples, but a swap needs 1,536 fill beats, so throughput falls to a few percent of peak.
-     - The sustained workload is brick-ordered packets of 128 rays, about 2,600 samples a brick. Bricks need at least 1,000 samples at LANES = 4 (500 at 2) for the fill to keep pace.
+     - The sustained workload is brick-ordered packets of 128 rays, about 2,600 samples a brick. A swap's 1,536 beats take at least 1,536 cycles and a brick of N samples at least 4N/LANES, so at the peak rate the fill keeps pace only with bricks of at least 1,536 samples at LANES = 4 (768 at 2).
      - ``test=workload``: ``FIGURE throughput_pct`` with fills and swaps in the run (86.4)
    * - R2
      - serious
@@ -114,8 +114,8 @@ Second review
    * - S1
      - serious
      - After a passing run, a second start leaves done at 1 from the first run until the second's results arrive, so a tester reads the old passes. An aborted run leaves the old done valid.
-     - A reader clears its own done when it issues a start, sets it only from a transfer that arrives with no request outstanding, and every snapshot carries a run number. An aborted run never sets done.
-     - ``test=mbist`` (done reads 0 after a second start until its results arrive) and ``test=reset_mbist`` (core reset in each cycle of a run's transfer)
+     - A reader clears its own done when it issues a start, sets it only from a transfer that arrives once it has seen the acknowledge of its own start, and every snapshot carries a run number. An aborted run never sets done.
+     - ``test=mbist`` (done reads 0 after a second start until its results arrive), ``test=reset_mbist`` (core reset in each cycle of a run's transfer) and ``scripts/repair_bench.sh`` run ``slow_reader`` (each reader's clock stopped or slow)
    * - S2
      - serious
      - A line fill that meets a read of the same word in flight leaves the old word in the kept register, and later samples reuse it.

@@ -3,7 +3,8 @@ Umangite-FSU interface
 
 Every port of ``fsu_top`` is synchronous to one of the three clocks, apart from the three resets. All
 transfers on ``smp``, ``fill`` and ``feat`` complete on a rising ``clk`` edge at which both valid and ready
-are high. Valid must not depend on ready.
+are high. Valid must not depend on ready. A sender may lower valid before the transfer, and nothing is taken
+then.
 
 Ports
 -----
@@ -60,7 +61,7 @@ Fill commands
    bits     field
    =======  ==========================================================================
    15:14    command: 0 plane texel, 1 line texel, 2 swap, 3 reserved
-   13:12    term 0 to 2 (3 is reserved)
+   13:12    term of a plane or line texel, 0 to 2 (3 is reserved)
    11:8     plane texel: row within the window
    7:0      plane texel: column within the window in bits 4:0; line texel: texel index
    =======  ==========================================================================
@@ -68,8 +69,8 @@ Fill commands
 A plane or line texel beat carries the texel's sixteen components in ``fill_data``. The two texels of a word
 are sent as consecutive beats, even first. An odd beat writes the word of itself and the last even beat. A
 swap beat carries the new origins in ``fill_data[47:0]``: for term *t*, the column origin in bits
-16t+7:16t and the row origin in bits 16t+15:16t+8. A reserved command or term is accepted, does nothing and
-sets ``ERR_STATUS.FILL_CMD``.
+16t+7:16t and the row origin in bits 16t+15:16t+8. A swap ignores ``fill_addr[13:0]``. A reserved command,
+or term 3 in a plane or line beat, is accepted, does nothing and sets ``ERR_STATUS.FILL_CMD``.
 
 Features
 --------
@@ -82,10 +83,16 @@ Register port
 
 The register port is a four-phase handshake on ``reg_clk``. The requester raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is done,
-with ``reg_rdata`` valid for a read. The requester then lowers ``reg_req``, and the block lowers
-``reg_ack``. The next request may rise once ``reg_ack`` is low. Registers 0x00 to 0x0F are in the
-``reg_clk`` domain and answer in a few ``reg_clk`` cycles. Registers 0x10 to 0x1F are in the core and are
-reached through a four-phase crossing. Other addresses read 0 and ignore writes.
+with ``reg_rdata`` valid for a read. The requester may keep ``reg_req`` high after ``reg_ack`` for as long as
+it likes and then lowers it, and the block lowers ``reg_ack``. The next request may rise once ``reg_ack`` is
+low. A request that falls before its ``reg_ack`` gets no ``reg_ack``, although it may have acted. A core
+access that has started then completes without an acknowledge, and the next request waits until it has.
+
+Registers 0x00 to 0x0F are in the ``reg_clk`` domain, and registers 0x10 to 0x1F are in the core, reached
+through a four-phase crossing. Counted from the ``reg_clk`` edge that launches ``reg_req`` to the edge at
+which the requester sees ``reg_ack``, an access takes 2 ``reg_clk`` cycles for 0x00 to 0x0F, and 6 to 7 for
+0x10 to 0x1F at the rated clocks outside ``rst_n``. Unlisted addresses and unlisted bits read 0, and writes
+to them and to read-only registers have no effect.
 
 .. table:: Registers
 
@@ -94,8 +101,10 @@ reached through a four-phase crossing. Other addresses read 0 and ignore writes.
    =======  ================  ======  ==========  ===================================================================
    0x00     ``ID``            R       0x46535501  block identifier
    0x01     ``SCRATCH``       RW      0           any value
-   0x02     ``MBIST_CTRL``    RW      0           write bit 0 = 1: request a run. Read: bit 0 request pending,
-                                                  bit 1 done, bits 15:8 run number of the results held
+   0x02     ``MBIST_CTRL``    RW      0           write bit 0 = 1: request a run. A write with bit 0 clear has
+                                                  no effect. Read: bit 0 request pending, from the request to
+                                                  the fall of the core's acknowledge, bit 1 done, bits 15:8 run
+                                                  number of the results held
    0x03     ``MBIST_FAIL0``   R       0           fail bits of memories 0 to 31
    0x04     ``MBIST_FAIL1``   R       0           fail bits of memories 32 to 38 in bits 6:0
    0x10     ``ERR_STATUS``    RW1C    0           bit 0 CLAMP, bit 1 SLICE_MISMATCH, bit 2 FILL_CMD (sticky)
@@ -104,9 +113,11 @@ reached through a four-phase crossing. Other addresses read 0 and ignore writes.
                                                   bit 1 swap pending, bit 2 sample path empty, bits 7:4 ``LANES``
    =======  ================  ======  ==========  ===================================================================
 
-A memory passes when done is 1 and its fail bit is 0. Writing ``MBIST_CTRL`` bit 0 while a request is
-pending merges into it. Done is 1 once a result snapshot has arrived since
-this port last requested a run (or since reset, for results of a run started by the TAP).
+A memory passes when done is 1 and its fail bit is 0. Writing ``MBIST_CTRL`` bit 0 while a request waits to
+be taken merges into it. Done is 1 once a result snapshot has arrived after this port has seen the
+acknowledge of its last request, or, with no request since reset, once any snapshot has arrived
+(specification, section MBIST). With a slow ``reg_clk``, done can read 1 while the request-pending bit is
+still 1.
 
 TAP
 ---
@@ -117,7 +128,10 @@ TAP
    code      instruction       DR bits   data register
    ========  ================  ========  ===================================================================
    0010      ``IDCODE``        32        0x0F5C0001; selected after Test-Logic-Reset
-   1000      ``MBIST_START``   1         Update-DR with 1 requests a run and clears the TAP's done;
+   1000      ``MBIST_START``   1         Update-DR with 1 requests a run and clears the TAP's done. The
+                                         request leaves the TAP at the second rising TCK edge after
+                                         Update-DR, so TCK must give those two edges before it stops,
+                                         or the run waits for TCK. Update-DR with 0 has no effect.
                                          Capture-DR loads the request-pending bit
    1001      ``MBIST_STATUS``  48        captured: bit 0 done, bits 39:1 fail of memories 0 to 38,
                                          bits 47:40 run number
@@ -126,9 +140,11 @@ TAP
    ========  ================  ========  ===================================================================
 
 The instruction register captures ``0001``. Data are shifted least significant bit first. The instruction
-and data registers update on the falling edge of TCK in Update-IR and Update-DR, and a reset by TMS also
-clears scan mode. The IDCODE's fields, the TAP and MBIST sequences and the deviations from IEEE 1149.1 are
-given in the test document.
+and data registers update on the falling edge of TCK in Update-IR and Update-DR. Test-Logic-Reset, reached
+by TMS or by ``tap_trst_n``, selects IDCODE, clears scan mode and withdraws a TAP MBIST request that the core
+has not taken. A reset by TMS keeps the TAP's copy of the results (done, fail bits and run number), and
+``tap_trst_n`` clears it. The IDCODE's fields, the TAP and MBIST sequences and the deviations from IEEE
+1149.1 are given in the test document.
 
 Where requests meet
 -------------------
@@ -142,8 +158,9 @@ Where requests meet
    sample and plane fill                     independent: plane fills go to the buffer that is not current
    plane fill and sample read on one bank    the read goes first; the fill waits at most eight cycles, then
                                              the next grant is held for one cycle
-   line fill and sample read of one word     a sample accepted after the fill's last beat sees the new word;
-                                             one accepted before may see old or new texels in each word
+   line fill and sample read of one word     a sample accepted after the fill's last beat sees the new word.
+                                             One accepted in the same cycle as the last beat, or before it,
+                                             may see old or new texels in each word
    line fill under a reused line word        the kept copy is updated, so later samples see the new word
    two swaps with no sample between          each swap invalidates the kept plane words; the second swap
                                              makes the first buffer current again with its own origins
@@ -157,7 +174,9 @@ Where requests meet
    clamp event and ``CLAMP_COUNT`` write     in one cycle, the write wins and the count is 0, so that sample
                                              is not counted. ``ERR_STATUS.CLAMP`` is still set
    core register access during ``rst_n``     held until ``rst_n`` ends, then completes with reset values
-   register access during ``reg_rst_n``      not acknowledged; a request still high after the reset is served
+   register access during ``reg_rst_n``      not acknowledged. A request still high after the reset is served
+                                             as a new request, with its own acknowledge, or gets none if
+                                             ``reg_req`` falls first
    TAP access during ``tap_trst_n``          the TAP is held in Test-Logic-Reset
    ========================================  =================================================================
 

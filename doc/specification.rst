@@ -151,7 +151,37 @@ Slice pipeline
 
 Samples are issued to all four slices in order, together with the same fill commands, and all four make the
 same decisions. Each slice therefore returns its four features in the same cycle as the others, and the top
-keeps the tags.
+keeps the tags. The slice has no ready signals, so the top sends a sample or a fill command only with a
+credit, and counts the credits itself.
+
+.. table:: ``fsu_slice`` ports (slice *p*, components 4\ *p* to 4\ *p* + 3, local component *j* = 0 to 3)
+
+   ===============  ===  =====  ===============================================================================
+   port             dir  width  meaning
+   ===============  ===  =====  ===============================================================================
+   ``clk``          in   1      core clock
+   ``rst_n``        in   1      core reset from the top's register, active low, synchronous
+   ``smp_valid``    in   1      a sample in this cycle
+   ``smp_data``     in   48     x [15:0], y [31:16], z [47:32], as ``smp_data[47:0]`` of the top
+   ``smp_credit``   out  1      one-cycle pulse for each sample that leaves the window. The top holds 8 window
+                                credits after reset
+   ``fill_valid``   in   1      a fill command in this cycle
+   ``fill_addr``    in   16     ``fill_addr`` of the odd beat, or of the swap, as the top's port defines it
+   ``fill_data``    in   64     a plane or line word, with the even texel in bits 31:0, the odd texel in bits
+                                63:32 and component *j* of each in bits 8\ *j* + 7 to 8\ *j* of its half. A swap
+                                carries the origins in bits 47:0, as in the top's ``fill_data[47:0]``
+   ``fill_credit``  out  1      one-cycle pulse for each command completed. The top holds 4 fill credits
+                                after reset
+   ``feat_valid``   out  1      features in this cycle, one cycle for each sample
+   ``feat_data``    out  64     component *j*'s feature in bits 16\ *j* + 15 to 16\ *j*
+   ``mbist_start``  in   1      one-cycle pulse that starts a run
+   ``mbist_done``   out  1      low from the start, high from the end of the run until the next start or reset
+   ``mbist_fail``   out  9      fail bits while ``mbist_done`` is high, else 0. Bit 2\ *t* is the even plane
+                                bank of term *t*, bit 2\ *t* + 1 its odd bank, bit 6 + *t* its line
+   ``scan_en``      in   1      scan enable
+   ``scan_in``      in   8      scan chain inputs
+   ``scan_out``     out  8      scan chain outputs
+   ===============  ===  =====  ===============================================================================
 
 Window and kept words
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,8 +204,8 @@ Kept words are invalidated as follows:
   times.
 * A line write updates every copy of its word that the slice holds, from the read data register to the kept
   register, including a read of the same word on the same edge as the write. A sample accepted after the last
-  beat of a line fill therefore sees the new texels, and a sample accepted before it may see old or new texels
-  in each word it reads.
+  beat of a line fill therefore sees the new texels, and a sample accepted in the same cycle as the last beat,
+  or before it, may see old or new texels in each word it reads.
 
 Fill writes
 ~~~~~~~~~~~
@@ -279,9 +309,10 @@ Fills and swaps
 
 A fill beat carries one texel's sixteen components (``fill_data[8k+7:8k]`` is component *k*) and an address.
 The two texels of a word arrive as consecutive beats, even texel first. Bit 0 of the column or texel index
-tells even from odd. The top keeps the last even beat (zero after reset, kept across swaps), and an odd beat
-writes the word made of that even beat and itself, at the odd beat's address, into all four slices at once.
-An even beat followed by another even beat is dropped. A reserved beat leaves the kept even beat alone.
+tells even from odd. The top keeps the last even beat (zero after reset, kept across swaps and MBIST runs),
+and an odd beat writes the word made of that even beat and itself, at the odd beat's address, into all four
+slices at once. An even beat followed by another even beat is dropped. A reserved beat leaves the kept even
+beat alone.
 Address bits that a command does not use are ignored: bits 7:5 of a plane beat, bits 11:8 of a line beat,
 bits 13:0 of a swap, and ``fill_data[127:48]`` of a swap. Senders keep them at 0. Plane fills always go to the buffer
 that is not current. Line fills are written through the register file's write port at any time.
@@ -292,8 +323,10 @@ every earlier sample has left the slices' windows and every earlier fill has bee
 sent to the slices, and the ports open again when all slices have returned its credit. After reset buffer A
 is current and every origin is 0.
 
-A swap needs 1,536 fill beats beforehand (three planes of 512 texels). The fill port keeps pace with the
-samples only for bricks of at least 1,000 samples at ``LANES`` = 4, and 500 at 2. The expected use is
+A swap needs 1,536 fill beats beforehand (three planes of 512 texels), which take at least 1,536 cycles at
+one beat a cycle. A brick of *N* samples takes at least 4\ *N*/``LANES`` cycles, so at the peak rate the fill
+port keeps pace with the samples only for bricks of at least 1,536 samples at ``LANES`` = 4 and 768 at 2.
+Samples that straddle words take longer, and smaller bricks then keep pace. The expected use is
 brick-ordered packets of rays, about 2,600 samples a brick.
 
 Clocks
@@ -310,8 +343,9 @@ Clocks
    ===========  ===========  ====================================  ===================================================
 
 The ``reg_clk`` domain is clocked through ``fsu_clock_mux``, which selects ``clk`` while the TAP's scan-mode
-bit is set, so that scan shift needs only the core clock pin. Every flip-flop but the TAP's has a synchronous
-reset or none, so every one of them can be a scan flop.
+bit is set, so that scan shift needs only the core clock pin. Every flip-flop but the TAP's and the four of
+the two reset synchronizers has a synchronous reset or none, so it can be a scan flop. The reset
+synchronizers' flip-flops have asynchronous clears, which the kit's scan flops lack, so they are not scanned.
 
 Modes
 ~~~~~
@@ -321,8 +355,9 @@ Modes
    =========  ===============================================================================
    mode       case analysis
    =========  ===============================================================================
-   ``func``   ``scan_en`` = 0, scan mode = 0, collar selects on the functional path
-   ``mbist``  ``scan_en`` = 0, scan mode = 0, collar selects on the MBIST path
+   ``func``   ``scan_en`` = 0, scan mode = 0, collar selects held on the functional path
+   ``mbist``  ``scan_en`` = 0, scan mode = 0, collar selects free, so that their changes at the start and
+              end of a run are timed
    ``shift``  ``scan_en`` = 1, scan mode = 1, ``clk`` at 10 ns
    =========  ===============================================================================
 
@@ -334,8 +369,8 @@ Crossings
    ===================================  ==================  ==================  ===========================================
    signal                               from                to                  scheme
    ===================================  ==================  ==================  ===========================================
-   ``rst_n``                            pin                 ``clk``             two-stage synchronizer
-   ``reg_rst_n``                        pin                 ``reg_clk``         two-stage synchronizer
+   ``rst_n``                            pin                 ``clk``             two-stage reset synchronizer
+   ``reg_rst_n``                        pin                 ``reg_clk``         two-stage reset synchronizer
    core register request                ``reg_clk``         ``clk``             four-phase, address and data held
    core register acknowledge and data   ``clk``             ``reg_clk``         four-phase, read data held
    MBIST start request (two)            ``reg_clk``, TCK    ``clk``             level request, four-phase acknowledge
@@ -351,22 +386,30 @@ Resets
 ------
 
 ``rst_n``, ``reg_rst_n`` and ``tap_trst_n`` are asynchronous at the pins. ``rst_n`` and ``reg_rst_n`` each
-pass a two-stage synchronizer and then act as synchronous resets in their domains. The core reset reaches the
-slices through one more register. ``tap_trst_n`` resets the TAP asynchronously.
+clear a two-stage reset synchronizer (``fsu_reset_sync``) at once and are released through its two stages
+in their own domain, after which they act as synchronous resets. The core reset reaches the slices through
+one more register. ``tap_trst_n`` resets the TAP asynchronously.
 
 .. table:: Reset effects and minimum lengths
 
    ==============  ==========================  ============================================================================
    reset           minimum length              effect when asserted alone
    ==============  ==========================  ============================================================================
-   ``rst_n``       16 ``clk`` cycles           Empties every queue, window and pipeline; origins 0 and buffer A current;
-                                               kept words invalid; any MBIST run or start is abandoned without results;
-                                               sticky errors and the clamp count cleared. Memory contents are kept.
-                                               ``smp_ready``, ``fill_ready`` and ``feat_valid`` are low from the second
-                                               ``clk`` edge after assertion until 4 cycles after release. An access to a
-                                               core register waits until the reset has ended and then completes.
+   ``rst_n``       16 ``clk`` cycles           Every queue, window and pipeline is emptied, the origins are 0 with buffer
+                                               A current, and the kept words are invalid. Any MBIST run or start is
+                                               abandoned without results, and the sticky errors and the clamp count are
+                                               cleared. Memory contents are kept, but a word whose odd fill beat was
+                                               accepted at one of the last 14 rising ``clk`` edges before the assertion
+                                               (50 at ``LANES`` = 4) may never be written. A result transfer in progress
+                                               may or may not reach its reader, and a reader's copy is always whole.
+                                               ``smp_ready``, ``fill_ready`` and ``feat_valid`` fall with the assertion,
+                                               without a ``clk`` edge, so a transfer at the first edge after it may be
+                                               seen by one side alone. No transfer completes at the first four rising
+                                               ``clk`` edges after the release. An access to a core register waits until
+                                               the reset has ended and then completes.
    ``reg_rst_n``   8 ``reg_clk`` cycles        Clears the register port's own registers, its MBIST request and its copy
-                                               of the MBIST results; ``reg_ack`` is low. The core is unaffected.
+                                               of the MBIST results. ``reg_ack`` falls with the assertion, without a
+                                               ``reg_clk`` edge. The core is unaffected.
    ``tap_trst_n``  one ``tap_tck`` period      Test-Logic-Reset, IDCODE selected, scan mode cleared, the TAP's MBIST
                                                request and its copy of the results cleared. The core is unaffected.
    ==============  ==========================  ============================================================================
@@ -517,19 +560,27 @@ limit of 20,000.
    38           output queue, bits 255:128
    ===========  =============================================================
 
-A start comes from the register port or the TAP. As soon as the core side sees a request, ``smp_ready`` and
-``fill_ready`` go low, so that continuous traffic cannot hold a start off. The core side takes the start when
-the ports have been closed for three cycles and the sample path is empty: the sample queue, the windows, the
-pipelines, the fill path and the output queue, including the feature output register. The ports stay closed
-until the run ends. A run ends when every engine's done has been seen low after the start and then high. A
-request withdrawn before it is taken is cancelled. A start
-that arrives during a run waits until the run ends. At the end, the run number (8 bits, the first run after reset
-is run 0) and the 39 fail bits are loaded into a snapshot that reaches each reader by a four-phase transfer.
-A reader's copy changes only when a transfer completes, and a start is taken only once any earlier transfer
-to that reader has finished. Each reader keeps its own done. A reader clears its done when it issues a start,
-and sets it only from a transfer that arrives while it has no request outstanding, so a tester that starts a
-run reads done = 0 until that run's own results arrive. After a
-run, the windows and lines hold test patterns and must be filled again.
+A start comes from the register port or the TAP. The register port raises its request at the ``reg_clk``
+edge after the one that raises ``reg_ack`` for the ``MBIST_CTRL`` write, and the TAP as the interface document
+gives (section TAP). ``smp_ready`` and ``fill_ready`` are low within six ``clk`` cycles after the request
+rises, so that continuous traffic cannot hold a start off. The core side takes the start when the ports have
+been closed for three cycles and the sample path is empty: the sample queue, the windows, the pipelines, the
+fill path and the output queue, including the feature output register. The ports stay closed until the run
+ends. A run ends when every engine's done has been seen low after the start and then high. A request
+withdrawn before it is taken is cancelled, and the TAP withdraws its request in Test-Logic-Reset. A start
+that arrives during a run waits until the run ends. At the end, the run number (8 bits, the first run after
+reset is run 0) and the 39 fail bits are loaded into a snapshot that reaches each reader by a four-phase
+transfer. A reader's copy changes only when a transfer completes, and a start is taken only once any earlier
+transfer to that reader has finished. After a run, the windows and lines hold test patterns and must be
+filled again.
+
+Each reader keeps its own done and clears it when it issues a start. It sets done on a result transfer that
+arrives once it has seen the acknowledge of its own start. Such a transfer is of its own run or a later one,
+because the start was taken only after every earlier transfer to that reader had finished. A transfer that
+completes while the reader's own request still waits (not yet raised, or raised and not yet acknowledged)
+updates the copy and leaves done at 0. A reader that has made no start since its reset sets done on any
+transfer. This holds at any reader clock rate, with TCK stopped in Run-Test/Idle included, so a tester that
+starts a run reads done = 0 until that run's own results arrive and 1 once they have.
 
 Test
 ----
@@ -545,7 +596,11 @@ Test
    order             stitched by placement after global placement
    lockup latches    ``DLLx1`` at the tail of every chain, and where a top chain passes between the
                      ``clk`` tree and the ``reg_clk`` domain's tree
-   not scanned       the TAP's flip-flops, on ``tap_tck``, which hold the scan mode and control test
+   not scanned       the TAP's flip-flops, on ``tap_tck``, which hold the scan mode and control test, and
+                     the four flip-flops of the ``rst_n`` and ``reg_rst_n`` reset synchronizers, which
+                     have asynchronous clears
+   resets            ``rst_n`` and ``reg_rst_n`` held high in scan shift and capture, so that the reset
+                     synchronizers hold 1
    ================  =================================================================================
 
 The TAP follows IEEE 1149.1 with the deviations listed in the test document, section Deviations from
@@ -739,8 +794,9 @@ their D pins. With both corners loaded, the generated clock at the mux took the 
 these paths about 80 ps worse than sign-off does.
 
 Scan chains start and end on the ``clk`` tree, which times the scan ports. The flip-flops of the register port's
-tree form one group in the middle of a chain, with a lockup latch at each change of tree, and each synchronizer
-first stage is stitched straight ahead of its own second stage, so that it feeds no other flip-flop.
+tree form one group in the middle of a chain, with a lockup latch at each change of tree, and the first stage
+of each synchronizer on a chain is stitched straight ahead of its own second stage, so that it feeds no other
+flip-flop.
 
 The lockup latches must stay ``DLLx1``, so the larger latches are not available to repair. Hold is repaired
 with a margin of 10 ps at both levels, which in the slice covers the few picoseconds by which flat timing reads

@@ -44,7 +44,10 @@ After a run the windows and lines hold test patterns and must be filled again be
    1     instruction scan of ``1000`` (MBIST_START)   ``tap_tdo`` shifts out the capture ``0001``
    2     data scan of one bit, ``1``                  Capture-DR loads the request-pending bit (0 when none
                                                       is pending), and Update-DR requests the run and
-                                                      clears the TAP's done
+                                                      clears the TAP's done. The request leaves the TAP at
+                                                      the second rising ``tap_tck`` edge after Update-DR,
+                                                      so ``tap_tck`` must give two rising edges in
+                                                      Run-Test/Idle before it stops
    3     instruction scan of ``1001`` (MBIST_STATUS)
    4     data scans of one bit, repeated              bit 0 is done, 6 ``tap_tck`` cycles a poll
    5     data scan of 48 bits                         done, the 39 fail bits and the run number
@@ -113,7 +116,9 @@ only in the low phase. The scan shift passed all 40 chains on the release netlis
 flush, marker and pattern (runs/seventh_pass.rst), as on t7 and s4b before (runs/third_pass.rst).
 
 Scan covers every flip-flop but the TAP's 130 registers on ``tap_tck`` (``DFFHQNx1`` and
-``DFFASRHQNx1`` in t7), which hold scan mode. The memories are tested by MBIST. No capture mode is
+``DFFASRHQNx1`` in t7), which hold scan mode, and the four flip-flops of the ``rst_n`` and ``reg_rst_n``
+reset synchronizers, which have asynchronous clears. ``rst_n`` and ``reg_rst_n`` stay high in capture as in
+shift, so that those synchronizers hold 1. The memories are tested by MBIST. No capture mode is
 constrained and no test patterns have been generated. The sign-off modes are ``func``, ``mbist`` and
 ``shift``, and a capture cycle with scan mode set is timed by none of them. Shift hold at the fast corner
 passes in the release with 2.3 ps to spare.
@@ -186,9 +191,10 @@ of TCK, and enters Test-Logic-Reset asynchronously on TRST. The instruction regi
 (the two lowest bits ``01``), shifts on the rising edge and updates on the falling edge in Update-IR, and
 Test-Logic-Reset selects IDCODE. BYPASS is all ones, captures 0 and is selected by every unassigned code.
 Data registers capture and shift on the rising edge, and update on the falling edge in Update-DR.
-Test-Logic-Reset clears scan mode, so the test logic does not disturb normal operation there. The
-testbench (``test=tap``) checks reset by TMS and by TRST, the instruction capture, BYPASS, IDCODE, scans
-through Pause-IR and Pause-DR, and ``tap_tdo`` low outside the shift states and stable at rising edges.
+Test-Logic-Reset clears scan mode and withdraws a TAP MBIST request that the core has not taken, so the test
+logic does not disturb normal operation there. The testbench (``test=tap``) checks reset by TMS and by TRST,
+the instruction capture, BYPASS, IDCODE, scans through Pause-IR and Pause-DR, and ``tap_tdo`` low outside the
+shift states and stable at rising edges.
 The following differ from the standard.
 
 .. table:: Deviations
