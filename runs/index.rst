@@ -50,6 +50,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    gated top on g4 (x3)        GDS, ECO         -44.6     --        -9.7    0         --        0       clock path step; 397 port registers over 47 ps from the mean
    f8, leaves of 16            GDS, ECO         +11.0     0         +5.9    0         0         0       slice SIGNOFF PASS, 48.3 mW; 2,921 hold cells; clock slew 27.2 ps at TT (sign-off)
    gated top on g4 (y5)        ECO (no GDS)     +3.5      --        +1.8    0         --        0       subtree balance; port registers within 35.6 ps; flow's figures
+   repaired RTL, slice (s1)    global route     -44.5     -532.3    --      0         --        --      4,531 hold cells; worst at u_combine high_q[71]
+   s1 routed, ECO's start      detailed route   -13.5     --        -11.5   0         --        0       133 min route; flow's extraction; ECO not ended
    ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -77,6 +79,8 @@ Records:
 * ``eleventh_pass.rst``: slice leaves of 16 (f8) signed off with SIGNOFF PASS; the top's ungated tree balanced at its subtrees (y1 to y5 on g4's views, r12 on f8's)
 * ``arbiter_bench.rst``: the arbiter alone at four and two lanes, the eight-cycle fill wait reached with four lanes
 * ``gather_bench.rst``: the gather alone at four and two lanes, slice mutant 108 caught through a hold between two slots
+* ``twelfth_pass.rst``: the repaired RTL's checks and its layout from synthesis (s1)
+* ``repair_bench.rst``: the register port, MBIST reader, power-up, Test-Logic-Reset and swap decode cases, before and after the repair
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b
 * ``staleness.rst``: stages judged due by the content of their inputs, checked on fake results

@@ -36,6 +36,17 @@ setup +3.5 ps and hold +1.8 ps on the flow's extraction, with no port register o
 The top on f8's views (run r12) routed with no violation, and its ECO was stopped in its route, so the
 gated top is not signed off and its power target is not measured (runs/eleventh_pass.rst, runs/tenth_pass.rst, runs/ninth_pass.rst).
 
+**The RTL of both levels carries five repairs that release 1.0, f8 and r12 lack.** A request held through
+`reg_rst_n` could be acknowledged on the next access, a reader on a stopped or slow clock never read done for
+its own run, the register port's power-up state could start an MBIST run, Test-Logic-Reset kept a waiting TAP
+request, and the slices took a swap whose unused term bits are 3 for no command. `tb/fsu_repair_tb.sv` holds
+a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
+after them (runs/repair_bench.rst). The mbist mode now leaves the memory test select free, so that its
+transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
+is being laid out again from synthesis (run s1, runs/twelfth_pass.rst): the slice routed with no violation,
+and its ECO had not ended when this record was written, so no sign-off figure in the table below is of the
+repaired design, and the top has not been laid out on it.
+
 ## Targets and measured figures
 
 | target | limit | measured | run |
@@ -53,8 +64,8 @@ gated top is not signed off and its power target is not measured (runs/eleventh_
 | static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (release 1.0), `scripts/check_targets.py ir` |
 | static IR drop, MBIST | the same limits | slice 0.306%, top 1.565%; sum 1.871% | `signoff/*_mbist.toml` (release 1.0) |
 | power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (one reasoned exclusion) | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% with the repair bench, 99.8% and 99.8% (1,108 of 1,110 lines, 474 of 475 branches) with the locked bench alone, which binds at a release; one reasoned exclusion at each level | `signoff run --only coverage`, repaired RTL (runs/twelfth_pass.rst) |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff run --only mutants`, repaired RTL (runs/twelfth_pass.rst) |
 | every mode closed at both levels | `signoff` PASS | slice: SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
@@ -69,7 +80,7 @@ typical-only views.
 | `rtl/` | SystemVerilog of both levels, one module per file; macros and synchronizers behind wrappers |
 | `models/` | simulation models of the three macros (the kit's models differ from their Liberty, or merge writes) |
 | `model/` | the Python reference model, its self-test and the generator of `tests/cases/` |
-| `tb/` | the self-checking top-level bench, the directed clock-gating bench, the arbiter and gather unit benches, the scan shift bench and the four-state reset check |
+| `tb/` | the self-checking top-level bench, the directed clock-gating bench, the arbiter and gather unit benches, the repair bench, the scan shift bench and the four-state reset check |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) per level |
 | `flow/` | OpenROAD-flow-scripts configurations and the hook scripts (floorplan, pins, grid, scan, clock tree, ECOs) |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the MBIST-load configurations, the design files and the pending list |
@@ -83,7 +94,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter and gather benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check |
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter, gather and repair benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check of the placed slice, and the top's floorplan on the placed slice's abstract with its keep-out, pin sides and layers checked (`make ci-top-floorplan`, runs/own_checks.rst) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
@@ -91,6 +102,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
 | `sh scripts/gating_bench.sh` | the directed clock-gating bench (`tb/fsu_gating_tb.sv`) beside the locked one, on Verilator; part of `make ci` |
 | `sh scripts/arbiter_bench.sh`, `sh scripts/gather_bench.sh` | the arbiter and the gather alone at four and two lanes (`tb/fsu_arbiter_tb.sv`, `tb/fsu_gather_tb.sv`; runs/arbiter_bench.rst, runs/gather_bench.rst); part of `make ci` |
+| `sh scripts/repair_bench.sh` | the register port, MBIST reader, power-up, Test-Logic-Reset and swap decode cases (`tb/fsu_repair_tb.sv`, 134 runs; runs/repair_bench.rst); part of `make ci`, and five of its runs are an extra bench of the top's sign-off |
 | `python3 scripts/power_breakdown.py DIR/power/instances.tsv` | a level's power from a `signoff` run, by part (tree, gates, flip-flops, hold buffers, logic) and by unit |
 | `make gl-mbist` | MBIST on the final netlists of the top and its four slices, from the TAP, with one memory's model faulty, and from the register port (runs/gl_mbist.rst) |
 | `make handoff` | from the final databases: GDS, LEF, Liberty of every mode at SS, TT and FF, netlists, SPEF at each corner, the SDC of each mode and the chain list in `build/handoff/`, then `scripts/check_handoff.py` (runs/handoff.rst) |
@@ -116,7 +128,9 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32 | leaves of at most 16 flip-flops put about 250 more scan hops between leaves (not traced path by path); next: scan order that keeps a gate's leaves adjacent, or leaves of 20 to 24 now that the worst clock pin reads 27.2 ps at TT |
+| repaired design | both | slice s1 routed with 0 violations; at its ECO's start, on the flow's extraction, setup -13.5 ps (`u_combine/g_lane[*].high_q[71]`, capture clock 51 ps ahead of launch) and hold -11.5 ps; the top not laid out | the slice's ECO, views and whole sign-off, then the top, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
+| hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
+| line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
 | gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) routed with no violation, its ECO stopped in its route | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
 | hold margin | top | +2.3 ps at FF (release), in every mode, on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads the same | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back; met, with little to spare |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
