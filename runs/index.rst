@@ -51,7 +51,8 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    f8, leaves of 16            GDS, ECO         +11.0     0         +5.9    0         0         0       slice SIGNOFF PASS, 48.3 mW; 2,921 hold cells; clock slew 27.2 ps at TT (sign-off)
    gated top on g4 (y5)        ECO (no GDS)     +3.5      --        +1.8    0         --        0       subtree balance; port registers within 35.6 ps; flow's figures
    repaired RTL, slice (s1)    global route     -44.5     -532.3    --      0         --        --      4,531 hold cells; worst at u_combine high_q[71]
-   s1 routed, ECO's start      detailed route   -13.5     --        -11.5   0         --        0       133 min route; flow's extraction; ECO not ended
+   s1 routed, ECO's start      detailed route   -13.5     --        -11.5   0         --        0       133 min route; flow's extraction
+   s1 after its ECO            ECO route        -9.4      --        -3.0    0         --        0       flow's extraction; 200 hold buffers, 139 resized
    ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted

@@ -57,7 +57,7 @@ Slice (s1)
    ECO start on the flow's extraction: setup, hold       --              -13.5, -11.5
    ECO: cells resized for setup, clocked later, hold     4, --, 200      139, 1, 200
    buffers
-   ECO end on the flow's extraction: setup, hold         +11.1, +7.3     not reached
+   ECO end on the flow's extraction: setup, hold         +11.1, +7.3     -9.4, -3.0
    ====================================================  ==============  ==============
 
 The worst setup paths after global route end at ``u_combine/g_lane[*].high_q[71]``, the register after
@@ -69,9 +69,10 @@ delay buffers of the tree stage.
 
 At the ECO's start, four of the ``u_combine`` ``high_q`` registers had no room of 25 ps for a later clock
 (``FLW-0977``), so only one register was clocked later. The ECO then added 200 hold buffers, the most that
-one round takes, rerouted 745 nets and routed all 67,304 nets again on their guides. That reroute had not
-ended when this record was written. Its end figures, the slice's views, its whole sign-off and the top
-are the next runs. A CI run on a clean clone (eight threads) shared the machine
+one round takes, rerouted 745 nets and routed all 67,304 nets again on their guides, which ended with no
+violation after 2 h 9 min and read setup -9.4 ps and hold -3.0 ps on the flow's extraction. The slice is
+therefore not closed: its setup is held by the combine sum's gated clocks and its hold by the 200-buffer
+round. The slice's views, its whole sign-off and the top were not run. A CI run on a clean clone (eight threads) shared the machine
 with the first 45 minutes of the detailed route, which took 133 minutes against f8's 89.
 
 Found and not mended
