@@ -97,3 +97,6 @@ pass put the excess of f8's hold cells down to scan hops between leaves. In s1 s
 than one hold cell in ten, so the count is set by short functional paths between registers whose clocks
 arrive apart, and the paths were not traced to their gates.
 
+
+``runs/fsu_slice_s1.png`` shows s1 after its ECO (``scripts/flow_layout_png.py`` from the ECO's final
+database).
