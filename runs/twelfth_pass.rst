@@ -72,7 +72,8 @@ At the ECO's start, four of the ``u_combine`` ``high_q`` registers had no room o
 one round takes, rerouted 745 nets and routed all 67,304 nets again on their guides, which ended with no
 violation after 2 h 9 min and read setup -9.4 ps and hold -3.0 ps on the flow's extraction. The slice is
 therefore not closed: its setup is held by the combine sum's gated clocks and its hold by the 200-buffer
-round. The slice's views, its whole sign-off and the top were not run. A CI run on a clean clone (eight threads) shared the machine
+round. The slice's views were written (mean clock arrival at 8,274 registers: 190.5 ps at the fast corner). Its
+whole sign-off and the top were not run. A CI run on a clean clone (eight threads) shared the machine
 with the first 45 minutes of the detailed route, which took 133 minutes against f8's 89.
 
 Found and not mended

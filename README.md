@@ -128,7 +128,7 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| repaired design | both | slice s1 routed with 0 violations; on the flow's extraction setup -13.5 ps (`u_combine/g_lane[*].high_q[71]`, capture clock 51 ps ahead of launch) and hold -11.5 ps at its ECO's start, -9.4 ps and -3.0 ps at its end; the top not laid out | the slice's ECO, views and whole sign-off, then the top, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
+| repaired design | both | slice s1 routed with 0 violations; on the flow's extraction setup -13.5 ps (`u_combine/g_lane[*].high_q[71]`, capture clock 51 ps ahead of launch) and hold -11.5 ps at its ECO's start, -9.4 ps and -3.0 ps at its end; the top not laid out | the slice's whole sign-off (its views are written), then the top, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
 | gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) routed with no violation, its ECO stopped in its route | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
