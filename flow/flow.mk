@@ -28,10 +28,12 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 SLICE = $(ORFS) DESIGN_CONFIG=flow/fsu_slice/config.mk WORK_HOME=$(WORK_ROOT)/slice
 TOP = $(ORFS) DESIGN_CONFIG=flow/fsu_top/config.mk WORK_HOME=$(WORK_ROOT)/top SLICE_DIR=$(SLICE_RESULTS)
 
-# the slice's placed and routed stages are in the base variant, and its
-# routed database after the ECO with everything made from it in eco
+# the slice's placed and routed stages are in the base variant, its routed
+# database after the first ECO round in eco, and after the second round in
+# eco2, with everything made from it
 SLICE_BASE = $(WORK_ROOT)/slice/results/asap7/fsu_slice/base
-SLICE_RESULTS = $(WORK_ROOT)/slice/results/asap7/fsu_slice/eco
+SLICE_ECO1_RESULTS = $(WORK_ROOT)/slice/results/asap7/fsu_slice/eco
+SLICE_RESULTS = $(WORK_ROOT)/slice/results/asap7/fsu_slice/eco2
 TOP_BASE = $(WORK_ROOT)/top/results/asap7/fsu_top/base
 TOP_RESULTS = $(WORK_ROOT)/top/results/asap7/fsu_top/eco
 
@@ -39,7 +41,12 @@ TOP_RESULTS = $(WORK_ROOT)/top/results/asap7/fsu_top/eco
 # comparing dates, because a fresh checkout gives every configuration and
 # hook script a new date; whether a stage is due is decided here by content
 SLICE_AFTER_SYNTH = $(SLICE) DONT_USE_CELLS='$(DONT_USE)'
-SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco
+SLICE_ECO1 = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco
+SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco2
+# the second round's own settings: the buffer that takes the far loads of a
+# net over the slew limit, and the radius around an over-limit load within
+# which the other loads join it (um)
+SLICE_ECO2_SETTINGS = FSU_ECO2_SLEW_BUFFER=BUFx4_ASAP7_75t_L FSU_ECO2_SLEW_RADIUS=20
 TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)'
 
 # stage stamps: the sha256 of every file that a stage reads and the settings
@@ -137,7 +144,19 @@ slice-eco-stamp = $(SLICE_STAMP) --stage eco $(LAYOUT_STAMP) --hook flow/scripts
   $(addprefix $(SLICE_BASE)/,6_final.odb 6_final.sdc 6_final.spef)
 $(STAMPS)/slice-eco.sha: $(STAMPS)/slice-final.done
 $(STAMPS)/slice-eco.done: $(STAMPS)/slice-eco.sha $(STAMPS)/slice-final.done
-	$(SLICE_AFTER_SYNTH) FSU_ECO_RESULTS=$(SLICE_RESULTS) RUN_SCRIPT=flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(SLICE_AFTER_SYNTH) FSU_ECO_RESULTS=$(SLICE_ECO1_RESULTS) RUN_SCRIPT=flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(SLICE_ECO1) do-6_report do-gds
+	cp $< $@
+
+# the second ECO round, on the first round's database and the flow's
+# extraction of it (slice_eco2.tcl says what it mends)
+.PHONY: slice-eco2
+slice-eco2: $(STAMPS)/slice-eco2.done
+slice-eco2-stamp = $(SLICE_STAMP) --stage eco2 $(LAYOUT_STAMP) $(addprefix --set ,$(SLICE_ECO2_SETTINGS)) \
+  --hook flow/scripts/slice_eco2.tcl $(addprefix $(SLICE_ECO1_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef)
+$(STAMPS)/slice-eco2.sha: $(STAMPS)/slice-eco.done
+$(STAMPS)/slice-eco2.done: $(STAMPS)/slice-eco2.sha $(STAMPS)/slice-eco.done
+	$(SLICE_ECO1) $(SLICE_ECO2_SETTINGS) FSU_ECO_RESULTS=$(SLICE_RESULTS) RUN_SCRIPT=flow/scripts/slice_eco2.tcl RUN_LOG_NAME_STEM=6_eco2 run
 	$(SLICE_ECO) do-6_report do-gds
 	cp $< $@
 
@@ -149,8 +168,8 @@ SLICE_VIEWS = $(SLICE_RESULTS)/fsu_slice.lef $(addprefix $(SLICE_RESULTS)/fsu_sl
 slice-abstract: $(STAMPS)/slice-abstract.done
 slice-abstract-stamp = $(SLICE_STAMP) --stage abstract $(LAYOUT_STAMP) --hook flow/scripts/slice_views.tcl \
   $(addprefix $(SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef)
-$(STAMPS)/slice-abstract.sha: $(STAMPS)/slice-eco.done
-$(STAMPS)/slice-abstract.done: $(STAMPS)/slice-abstract.sha $(STAMPS)/slice-eco.done
+$(STAMPS)/slice-abstract.sha: $(STAMPS)/slice-eco2.done
+$(STAMPS)/slice-abstract.done: $(STAMPS)/slice-abstract.sha $(STAMPS)/slice-eco2.done
 	$(SLICE_ECO) ABSTRACT_SOURCE=6_final CORNERS=slow RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_slow run
 	$(SLICE_ECO) ABSTRACT_SOURCE=6_final CORNERS=typ RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_typ run
 	$(SLICE_ECO) ABSTRACT_SOURCE=6_final CORNERS=fast RUN_SCRIPT=flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=7_views_fast run

@@ -14,7 +14,7 @@ import tempfile
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GOALS = ["slice-gp", "slice-abstract", "top-grt", "top-eco"]
 
-SLICE = ["netlist", "synth", "floorplan", "gp", "place", "cts", "grt", "route", "final", "eco", "abstract"]
+SLICE = ["netlist", "synth", "floorplan", "gp", "place", "cts", "grt", "route", "final", "eco", "eco2", "abstract"]
 TOP = ["netlist", "synth", "floorplan", "place", "cts", "grt", "route", "final", "eco"]
 
 
@@ -50,7 +50,7 @@ TARGETS = {
     "finish": "final",
     "do-6_report do-gds": "eco",
 }
-RUN_SCRIPTS = {"slice_eco.tcl": "eco", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "slice_views.tcl": "abstract"}
+RUN_SCRIPTS = {"slice_eco.tcl": "eco", "slice_eco2.tcl": "eco2", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "top_eco_slack.tcl": "eco", "slice_views.tcl": "abstract"}
 LEVELS = {"flow/fsu_slice/config.mk": "slice", "flow/fsu_top/config.mk": "top"}
 
 RESULTS = ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc",
@@ -63,6 +63,7 @@ SLICE_VIEWS = ["fsu_slice.lef"] + [f"fsu_slice_{corner}.{kind}" for corner in ("
                                    for kind in ("lib", "insertion")]
 SLICE_BASE = "flow/slice/results/asap7/fsu_slice/base"
 SLICE_ECO = "flow/slice/results/asap7/fsu_slice/eco"
+SLICE_ECO2 = "flow/slice/results/asap7/fsu_slice/eco2"
 
 
 def stage_of(line):
@@ -86,6 +87,9 @@ def stage_of(line):
         stage = RUN_SCRIPTS.get(os.path.basename(settings.get("RUN_SCRIPT", "")))
     else:
         stage = TARGETS.get(joined)
+        # the second ECO round's report and GDS are those of its own variant
+        if stage == "eco" and settings.get("FLOW_VARIANT") == "eco2":
+            stage = "eco2"
     return f"{level}-{stage or 'unknown:' + joined}"
 
 
@@ -115,7 +119,7 @@ def checkout(tree, cache, flow_mk):
 
 
 def fake_results(cache):
-    folders = {SLICE_BASE: RESULTS, SLICE_ECO: ECO_RESULTS + SLICE_VIEWS,
+    folders = {SLICE_BASE: RESULTS, SLICE_ECO: ECO_RESULTS, SLICE_ECO2: ECO_RESULTS + SLICE_VIEWS,
                "flow/top/results/asap7/fsu_top/base": RESULTS, "flow/top/results/asap7/fsu_top/eco": ECO_RESULTS}
     for folder, names in folders.items():
         os.makedirs(os.path.join(cache, folder), exist_ok=True)
@@ -212,14 +216,15 @@ def main():
         cases = [
             ("slice floorplan hook slice_pdn.tcl", Edit(in_tree("flow/scripts/slice_pdn.tcl")),
              slice_from("floorplan")),
-            ("top geometry, sourced by the floorplan hooks", Edit(in_tree("flow/scripts/top_geometry.tcl")),
-             top_from("floorplan")),
+            ("top geometry, sourced by the top's floorplan hooks and by the tree stage's hook of both levels",
+             Edit(in_tree("flow/scripts/top_geometry.tcl")), slice_from("cts") | top_from("floorplan")),
             ("top detail route hook", Edit(in_tree("flow/scripts/top_detail_route.tcl")), top_from("route")),
             ("detail placement hook of both levels", Edit(in_tree("flow/scripts/place_repair.tcl")),
              slice_from("place") | top_from("place")),
             ("clock tree hook of both levels", Edit(in_tree("flow/scripts/cts_post.tcl")),
              slice_from("cts") | top_from("cts")),
             ("slice ECO script", Edit(in_tree("flow/scripts/slice_eco.tcl")), slice_from("eco")),
+            ("slice second ECO script", Edit(in_tree("flow/scripts/slice_eco2.tcl")), slice_from("eco2")),
             ("ECO routing, sourced by both ECOs", Edit(in_tree("flow/scripts/eco_route.tcl")),
              slice_from("eco") | top_from("eco")),
             ("RTL file", Edit(in_tree("rtl/fsu_arbiter.sv")), EVERY_STAGE),
@@ -231,14 +236,16 @@ def main():
             ("top MAX_ROUTING_LAYER", Edit(in_tree("flow/fsu_top/config.mk"), "MAX_ROUTING_LAYER = M7",
                                            "MAX_ROUTING_LAYER = M6"), top_from("floorplan")),
             ("comment in the slice config", Edit(in_tree("flow/fsu_slice/config.mk")), set()),
-            ("slice LEF", Edit(in_cache(f"{SLICE_ECO}/fsu_slice.lef")), top_from("synth")),
-            ("slice slow Liberty", Edit(in_cache(f"{SLICE_ECO}/fsu_slice_slow.lib")), top_from("synth")),
-            ("slice fast Liberty", Edit(in_cache(f"{SLICE_ECO}/fsu_slice_fast.lib")), top_from("synth")),
+            ("slice LEF", Edit(in_cache(f"{SLICE_ECO2}/fsu_slice.lef")), top_from("synth")),
+            ("slice slow Liberty", Edit(in_cache(f"{SLICE_ECO2}/fsu_slice_slow.lib")), top_from("synth")),
+            ("slice fast Liberty", Edit(in_cache(f"{SLICE_ECO2}/fsu_slice_fast.lib")), top_from("synth")),
             ("slice typical Liberty, which the top's flow never reads",
-             Edit(in_cache(f"{SLICE_ECO}/fsu_slice_typ.lib")), set()),
-            ("slice insertion delay", Edit(in_cache(f"{SLICE_ECO}/fsu_slice_slow.insertion")), top_from("cts")),
-            ("slice GDS", Edit(in_cache(f"{SLICE_ECO}/6_final.gds")), top_from("final")),
+             Edit(in_cache(f"{SLICE_ECO2}/fsu_slice_typ.lib")), set()),
+            ("slice insertion delay", Edit(in_cache(f"{SLICE_ECO2}/fsu_slice_slow.insertion")), top_from("cts")),
+            ("slice GDS", Edit(in_cache(f"{SLICE_ECO2}/6_final.gds")), top_from("final")),
             ("placed slice database", Edit(in_cache(f"{SLICE_BASE}/3_place.odb")), slice_from("cts")),
+            ("slice database after the first ECO round", Edit(in_cache(f"{SLICE_ECO}/6_final.odb")),
+             slice_from("eco2")),
         ]
         for name, edit, wanted in cases:
             edit.apply()

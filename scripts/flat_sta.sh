@@ -15,7 +15,7 @@ for argument in "$@"; do
   export "$argument"
 done
 
-SLICE_RESULTS=${SLICE_RESULTS:-build/flow/slice/results/asap7/fsu_slice/eco}
+SLICE_RESULTS=${SLICE_RESULTS:-build/flow/slice/results/asap7/fsu_slice/eco2}
 TOP_RESULTS=${TOP_RESULTS:-build/flow/top/results/asap7/fsu_top/eco}
 SLICE_NETLIST=${SLICE_NETLIST:-$SLICE_RESULTS/6_final.v}
 TOP_NETLIST=${TOP_NETLIST:-$TOP_RESULTS/6_final.v}

@@ -40,9 +40,9 @@ def part_of(name, cell):
     if cell.startswith("ICG"):
         return "clock gates"
     if leaf.startswith(("clkbuf", "clkload", "delaybuf", "gate_delay", "gate_leaf", "gate_skew", "clkinv", "scan_clock",
-                        "memory_clock", "eco_skew")):
+                        "memory_clock", "eco_skew", "eco2_skew")):
         return "clock tree"
-    if leaf.startswith(("hold", "eco_hold", "eco_shift_hold")):
+    if leaf.startswith(("hold", "eco_hold", "eco_shift_hold", "eco2_hold")):
         return "hold buffers"
     if re.match(r"^(SDF|DFF|DLL|DHL|ASYNC)", cell):
         return "flops"

@@ -8,7 +8,7 @@ import sys
 
 import yaml
 
-STAGES = ["netlist", "synth", "floorplan", "place", "cts", "grt", "route", "final", "eco", "abstract"]
+STAGES = ["netlist", "synth", "floorplan", "place", "cts", "grt", "route", "final", "eco", "eco2", "abstract"]
 OPENROAD = {"synth", "floorplan", "place", "cts", "grt", "route", "final"}
 
 # stages as variables.yaml names them; the netlist is the Yosys part of synth
@@ -27,7 +27,7 @@ READERS = {
 LIBERTY = re.compile(r"[A-Z]+_LIB_FILES")
 
 # the eco and abstract steps run through the flow's run target, which keeps every variable
-WHOLE_CONFIG = {"eco", "abstract"}
+WHOLE_CONFIG = {"eco", "eco2", "abstract"}
 
 ASSIGNMENT = re.compile(r"(export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)")
 REFERENCE = re.compile(r"\$[({]([A-Za-z_][A-Za-z0-9_]*)[)}]")

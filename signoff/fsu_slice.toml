@@ -4,7 +4,7 @@ design = "designs/fsu_slice.json"
 # synthesis in the base variant, the final database after the ECO in eco
 [vars]
 synthesis = "build/flow/slice/results/asap7/fsu_slice/base"
-results = "build/flow/slice/results/asap7/fsu_slice/eco"
+results = "build/flow/slice/results/asap7/fsu_slice/eco2"
 
 [files]
 synth = "$synthesis/1_2_yosys.v"

@@ -3,7 +3,7 @@ include = ["signoff/fsu_top.limits.toml", "signoff/fsu_top.bumps.toml"]
 design = "designs/fsu_top.json"
 
 [vars]
-slice = "build/flow/slice/results/asap7/fsu_slice/eco"
+slice = "build/flow/slice/results/asap7/fsu_slice/eco2"
 synthesis = "build/flow/top/results/asap7/fsu_top/base"
 results = "build/flow/top/results/asap7/fsu_top/eco"
 
