@@ -44,9 +44,11 @@ SLICE_AFTER_SYNTH = $(SLICE) DONT_USE_CELLS='$(DONT_USE)'
 SLICE_ECO1 = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco
 SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco2
 # the second round's own settings: the buffer that takes the far loads of a
-# net over the slew limit, and the radius around an over-limit load within
-# which the other loads join it (um)
-SLICE_ECO2_SETTINGS = FSU_ECO2_SLEW_BUFFER=BUFx4_ASAP7_75t_L FSU_ECO2_SLEW_RADIUS=20
+# net over the slew limit, the radius around an over-limit load within which
+# the other loads join it (um), and the hold margin (ps). After s1's first
+# round the flow's extraction read hold 1.8 ps above sign-off's, and 6 ps
+# takes the few endpoints near zero, where the first round's 12 ps took 200
+SLICE_ECO2_SETTINGS = FSU_ECO2_SLEW_BUFFER=BUFx4_ASAP7_75t_L FSU_ECO2_SLEW_RADIUS=20 FSU_ECO2_HOLD_MARGIN=6
 TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)'
 
 # stage stamps: the sha256 of every file that a stage reads and the settings

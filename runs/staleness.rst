@@ -139,3 +139,30 @@ from the SDC, which happens only inside a Yosys run. A file that a hook script o
 ``config.mk`` or by ``source`` must be listed in ``flow/flow.mk`` by hand, as the synthesized netlist is for
 placement, where ``scan_stitch.tcl`` reads it. A cache built by the earlier ``flow.mk`` has no stamps, so
 every stage runs once on it.
+
+Second ECO round and a new run of the check
+-------------------------------------------
+
+The slice's second ECO round (``slice-eco2``, variant ``eco2``) was added after the first round and ahead
+of the slice's views, and the check now expects it in every case that reaches the slice's ECO. The run of
+``python3 scripts/check_staleness.py`` on commit 61b22f3 gave 50 of 51 checks passed. Three cases had
+gone stale before it: the top's ECO now starts with a session of its own (``top_eco_slack.tcl``), which
+the check did not know, and ``flow/scripts/cts_post.tcl`` sources ``top_geometry.tcl``, so that file is
+read by the slice's tree stage too. Both expectations were brought in line with the flow. The one case that
+still fails is a real miss of the stamps::
+
+   FAIL slice typical Liberty, which the top's flow never reads: scheduled top-cts top-eco top-final
+        top-floorplan top-grt top-place top-route top-synth
+        expected nothing
+
+The top's ``config.mk`` names the slice's typical view in ``TYP_LIB_FILES`` for its hand-off views, and
+``scripts/stage_stamp.py`` counts every ``*_LIB_FILES`` as read by every OpenROAD stage, although the top's
+stages run with ``CORNERS`` slow and fast. It costs nothing in practice, since a new slice changes its
+slow and fast views along with the typical one. It is not mended, because a narrower rule changes the
+stamps of every stage of both levels, and with them reruns both from synthesis.
+
+A rerun seen in the cache shows the cost of the last paragraph of Not checked. The slice's ``netlist``
+stamp hashes every file under ``rtl/``, the top's among them, and the top's RTL changed after s1 had been
+synthesized, so ``make -f flow/flow.mk top-eco`` ran the slice again from Yosys. Its placed database came
+out byte for byte the same as s1's, but ``3_place.sdc`` did not, and the markers then scheduled every later
+slice stage by date. The run was stopped in the slice's tree stage (runs/twelfth_pass.rst).

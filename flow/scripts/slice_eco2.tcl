@@ -3,9 +3,7 @@
 # 6_1_fill stage. It mends what the first round's last route left: setup
 # paths that sizing cannot close because their registers were never given
 # another threshold voltage, registers whose scan input alone kept them from
-# a later clock, pins over the slew limit, and hold endpoints. Only the nets
-# of new and changed cells are routed again, on the wires that the first
-# round left.
+# a later clock, pins over the slew limit, and hold endpoints.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -15,26 +13,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# the first round's wires as the flow extracted them, read for each corner.
-# Nothing is extracted in this session before routing, so the router's
-# patches stay in the wires that it keeps
+# the first round's wires as the flow extracted them, read for each corner
 foreach corner [sta::get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# every net is routed again on its guide, as in the first round. Started on
+# the first round's wires in a new session, the router found 979 violations
+# over the whole die after its first pass with 10 nets changed, and was
+# still at 925 after the second
 source [file dirname [info script]]/eco_route.tcl
-
-# the first routing pass keeps every wire; a later one, when the router's
-# own clean-up does not gain, routes the whole level again as eco_route does
-rename eco_route_clear eco_route_clear_all
-set ::eco2_keep_wires 1
-proc eco_route_clear { block } {
-  if { $::eco2_keep_wires } {
-    set ::eco2_keep_wires 0
-    return 0
-  }
-  return [eco_route_clear_all $block]
-}
 
 define_process_corner -ext_model_index 0 X
 proc eco_extract { name } {
@@ -107,7 +95,7 @@ foreach name [lsort -unique $registers] {
   set hold_before [cell_hold $cell]
   $inst swapMaster $fast_master
   set hold_after [cell_hold $cell]
-  if { $hold_after < $::env(FSU_ECO_HOLD_MARGIN) && $hold_after < $hold_before } {
+  if { $hold_after < $::env(FSU_ECO2_HOLD_MARGIN) && $hold_after < $hold_before } {
     $inst swapMaster [[ord::get_db] findMaster $master]
     utl::info FLW 960 "$name stays $master: hold [format %.1f $hold_before] ps would fall to [format %.1f $hold_after]"
     continue
@@ -227,9 +215,11 @@ report_worst_slack -min
 
 # hold
 # endpoints short of the margin get a buffer in front of them, as in the
-# first round
+# first round. This round's margin is smaller: it is judged on the flow's
+# extraction of the routed slice, which read hold within 2 ps of sign-off's
+# after the first round, and each buffer here is routed among finished wires
 set short {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO_HOLD_MARGIN) \
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(FSU_ECO2_HOLD_MARGIN) \
     -group_path_count 200 -endpoint_path_count 1] {
   lappend short [get_full_name [get_property $path_end endpoint]]
 }
@@ -276,8 +266,8 @@ foreach inst $locked {
   }
 }
 
-# the nets of every cell that is new or of another master lose their wires
-# and are routed again with the nets named above
+# the nets of every cell that is new or of another footprint are taken up
+# again by the global router
 # a register that took another flavour keeps its footprint and pins, and
 # its wires
 foreach inst [$block getInsts] {
@@ -308,7 +298,7 @@ foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 968 "[llength $nets] nets routed again"
+utl::info FLW 968 "[llength $nets] nets changed"
 eco_route $block $::env(REPORTS_DIR)/6_eco2_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
