@@ -732,6 +732,18 @@ whose edge at SS passes 260 ps on the extraction that it reads, at its driver or
 buffer or an inverter takes the drive strength two steps up (three past 320 ps), and any other driver gets a
 buffer beside it for its loads where its setup slack is at least 30 ps.
 
+The slice's ECO runs in two rounds, and each routes the whole slice again on its guides. The first round
+gives each memory a clock buffer of its own, sizes the gates of paths within 10 ps of setup, clocks a
+register later where its inputs and launches have 25 ps of room, and adds hold buffers up to a margin of
+12 ps. Sizing changes gates only, so a path whose gates are all of the super-low threshold already can still
+start or end on a slower register. The second round starts from the flow's extraction of the first. It
+gives the registers at both ends of such a path the super-low-threshold flavour of their cell, which keeps
+their footprint and pins, unless a hold slack of theirs then falls below 6 ps. It clocks a register later
+where only its scan input lacks the room, since a shift path has a cycle of setup to spare and takes a hold
+buffer. A net with loads over the 320 ps slew limit gets a buffer that drives those loads and every other
+load within 20 um of one. Hold buffers then go in up to a margin of 6 ps, because the flow's extraction
+reads hold within 2 ps of sign-off's (``runs/twelfth_pass.rst``).
+
 Port budgets count from the mean clock arrival, and sign-off holds each register on a port path within 5%
 of the period of it (47.2 ps). A register's arrival is read as sign-off reads it: the mean of its late and
 its early arrival at SS, the mean as the sign-off SDC library gives it (``mean_clock_arrival``). The top's

@@ -70,11 +70,130 @@ delay buffers of the tree stage.
 At the ECO's start, four of the ``u_combine`` ``high_q`` registers had no room of 25 ps for a later clock
 (``FLW-0977``), so only one register was clocked later. The ECO then added 200 hold buffers, the most that
 one round takes, rerouted 745 nets and routed all 67,304 nets again on their guides, which ended with no
-violation after 2 h 9 min and read setup -9.4 ps and hold -3.0 ps on the flow's extraction. The slice is
-therefore not closed: its setup is held by the combine sum's gated clocks and its hold by the 200-buffer
-round. The slice's views were written (mean clock arrival at 8,274 registers: 190.5 ps at the fast corner). Its
-whole sign-off and the top were not run. A CI run on a clean clone (eight threads) shared the machine
+violation after 2 h 9 min and read setup -9.4 ps and hold -3.0 ps on the flow's extraction. The slice's
+views were written (mean clock arrival at 8,274 registers: 190.5 ps at the fast corner). A CI run on a clean clone (eight threads) shared the machine
 with the first 45 minutes of the detailed route, which took 133 minutes against f8's 89.
+
+A slice rerun in the build cache
+--------------------------------
+
+The first ``make -f flow/flow.mk top-eco`` after s1's views were written ran the slice again from Yosys. The
+slice's ``netlist`` stamp hashes every file under ``rtl/``, and the top's RTL had changed after s1 was
+synthesized. The new synthesis and placement gave a placed database identical to s1's (the same sha256),
+but ``3_place.sdc`` differed, and the markers would have rerun every later slice stage. The run was stopped
+in the slice's tree stage, before it wrote any database of that stage. s1's tree, route, ECO and views
+were kept, and the markers of those stages were brought in line with the cache, so the record below stays
+a record of one run. How ``3_place.sdc`` differed was not found, because the earlier copy was overwritten.
+
+
+Sign-off of s1 after its first ECO round
+----------------------------------------
+
+The whole ``signoff run signoff/fsu_slice.toml -j 6`` on s1's first ECO round (the ``eco`` variant) took 70
+minutes and ended SIGNOFF FAIL with 26 checks passed and three failed:
+
+.. table::
+
+   ============  ============================================================================================
+   check         result
+   ============  ============================================================================================
+   slack         setup -9.4 ps at SS in func and mbist, on 3 of 17,364 endpoints (``u_combine``
+                 ``g_lane[*].high_q[71]`` and ``g_lane[0].high_q[67]``); hold -4.8 ps at FF in every mode on
+                 one scan input (``u_gather/read_q[125]`` to ``feat_data[61]/SI``)
+   electrical    slew 0.328 ns at FF, 0.324 ns at SS (limit 0.32 ns) on 11 pins of one net,
+                 ``u_gather/_11568_``: an ``INVx8`` drives 28 loads, 20 of them in a group 58 to 69 um east of it, and the
+                 wire's resistance sets the far slew (49.5 ps at the driver)
+   record        ``exceptions`` 8 against release 1.0's 9, since the mbist mode no longer holds the collar
+                 select; ``setup_slack_ns`` as above
+   ============  ============================================================================================
+
+Among the checks that passed: lvs, equiv, rtl (19 of 25,871 compare points on 20,000 random cycles, all in
+``u_combine`` ``feature_q``), drc (58 of 289 windows), gatesim 24 of 24, mutants, crossings, clocks, power
+48.6 mW at SS on the workload, and ir. The flow's own extraction read the same setup figure (-9.4 ps) and a
+hold figure 1.8 ps better (-3.0 ps).
+
+The setup paths run through the combine sum as at global route. Their capturing registers and one
+launching register were of the low-threshold flavour while every gate between them was already of the
+super-low one: the resizer swaps the threshold voltage of gates, and made 138 gates faster in the first
+round, but does not swap registers.
+
+
+Second ECO round (s1)
+---------------------
+
+``flow/scripts/slice_eco2.tcl`` is a stage of its own (``make -f flow/flow.mk slice-eco2``, variant
+``eco2``) that starts from the first round's database and the flow's extraction of it, and nothing is
+extracted in the session before routing. Its steps follow what the sign-off above found:
+
+* Registers at either end of a path short of the setup margin (10 ps) take the super-low-threshold flavour
+  of their cell, which has the same footprint and pins, so their wires stay. A swap is taken back when the
+  register's hold slack would fall below the round's hold margin and lower than it was.
+* A register still short of setup is clocked later through a buffer of its own where its functional
+  inputs and its launches have 25 ps of room. Its scan input is left out of that room, since a shift path
+  has a cycle to spare and its hold is mended by a buffer.
+* A net with loads over their Liberty slew limit gets a ``BUFx4`` at the centre of those loads and of every
+  other load within 20 um of one, and the buffer drives them.
+* Endpoints short of the hold margin get a hold buffer, as in the first round, but the margin is 6 ps,
+  not 12: the flow's extraction read hold 1.8 ps above sign-off's after the first round.
+* The nets of new cells, and of cells that changed their footprint, are taken up again by the global
+  router, and every net is then routed again in detail on its guide, as in the first round.
+
+Two earlier attempts started the router on the first round's wires and routed only the changed nets. The
+first used the first round's 12 ps hold margin and put 200 hold buffers among the routed wires. The router's first two passes left 1,166 and then 961 violations, at about 25 minutes a pass, and
+the attempt was stopped. With the margin of 6 ps the second added 2 hold buffers and changed 10 nets, yet
+the router's first pass still left 979 violations, 925 of them metal spacing on M1 and M2, spread over the
+whole die. So most of them did not come from the new cells. The router finds them in the first round's wires when
+it starts from them in a new session, most likely because the new session's global route gives every net
+a new guide and the kept wires then lie off it, but this was not confirmed. Two pins of untouched
+registers then lost their access points (``DRT-1231``), the router started again on their nets, and its
+new first pass stood at 1,276 violations halfway through when the attempt was stopped. The
+round now routes every net again, as the first round does, at 14 threads.
+
+.. table:: The second round (14 threads)
+
+   ========================================================  ==========================================
+   step                                                      result
+   ========================================================  ==========================================
+   start, the first round on the flow's extraction           setup -9.4 ps, hold -3.0 ps
+   registers given the super-low flavour                     16 (worst setup then -5.0 ps)
+   slew buffer                                               1, on ``u_gather/_11568_``, for 20 loads
+   registers clocked later                                   2 (``u_combine`` ``high_q[71]``, both lanes)
+   hold buffers (margin 6 ps)                                2
+   estimate before routing                                   setup +3.9 ps
+   detailed route of all 68,044 nets on their guides         1 h 26 min, 19,557, 2,603, 1,923 ... 10, 0
+                                                             violations
+   end, on the flow's extraction of the final route          setup +1.8 ps, hold +6.5 ps
+   ========================================================  ==========================================
+
+The whole round took 1 h 41 min. ``runs/fsu_slice_s1.png`` shows s1 after it
+(``scripts/flow_layout_png.py`` on the boxes of ``flow/scripts/layout_dump.tcl`` from the round's final
+database).
+
+``signoff run signoff/fsu_slice.toml --only electrical,slack,clocks`` on the round's result (its own
+``--out``) gave:
+
+.. table::
+
+   ============  ============================================================================================
+   check         result
+   ============  ============================================================================================
+   slack         54 of 54 items pass: setup +1.8 ps at SS in func and mbist, +325.9 ps in shift; hold +5.3 ps
+                 at FF and +15.1 ps at SS in every mode
+   electrical    19 of 19 items pass
+   clocks        15 of 15 items pass
+   ============  ============================================================================================
+
+A second run, ``--only placement,structure,lvs,equiv,parasitics,corners,grid``, passed all seven checks.
+
+The round's views were written (mean clock arrival at 8,274 registers: 281.1 ps at SS, 191.2 ps at FF),
+and the top was synthesized, floorplanned and placed on them. Its scan stitching at placement gave 3,828
+flip-flops in eight chains of 477 to 483 (the longest 0.9% over the mean), with 6 lockup latches between
+trees and 8 at the tails. Its tree stage was started and stopped for this record.
+
+The slice's other checks were not run on this round, so it is not signed off: rtl, drc, routing,
+gatesim, power, ir and the rest, with the record against release 1.0, are the next run. The
+mutants, coverage and bench checks read the RTL, which has not changed since the sign-off above.
+
 
 Found and not mended
 --------------------
@@ -99,5 +218,4 @@ than one hold cell in ten, so the count is set by short functional paths between
 arrive apart, and the paths were not traced to their gates.
 
 
-``runs/fsu_slice_s1.png`` shows s1 after its ECO (``scripts/flow_layout_png.py`` from the ECO's final
-database).
+

@@ -43,8 +43,12 @@ request, and the slices took a swap whose unused term bits are 3 for no command.
 a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
 after them (runs/repair_bench.rst). The mbist mode now leaves the memory test select free, so that its
 transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
-is being laid out again from synthesis (run s1, runs/twelfth_pass.rst): the slice routed with no violation,
-and its ECO ended at setup -9.4 ps and hold -3.0 ps on the flow's extraction, so it is not closed. No
+is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). The whole sign-off of the slice
+after its first ECO round failed on setup (-9.4 ps on 3 endpoints), hold (-4.8 ps on one scan input) and
+slew (11 pins of one net). A second ECO round on the routed slice (`make -f flow/flow.mk slice-eco2`)
+ended with setup +1.8 ps and hold +5.3 ps in every mode, and with every slew and capacitance limit met, in
+`signoff run --only electrical,slack,clocks`. Its placement, structure, grid, lvs, equiv, parasitics and
+corners checks pass too; the slice's other checks have not been run on it. No
 sign-off figure in the table below is of the repaired design, and the top has not been laid out on it.
 
 ## Targets and measured figures
@@ -128,7 +132,8 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| repaired design | both | slice s1 routed with 0 violations; on the flow's extraction setup -13.5 ps (`u_combine/g_lane[*].high_q[71]`, capture clock 51 ps ahead of launch) and hold -11.5 ps at its ECO's start, -9.4 ps and -3.0 ps at its end; the top not laid out | the slice's whole sign-off (its views are written), then the top, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
+| repaired design | both | slice s1 after its second ECO round: setup +1.8 ps (SS), hold +5.3 ps (FF), electrical 19 of 19, in `signoff run --only electrical,slack,clocks`; the top not laid out | the slice's whole sign-off, then the top from synthesis, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
+| stage stamps | flow | `scripts/check_staleness.py`: 50 of 51 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
 | gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) routed with no violation, its ECO stopped in its route | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
