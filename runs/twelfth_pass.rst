@@ -183,15 +183,23 @@ database).
    clocks        15 of 15 items pass
    ============  ============================================================================================
 
-A second run, ``--only placement,structure,lvs,equiv,parasitics,corners,grid``, passed all seven checks.
+A second run, ``--only placement,structure,lvs,equiv,parasitics,corners,grid``, passed all seven checks,
+and a third, ``--only routing,power,ir,rtl,crossings,sdc,constrained,exceptions,size,design,macros``, all
+eleven: power 48.6 mW at SS on the workload (clock network 4.9 mW and flip-flops 5.8 mW, 10.7 mW together),
+IR drop 0.46%, and rtl with the same 19 compare points on random cycles as before.
 
 The round's views were written (mean clock arrival at 8,274 registers: 281.1 ps at SS, 191.2 ps at FF),
 and the top was synthesized, floorplanned and placed on them. Its scan stitching at placement gave 3,828
 flip-flops in eight chains of 477 to 483 (the longest 0.9% over the mean), with 6 lockup latches between
-trees and 8 at the tails. Its tree stage was started and stopped for this record.
+trees and 8 at the tails. At its tree stage it read setup +3.1 ps and hold +10.0 ps on estimated wires,
+with 2,277 hold buffers, and one port register (``u_out_queue/prefetch0[74]``, 108.9 ps early) was moved
+to another leaf. Its global route ran with no overflow, and setup repair there ended at +2.3 ps, but
+hold repair found 646 endpoints short, the worst -192.8 ps at ``u_mbist_ctrl/reg_snap_data[38]/D`` and
+-167.8 ps at ``u_mbist_ctrl/reg_ack/D`` after ten passes. The run was stopped there for this record, and
+those paths were not read, so their cause is the next step at the top.
 
-The slice's other checks were not run on this round, so it is not signed off: rtl, drc, routing,
-gatesim, power, ir and the rest, with the record against release 1.0, are the next run. The
+The slice's other checks were not run on this round, so it is not signed off: drc, gatesim, the lock,
+the bench, coverage, mutants and the record against release 1.0 are the next run. The
 mutants, coverage and bench checks read the RTL, which has not changed since the sign-off above.
 
 

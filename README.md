@@ -47,8 +47,9 @@ is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). The whol
 after its first ECO round failed on setup (-9.4 ps on 3 endpoints), hold (-4.8 ps on one scan input) and
 slew (11 pins of one net). A second ECO round on the routed slice (`make -f flow/flow.mk slice-eco2`)
 ended with setup +1.8 ps and hold +5.3 ps in every mode, and with every slew and capacitance limit met, in
-`signoff run --only electrical,slack,clocks`. Its placement, structure, grid, lvs, equiv, parasitics and
-corners checks pass too; the slice's other checks have not been run on it. No
+`signoff run --only electrical,slack,clocks`. Eighteen further checks pass on it in two
+more partial runs, among them lvs, equiv, rtl, routing, power (48.6 mW) and ir (0.46%); drc, gatesim and
+the RTL checks have not been run on it, so the slice is not signed off. No
 sign-off figure in the table below is of the repaired design, and the top has not been laid out on it.
 
 ## Targets and measured figures
@@ -132,7 +133,7 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| repaired design | both | slice s1 after its second ECO round: setup +1.8 ps (SS), hold +5.3 ps (FF), electrical 19 of 19, in `signoff run --only electrical,slack,clocks`; the top not laid out | the slice's whole sign-off, then the top from synthesis, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
+| repaired design | both | slice s1 after its second ECO round: setup +1.8 ps (SS), hold +5.3 ps (FF), electrical 19 of 19 and 18 further checks in partial `signoff` runs; drc, gatesim and the RTL checks not run; the top placed and through its tree stage (setup +3.1 ps, hold +10.0 ps on estimated wires); at its global route hold repair met 646 short endpoints, worst -192.8 ps at `u_mbist_ctrl/reg_snap_data[38]`, and was stopped, the paths not yet read | the slice's whole sign-off, then the top from global route, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
 | stage stamps | flow | `scripts/check_staleness.py`: 50 of 51 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
