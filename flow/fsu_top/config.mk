@@ -84,6 +84,9 @@ export FSU_FLOW_SDC     = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
 export FSU_SLICE_INSERTION = $(SLICE_DIR)/fsu_slice_slow.insertion
 export FSU_SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# tree connections whose routable path is longer than this (um) get a chain
+# of FSU_SLICE_CLOCK_BUFFERs along it (top_clock_paths.tcl)
+export FSU_CLOCK_CHAIN_UM = 120
 export FSU_BALANCE_CLOCK = clk
 export FSU_CLOCK_BALANCE_PS = 10
 export FSU_GATE_BALANCE_PS = 10

@@ -146,7 +146,114 @@ foreach inst $tree_buffers {
   }
 }
 
-if { [llength $moved] + [llength $port_buffers] > 0 } {
+# long tree connections
+# A tree connection that stays clear of the slices can still be long: on the
+# eco2 views clkbuf_4_10__f_clk_regs in the spine drove the long-wire buffer
+# of the east strip's south leaves over 191 um of routable path and a dummy
+# load in the channel between the slice columns over 137 um. Placement
+# parasitics take the straight wire on M5; the global route took 501 um of
+# guides round the crowded east strip, and the ten leaves behind it came out
+# 86 ps later at FF than the tree stage had them, where the median leaf moved
+# 14 ps. Each such connection gets a chain of buffers every corridor_step
+# along its routable path, so that each wire stays short and its estimate
+# holds; loads of one net that lie close together share a chain. A dummy load
+# of the tree builder at the far end of such a connection is removed: it
+# drives nothing, and its wire loads the net.
+set chain_limit $::env(FSU_CLOCK_CHAIN_UM)
+set chain_buffers {}
+set chain_removed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set start [pin_center $driver]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set point [pin_center $iterm]
+    set length [path_length [path_corners {*}$start {*}$point]]
+    if { $length <= $chain_limit } {
+      continue
+    }
+    set load [$iterm getInst]
+    set drives 0
+    foreach load_term [$load getITerms] {
+      if { [$load_term isOutputSignal] && [$load_term getNet] != "NULL" } {
+        set drives 1
+      }
+    }
+    if { [string match clkload* [$load getName]] && !$drives } {
+      utl::info FLW 1111 [format "%s: dummy load %s %.1f um away removed" [$net getName] [$load getName] $length]
+      odb::dbInst_destroy $load
+      incr chain_removed
+      continue
+    }
+    lappend far [list $length $iterm $point]
+  }
+  # groups: the furthest load left and every far load within a corridor_step of it
+  set far [lsort -real -decreasing -index 0 $far]
+  while { [llength $far] > 0 } {
+    lassign [lindex $far 0 2] gx gy
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign [lindex $entry 2] x y
+      if { abs($x - $gx) + abs($y - $gy) <= $::corridor_step } {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sx 0.0
+    set sy 0.0
+    foreach entry $group {
+      lassign [lindex $entry 2] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set centre [list [expr { $sx / [llength $group] }] [expr { $sy / [llength $group] }]]
+    set points [step_points [path_corners {*}$start {*}$centre]]
+    if { [llength $points] == 0 } {
+      continue
+    }
+    foreach entry $group {
+      [lindex $entry 1] disconnect
+    }
+    set input $net
+    foreach spot $points {
+      lassign $spot x y
+      set index [llength $chain_buffers]
+      set buffer [odb::dbInst_create $block $path_buffer clock_chain_buffer_$index]
+      $buffer setLocation [expr { round($x * $::dbu - [$path_buffer getWidth] / 2) }] \
+        [expr { round($y * $::dbu - [$path_buffer getHeight] / 2) }]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clock_chain_net_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer getFirstOutput] connect $output
+      lappend chain_buffers $buffer
+      set input $output
+    }
+    foreach entry $group {
+      [lindex $entry 1] connect $input
+    }
+    utl::info FLW 1110 [format "%s: %d loads %.1f to %.1f um away behind %d buffers" [$net getName] \
+      [llength $group] [lindex $group end 0] [lindex $group 0 0] [llength $points]]
+  }
+}
+utl::info FLW 1112 "[llength $chain_buffers] buffers on tree connections longer than $chain_limit um, $chain_removed dummy loads removed"
+if { [llength $chain_buffers] > 0 } {
+  global_connect
+}
+
+if { [llength $moved] + [llength $port_buffers] + [llength $chain_buffers] + $chain_removed > 0 } {
   detailed_placement
 }
 set left 0

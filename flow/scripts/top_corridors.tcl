@@ -6,6 +6,11 @@
 # t7). Each such connection is buffered here along the spine path instead,
 # before global routing, and the buffers are kept from repair
 source [file dirname [info script]]/top_slice_paths.tcl
+# the slices' margins are blocked once, ahead of the first global route
+if { ![info exists ::slice_margins_blocked] } {
+  source [file dirname [info script]]/top_slice_margins.tcl
+  set ::slice_margins_blocked 1
+}
 
 set block [ord::get_db_block]
 set dbu $::dbu
