@@ -203,6 +203,86 @@ the bench, coverage, mutants and the record against release 1.0 are the next run
 mutants, coverage and bench checks read the RTL, which has not changed since the sign-off above.
 
 
+Whole sign-off of s1 after the second round
+-------------------------------------------
+
+``signoff run signoff/fsu_slice.toml -j 6 --record`` on the second round's result (its own ``--out``) took
+70 minutes and gave **SIGNOFF PASS fsu_slice: 28 passed** (not applicable: frozen, antenna, rebuilt, levels,
+faults, record). The figures it recorded into ``runs/signoff.csv`` replace f8's: setup +1.75 ps and hold
++5.27 ps, power 48.60 mW at SS on the workload, 8,993 um2 of cells, 329,143 um of wire, 52,359 timed
+endpoints, and 8 exceptions (f8: 9; the mbist mode no longer holds the memory test select).
+
+.. table::
+
+   ==========  ======================================================================================
+   check       result
+   ==========  ======================================================================================
+   drc         3 of 3 items pass
+   gatesim     24 of 24 items pass
+   mutants     30 of 30 caught (2 proved equivalent); control 18 of 20 (3 proved equivalent, 1 set
+               aside); survivors 104 (``rtl/fsu_regfile_128x64.sv:41``) and 108
+               (``rtl/fsu_gather.sv:350``), as before
+   power       48.6 mW at SS on the workload: clock network 4.9 mW, flip-flops 5.8 mW, leakage 2.1 mW
+   clocks      port skew 26.4 ps at SS (limit 47.2 ps); clock slew at TT 32.2 ps (limit 60 ps)
+   ir          2 of 2 items pass
+   ==========  ======================================================================================
+
+The project's own checks on the same database all pass: ``scripts/check_floorplan.py`` 13 of 13
+(utilization 53.6%, SLVT 5.5% of cells, chains of 1,032 and 1,033 flip-flops), ``scripts/check_gates.py`` 7 of
+7 (176 gates, each 8 to 64 registers, gate to centroid at most 1.5 um) and ``scripts/scan_shift.sh``
+(SCAN SHIFT PASS, 8 chains, 3,918 shift cycles). ``scripts/power_breakdown.py`` on the run's instances counts
+4,733 hold buffers (0.47 mW), against the aim of at most 2,465; the aim stays open.
+
+
+The top's hold at global route
+------------------------------
+
+Three scratch sessions on the tree stage's database read the paths. With the global route alone (no
+corridor buffers) the worst hold was -67.7 ps, in ``u_out_queue``; with the stage's corridor buffers as
+well, -186.4 ps, and ``u_mbist_ctrl/reg_snap_data[38]`` read -173.2 ps. Its capture clock passed
+``clkbuf_4_10__f_clk_regs`` in the spine at (231.7, 165.7), whose net drove ``wire4423``, the tree
+builder's long-wire buffer of the east strip's south leaves at (344.3, 87.5), and a dummy load
+(``clkload7``) in the channel between the slice columns at (173.7, 86.9). On placement parasitics that
+net had 47 fF and 62 ps of wire delay at FF; on the global route, 89 fF, 783 ps of slew at ``wire4423/A``
+and 261 ps. Its guides ran down over slice 1 on M7, 170 um along the die's south edge on M2 and up the east
+side of slice 1 on M3: 531 um for a net whose pins span 249 um. The M2 and M3 guides lay inside the
+slices' outline, in the margins that the slice's abstract leaves outside its obstruction (1.08 um on the
+west and east sides, 0.175 um on the south side, on M1 to M6).
+
+Two changes to the top's flow, each judged at global route in a scratch session on the same database:
+
+* ``flow/scripts/top_slice_margins.tcl``, sourced once by ``top_corridors.tcl`` ahead of the first
+  global route, puts routing blockages on M1 to M6 over each slice's margins, except M6 on the east
+  margin, where the slice's east pins stand (its north pins are on M5 within the obstruction's extent).
+  68 blockages. With them the worst hold was -70.2 ps and setup -134.0 ps (an input path whose ``AND2x2``
+  drove 54 fF, which repair takes), but the net still took 501 um of guides round the crowded east strip,
+  and the ten leaves behind it came out 86 ps later at FF than the tree stage had them, against a median of
+  14 ps over all 3,983 register clock pins.
+* ``flow/scripts/top_clock_paths.tcl`` now gives each tree connection whose routable path is longer than
+  ``FSU_CLOCK_CHAIN_UM`` (120 um) a chain of ``BUFx12`` every 60 um along that path; far loads of one net
+  within 60 um of each other share a chain, and a dummy load at such a distance is removed. At the tree
+  stage: 13 buffers on 6 nets (``clknet_4_10__leaf_clk_regs`` 3, ``clknet_4_9__leaf_clk_regs`` 2 for 6
+  leaves, ``clknet_4_11__leaf_clk_regs``, ``clknet_3_5_1_clk_regs``, ``net4418`` and ``net4423`` 2 each)
+  and ``clkload7`` removed. From the tree stage to the global route the register clock pins then moved by
+  14.4 ps at the median and 38.8 ps at most; the worst hold at global route before repair was -11.4 ps.
+
+.. table:: The top's tree stage and global route on the eco2 views, before and after
+
+   ======================================  =============================  =============================
+   step                                    before (stopped run)           after (commit ad45e23)
+   ======================================  =============================  =============================
+   tree stage: ungated target              572.6 ps                       600.3 ps
+   tree stage: hold buffers                2,277                          3,343
+   tree stage: setup, hold (estimated)     +3.1 ps, +10.0 ps              +2.9 ps, +7.9 ps
+   global route: setup repair              -29.7 to +2.3 ps               -44.9 to +1.0 ps
+   global route: hold repair               646 endpoints from -192.8 ps,  563 endpoints from -38.1 ps
+                                           stopped                        to +10.0 ps, 225 buffers
+   ======================================  =============================  =============================
+
+The chains raised the ungated tree's target by 28 ps, and the tree stage's hold repair put 1,066 more
+buffers than before; where they stand was not read.
+
+
 Found and not mended
 --------------------
 

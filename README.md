@@ -43,35 +43,33 @@ request, and the slices took a swap whose unused term bits are 3 for no command.
 a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
 after them (runs/repair_bench.rst). The mbist mode now leaves the memory test select free, so that its
 transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
-is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). The whole sign-off of the slice
-after its first ECO round failed on setup (-9.4 ps on 3 endpoints), hold (-4.8 ps on one scan input) and
-slew (11 pins of one net). A second ECO round on the routed slice (`make -f flow/flow.mk slice-eco2`)
-ended with setup +1.8 ps and hold +5.3 ps in every mode, and with every slew and capacitance limit met, in
-`signoff run --only electrical,slack,clocks`. Eighteen further checks pass on it in two
-more partial runs, among them lvs, equiv, rtl, routing, power (48.6 mW) and ir (0.46%); drc, gatesim and
-the RTL checks have not been run on it, so the slice is not signed off. No
-sign-off figure in the table below is of the repaired design, and the top has not been laid out on it.
+is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). After two ECO rounds on the routed
+slice (`make -f flow/flow.mk slice-eco` and `slice-eco2`), the whole `signoff run` on the slice gave
+**SIGNOFF PASS** (28 passed): setup +1.75 ps and hold +5.27 ps in every mode, 48.6 mW at SS on the
+workload, its figures recorded into `runs/signoff.csv`; the scan shift, floorplan and clock gate checks pass
+on it too. The top is being laid out on the slice's views and is not signed off. The table below gives
+release 1.0's figures except where a row names run s1.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | slice: setup +3.5 ps, hold +8.0 ps (FF); top: setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run`, `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
+| core clock, every mode, SS | 943 ps | slice, run s1: setup +1.75 ps, hold +5.27 ps (FF), signed off; release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run` (runs/twelfth_pass.rst), `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
 | MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
 | slice cells (estimate) | about 26,000 | 65,917 synthesized; 72,743 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/third_pass.rst |
 | top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,929 placed at release, with its tree, hold buffers and ECO | release 1.0 (runs/seventh_pass.rst) |
-| partition utilization | 53% | 52.9% at synthesis, 55.9% routed (cells and macros in the specified 164.4 x 159.6 um core) | `scripts/check_floorplan.py` |
+| partition utilization | 53% | run s1: 53.6% routed (cells and macros in the specified 164.4 x 159.6 um core); release 1.0: 52.9% at synthesis, 55.9% routed | `scripts/check_floorplan.py` |
 | outline | aspect 1:1 to 1:1.5, channels at most 12 um | die 373.1 x 373.7 um (139,415 um2), aspect 1.00, channels 10.0 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | slice 3.7%, top 0.4% (release) | `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | slice 5.5% (run s1); release 1.0: slice 3.7%, top 0.4% | `scripts/check_floorplan.py` |
 | scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on the release netlists (3,903 cycles) | `scripts/scan_shift.sh`, runs/seventh_pass.rst |
-| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (release 1.0), `scripts/check_targets.py ir` |
+| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.464% (run s1); release 1.0: slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (runs/twelfth_pass.rst; release 1.0), `scripts/check_targets.py ir` |
 | static IR drop, MBIST | the same limits | slice 0.306%, top 1.565%; sum 1.871% | `signoff/*_mbist.toml` (release 1.0) |
-| power, SS, sustained workload | (estimate) | slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
+| power, SS, sustained workload | (estimate) | slice 48.6 mW (run s1); release 1.0: slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% with the repair bench, 99.8% and 99.8% (1,108 of 1,110 lines, 474 of 475 branches) with the locked bench alone, which binds at a release; one reasoned exclusion at each level | `signoff run --only coverage`, repaired RTL (runs/twelfth_pass.rst) |
 | mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff run --only mutants`, repaired RTL (runs/twelfth_pass.rst) |
-| every mode closed at both levels | `signoff` PASS | slice: SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
+| every mode closed at both levels | `signoff` PASS | run s1: slice SIGNOFF PASS (`--record`, 28 passed), top not yet signed off; release 1.0: slice SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
