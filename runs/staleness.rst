@@ -166,3 +166,12 @@ stamp hashes every file under ``rtl/``, the top's among them, and the top's RTL 
 synthesized, so ``make -f flow/flow.mk top-eco`` ran the slice again from Yosys. Its placed database came
 out byte for byte the same as s1's, but ``3_place.sdc`` did not, and the markers then scheduled every later
 slice stage by date. The run was stopped in the slice's tree stage (runs/twelfth_pass.rst).
+
+Slice margins and tree chains
+-----------------------------
+
+The top's global route hook now sources ``flow/scripts/top_slice_margins.tcl``, and its tree stage reads
+``FSU_CLOCK_CHAIN_UM`` (runs/twelfth_pass.rst). Two cases were added: an edit of the margins script
+reruns the top from its global route, and a new value of the chain setting reruns it from its tree stage.
+``python3 scripts/check_staleness.py`` on the working tree after commit b7f5b7b gave 54 of 55 checks
+passed, both new cases among them; the one failure is the typical Liberty case above.

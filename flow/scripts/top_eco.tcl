@@ -32,9 +32,26 @@ set dbu [$tech getDbUnitsPerMicron]
 set clearance [expr { round(0.068 * $dbu) }]
 set reach [expr { round(0.067 * $dbu) }]
 set half_width [expr { [$m7 getWidth] / 2 }]
+# the routing blockages on the slices' margins (top_slice_margins.tcl) lie
+# inside the slices' outlines and are left as they are
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fsu_slice" } {
+    lappend slice_boxes [$inst getBBox]
+  }
+}
+proc inside_slice { box slice_boxes } {
+  foreach slice $slice_boxes {
+    if { [$box xMin] >= [$slice xMin] && [$box xMax] <= [$slice xMax]
+         && [$box yMin] >= [$slice yMin] && [$box yMax] <= [$slice yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if { [$box getTechLayer] != $m6 } {
+  if { [$box getTechLayer] != $m6 || [inside_slice $box $slice_boxes] } {
     continue
   }
   set x1 [$box xMin]

@@ -132,7 +132,7 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
 | repaired design | both | slice s1 after its second ECO round: setup +1.8 ps (SS), hold +5.3 ps (FF), electrical 19 of 19 and 18 further checks in partial `signoff` runs; drc, gatesim and the RTL checks not run; the top placed and through its tree stage (setup +3.1 ps, hold +10.0 ps on estimated wires); at its global route hold repair met 646 short endpoints, worst -192.8 ps at `u_mbist_ctrl/reg_snap_data[38]`, and was stopped, the paths not yet read | the slice's whole sign-off, then the top from global route, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
-| stage stamps | flow | `scripts/check_staleness.py`: 50 of 51 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
+| stage stamps | flow | `scripts/check_staleness.py`: 54 of 55 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
 | gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) routed with no violation, its ECO stopped in its route | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
