@@ -282,6 +282,20 @@ Two changes to the top's flow, each judged at global route in a scratch session 
 The chains raised the ungated tree's target by 28 ps, and the tree stage's hold repair put 1,066 more
 buffers than before; where they stand was not read.
 
+The stages then ran on (``make -f flow/flow.mk top-eco NUM_CORES=8``): the global route took 13 min 23 s,
+and the detailed route 1 h 30 min 47 s, with 8,962 violations after its first pass (most of them on M2:
+1,788 end-of-line keep-out, 1,348 recheck, 713 shorts), then 1,296, 995, 81, 36, 35, 35, 2, 2, 1, 1 and
+0. Release 1.0's top routed in 27 min 38 s with 989 hold buffers (runs/seventh_pass.rst); this one has
+3,568 from the tree stage and the global route, and the crowding on M2 was not traced further. The final
+stage took 5 min 13 s.
+
+The ECO's first run stopped in its slew step. After the detailed route 34 drivers had an edge over
+``FSU_ECO_SLEW_PS``, up to 556 ps (``u_return/_2769_``, an ``INVx1``), and the step that sizes them up
+met ``corridor_buffer_70``, one of the corridor buffers that ``top_corridors.tcl`` keeps from the flow's
+repairs (dont_touch): ``ODB-0368``. The step now takes the mark off such a buffer for the swap and puts
+it back. Its slack and shift sessions had read setup +21.9 ps at SS and shift hold -25.3 ps at FF (176
+endpoints short, 307 buffers in four passes to +8.0 ps).
+
 
 Found and not mended
 --------------------

@@ -348,7 +348,18 @@ foreach item $slow_nets {
   }
   if { $bigger != "" } {
     utl::info FLW 983 [format "%s %s to %s, edge %.0f ps" [$inst getName] $master [$bigger getName] $edge]
+    # the corridor buffers are kept from the flow's repairs (dont_touch), so
+    # that none is removed or moved off its path; a larger one stays in place
+    # and keeps the mark (on the eco2 views corridor_buffer_70 drove an edge
+    # of 343 ps after routing, and the swap stopped the ECO with ODB-0368)
+    set kept [$inst isDoNotTouch]
+    if { $kept } {
+      $inst setDoNotTouch 0
+    }
     $inst swapMaster $bigger
+    if { $kept } {
+      $inst setDoNotTouch 1
+    }
     lappend ::moved $inst
     incr resized
     continue
