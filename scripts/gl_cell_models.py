@@ -39,6 +39,11 @@ SEQUENTIAL = (
     (r"DLLx\d+", ("Q", "D", "CLK"),
      "  output Q;\n  input D, CLK;\n  reg state;\n\n  assign Q = state;\n"
      "  always_latch if (!CLK) state = D;\n"),
+    # the clock gate: a latch open while CLK is low holds ENA or SE, and GCLK is CLK and the latch, as in
+    # the kit's model
+    (r"ICGx\d+", ("GCLK", "ENA", "SE", "CLK"),
+     "  output GCLK;\n  input ENA, SE, CLK;\n  reg state;\n\n  assign GCLK = CLK & state;\n"
+     "  always_latch if (!CLK) state = ENA | SE;\n"),
 )
 
 

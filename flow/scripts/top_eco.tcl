@@ -11,6 +11,23 @@ set block [ord::get_db_block]
 source [file dirname [info script]]/eco_route.tcl
 remove_fillers
 
+# cells kept from the flow's repairs
+# top_corridors.tcl marks its corridor buffers dont_touch, so that the flow's
+# repairs neither remove them nor move them off their path. The ECO's own
+# edits are deliberate and keep each cell where it stands, but odb refuses
+# them on such a cell: on the eco2 views corridor_buffer_70 drove an edge of
+# 343 ps after routing, and sizing it up stopped the ECO (ODB-0368), as did
+# connecting its pins again for the reroute (ODB-0370). The mark comes off
+# for the ECO and goes back on before the database is written
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
+utl::info FLW 1120 "[llength $kept_cells] dont_touch cells released for the ECO"
+
 # keep-out's edges on M6 and M7
 # a net that crosses the keep-out climbs to M7 beside it. With the M6
 # obstruction's west edge half an M7 pitch from the last M7 track, the via
@@ -348,18 +365,7 @@ foreach item $slow_nets {
   }
   if { $bigger != "" } {
     utl::info FLW 983 [format "%s %s to %s, edge %.0f ps" [$inst getName] $master [$bigger getName] $edge]
-    # the corridor buffers are kept from the flow's repairs (dont_touch), so
-    # that none is removed or moved off its path; a larger one stays in place
-    # and keeps the mark (on the eco2 views corridor_buffer_70 drove an edge
-    # of 343 ps after routing, and the swap stopped the ECO with ODB-0368)
-    set kept [$inst isDoNotTouch]
-    if { $kept } {
-      $inst setDoNotTouch 0
-    }
     $inst swapMaster $bigger
-    if { $kept } {
-      $inst setDoNotTouch 1
-    }
     lappend ::moved $inst
     incr resized
     continue
@@ -490,6 +496,9 @@ eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(FASTROUTE_TCL) $::env(
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 
 # the database is written before the last extraction, which takes the
 # router's patches out of the wires it reads (38,063 on t8's routed top)
