@@ -80,7 +80,7 @@ Records:
 * ``eleventh_pass.rst``: slice leaves of 16 (f8) signed off with SIGNOFF PASS; the top's ungated tree balanced at its subtrees (y1 to y5 on g4's views, r12 on f8's)
 * ``arbiter_bench.rst``: the arbiter alone at four and two lanes, the eight-cycle fill wait reached with four lanes
 * ``gather_bench.rst``: the gather alone at four and two lanes, slice mutant 108 caught through a hold between two slots
-* ``twelfth_pass.rst``: the repaired RTL's checks and its layout from synthesis (s1); s1's sign-off after its first ECO round, and a second round that met slack and the electrical limits
+* ``twelfth_pass.rst``: the repaired RTL's checks and its layout from synthesis (s1); s1's sign-off after its first ECO round, and a second round that met slack and the electrical limits; the slice's whole sign-off (SIGNOFF PASS); the top's hold at global route (the slices' routing margins and long tree connections); the top's route, ECO and sign-off (SIGNOFF FAIL on one slew), flat timing, scan shift and gate-level MBIST on s1
 * ``repair_bench.rst``: the register port, MBIST reader, power-up, Test-Logic-Reset and swap decode cases, before and after the repair
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them
 * ``integration_figures.rst``: pins, clock insertion at each corner and chain domains read from t7 and s4b

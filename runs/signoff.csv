@@ -25,16 +25,16 @@ fsu_top,bench_sample_phase_end_ns,21642
 fsu_top,bench_sample_phase_start_ns,3493
 fsu_top,bench_sink80_rate_pct,49.8
 fsu_top,bench_throughput_pct,86.4
-fsu_top,cell_area_um2,3491.72
+fsu_top,cell_area_um2,3310.81
 fsu_top,core_area_um2,139415
 fsu_top,die_area_um2,139415
-fsu_top,excepted_endpoints,1472
-fsu_top,exceptions,24
-fsu_top,hold_slack_ns,0.002268
+fsu_top,excepted_endpoints,1484
+fsu_top,exceptions,23
+fsu_top,hold_slack_ns,0.004876
 fsu_top,max_delays_ns,10.943
 fsu_top,period_ns,0.943
-fsu_top,power_mw,267.116
-fsu_top,setup_slack_ns,0.02511
-fsu_top,synth_cells,18796
-fsu_top,timed_endpoints,27032
-fsu_top,wire_length_um,269000
+fsu_top,power_mw,219.8
+fsu_top,setup_slack_ns,0.021413
+fsu_top,synth_cells,16133
+fsu_top,timed_endpoints,27210
+fsu_top,wire_length_um,267583

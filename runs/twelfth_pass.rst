@@ -296,6 +296,107 @@ repairs (dont_touch): ``ODB-0368``. The step now takes the mark off such a buffe
 it back. Its slack and shift sessions had read setup +21.9 ps at SS and shift hold -25.3 ps at FF (176
 endpoints short, 307 buffers in four passes to +8.0 ps).
 
+A second run stopped later for the same reason: the ECO connects the pins of each changed net again inside
+the global router's incremental window, and odb refused that on the same buffer (``ODB-0370``). The ECO
+now takes the dont_touch mark off every such cell (83, the corridor buffers) when it starts and puts it back
+before it writes the database. The third run (``make -f flow/flow.mk top-eco NUM_CORES=8``) read setup
++21.9 ps at SS in its slack session; its shift session (fast corner alone, shift constraints, in which the
+functional paths are timed too) put 307 buffers ahead of endpoints short of 8 ps, from -25.3 ps, among them
+functional D inputs of ``u_out_queue``; its ECO buffered ``scan_out[5]`` and ``scan_out[6]``, moved no
+port register (all 1,240 within 35.6 ps of the mean arrival of 560.8 ps at SS), sized up 35 drivers whose
+edge was over 260 ps, added 5 hold buffers, and routed all 24,833 nets again on their guides (576 of them
+changed). The detailed route of the ECO took about 1 h 25 min at 8 threads, with 9,071 violations after
+its first pass, then 1,348, 886, 62, 29, 29, 2, 2, 1, 1, 1 and 0. On the flow's extraction of the result the
+ECO read setup +22.2 ps and hold +4.9 ps. The whole ECO stage ran from 01:35 to 03:12.
+``runs/fsu_top_final.png`` shows the result (``flow/scripts/layout_dump.tcl`` and
+``scripts/flow_layout_png.py`` on the ECO's final database).
+
+While the ECO ran, ``signoff run signoff/fsu_top.toml -D results=<base variant> --only
+drc,lvs,clocks,slack,electrical,placement,structure,grid,routing,power,ir,crossings`` (its own ``--out``)
+read the routed top before the ECO, as a preview; that database is not the one signed off. It failed
+electrical (slew over 0.32 ns on 24 pins at SS, worst 0.556 ns at ``u_out_queue/_4978_/B``, and no buffer
+on ``scan_out[5]`` and ``scan_out[6]``) and slack (hold at FF -16.0 ps on 62 functional endpoints,
+``u_return/out_data[99]`` to ``u_out_queue/u_ram_lo/wdata_q[99]``, and -25.3 ps in shift), which are the
+ECO's steps above; structure, crossings, placement, grid, power, clocks, routing, ir and lvs passed.
+
+
+The top's sign-off and its own checks on s1
+-------------------------------------------
+
+``signoff run signoff/fsu_top.toml -j 12 --record`` on the ECO's result (its own ``--out``) started at 03:13.
+It took 57 minutes and gave **SIGNOFF FAIL fsu_top (not signed off): 28 passed; failed: electrical**
+(not applicable: frozen, antenna, rebuilt, faults, record). It wrote its 20 figures into
+``runs/signoff.csv``, in place of release 1.0's top figures: setup +21.4 ps, hold +4.9 ps, 219.8 mW,
+3,310.8 um2 of cells, 267,583 um of wire, 27,210 timed endpoints and 23 exceptions (release 1.0: 24).
+
+.. table::
+
+   ============  ===========================================================================================
+   check         result
+   ============  ===========================================================================================
+   slack         63 of 63 items pass: setup +21.4 ps at SS in func and mbist, +184.5 ps in shift;
+                 hold +4.9 ps at FF in every mode, +13.1 ps at TT
+   electrical    10 of 19 items pass: slew 0.487 ns (limit 0.32 ns) at ``wire4254/A`` in every mode and
+                 corner, one pin
+   clocks        33 of 33 items pass: port skew on ``clk`` 35.3 ps at SS (limit 47.15 ps), 0 of 1,082 port
+                 registers over
+   crossings     14 of 14 items pass, the reset synchronizers among them
+   power         219.8 mW at SS on the workload, each slice counted at its own 48.6 mW (clock network 6.2 mW,
+                 flip-flops 3.2 mW); the MBIST load (``signoff/fsu_top_mbist.toml --only power,ir``) 219.9 mW,
+                 IR 1.27%
+   ir            2 of 2 items pass
+   gatesim       24 of 24 items pass
+   bench         17 of 17 items pass
+   lvs, rtl      pass
+   mutants       29 of 30 caught, survivor 28 (``rtl/fsu_lerp_plane.sv:139``); control 20 of 20
+   drc           3 of 3 items pass, on 289 of the die's 1,444 windows (the default draw)
+   ============  ===========================================================================================
+
+The one slew failure: ``wire4254`` (a ``BUFx12f`` that the flow's repair put on a long wire) stands in the
+east strip at (345.7, 80.7), and its input net comes from ``wire4255`` (a ``BUFx24``) at (221.3, 163.1) on the
+spine's south edge: a connection of about 207 um along the spine and down the east strip, part of a chain
+from ``place3944`` in the spine to ``wire2930`` further south. The slew is the same at SS, TT and FF, so the
+wire's resistance sets it, not the driver, and the ECO's slew step, which sizes up the driver (it sized
+``wire4255`` from ``BUFx12f`` to ``BUFx24``), cannot mend it. ``top_corridors.tcl`` buffers only
+connections whose both L-shaped paths cross a slice; this one runs clear of them, only far. The mend is a
+buffer along such a connection's routable path, as the tree chains above do for the clock, at the global
+route or in the ECO; it was not made in this pass.
+
+The project's own checks on the same databases:
+
+.. table::
+
+   ====================================  ==================================================================
+   check                                 result
+   ====================================  ==================================================================
+   ``scripts/check_floorplan.py``, top   22 of 22 pass: chains of 477 to 483 (0.9% over the mean), SLVT 0.3%
+                                         of cells, keep-out and pin sides
+   ``scripts/check_gates.py``, top       6 of 7 pass; **fails** ``gates/enable``: five gates' enables are 3
+                                         or 4 logic levels from a register (``u_fill_dist`` even gates 0 and
+                                         1 from ``entry0_addr[15]``, ``u_return`` tag entries 15 to 17 from
+                                         ``tag_wr``), against the plan's two; the same on the floorplan
+                                         database, so synthesis made them
+   ``scripts/scan_shift.sh``, top        SCAN SHIFT PASS: 40 chains, 3,918 shift cycles
+   ``scripts/flat_sta.sh``               setup met in every mode at SS and FF (func +1.5 ps at SS); hold at
+                                         SS met (+7.6 ps); **hold at FF -9.3 ps on 317 endpoints** in every
+                                         mode, all inside the slices
+   ``scripts/gl_mbist.sh``               GL MBIST PASS in all three runs: from the TAP, all 39 memories pass in 10,530
+                                         cycles; with ``u_slice2.u_line_t1``'s model faulty, memory 25 alone
+                                         fails; from the register port, all pass in 10,350 cycles
+   ====================================  ==================================================================
+
+Flat hold: the worst path, ``u_slice2/u_gather/need0_q[6]`` to ``u_slice2/u_gather/fetch_2[6]/D``, reads
++5.27 ps in the slice's own sign-off at FF and -9.3 ps flat. Its launch register is behind a clock gate and
+its capture register on the ungated tree, the two branches parting at the slice's clock pin: alone, the
+capture clock arrives 45 ps after the launch clock; flat, 74 ps after. Where the 29 ps come from was not
+found; the slice's clock pin is driven at the top by ``clkbuf_slices`` over about 113 um of wire, where the
+slice's own sign-off drives its port from the SDC's driving cell.
+
+``scripts/gl_mbist.sh`` first stopped with ``no two-state model of the sequential cell ICGx5_ASAP7_75t_L``:
+the gated netlists had not been simulated at gate level before, and the check fails on a cell it cannot
+model. ``scripts/gl_cell_models.py`` now writes the clock gate as the kit's model has it (a latch open
+while ``CLK`` is low holding ``ENA`` or ``SE``, and ``GCLK`` is ``CLK`` and the latch).
+
 
 Found and not mended
 --------------------

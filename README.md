@@ -47,29 +47,36 @@ is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). After tw
 slice (`make -f flow/flow.mk slice-eco` and `slice-eco2`), the whole `signoff run` on the slice gave
 **SIGNOFF PASS** (28 passed): setup +1.75 ps and hold +5.27 ps in every mode, 48.6 mW at SS on the
 workload, its figures recorded into `runs/signoff.csv`; the scan shift, floorplan and clock gate checks pass
-on it too. The top is being laid out on the slice's views and is not signed off. The table below gives
-release 1.0's figures except where a row names run s1.
+on it too. The top was then laid out on the slice's views (`make -f flow/flow.mk top-eco`), and its whole
+`signoff run` gave **SIGNOFF FAIL** with 28 checks passed and one failed: `electrical`, the slew at one pin
+(`wire4254/A`, 0.487 ns against 0.32 ns) at the end of a 207 um connection from the spine to the east strip.
+Its setup is +21.4 ps and hold +4.9 ps in every mode, 219.8 mW at SS; the scan shift passes all 40 chains and
+the gate-level MBIST passes through the TAP and the register port. Flat timing misses hold at FF by 9.3 ps
+on 317 endpoints inside the slices, and `scripts/check_gates.py` finds five of the top's clock gates with
+enables three or four levels deep. So the repaired design is not signed off at the top, and release 1.0
+stays the signed-off release (runs/twelfth_pass.rst). The table below gives release 1.0's figures except
+where a row names run s1.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | slice, run s1: setup +1.75 ps, hold +5.27 ps (FF), signed off; release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run` (runs/twelfth_pass.rst), `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
+| core clock, every mode, SS | 943 ps | run s1: slice setup +1.75 ps, hold +5.27 ps (FF), signed off; top setup +21.4 ps, hold +4.9 ps (FF), the top's run failing on one slew; flat timing hold -9.3 ps at FF inside the slices; release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run` (runs/twelfth_pass.rst), `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
-| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
+| MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists and on s1's 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
 | slice cells (estimate) | about 26,000 | 65,917 synthesized; 72,743 routed with the tree, hold buffers and ECO (`LANES` = 2) | runs/sizing.rst, runs/third_pass.rst |
 | top cells of its own (estimate) | about 16,000 | 18,796 synthesized; 25,929 placed at release, with its tree, hold buffers and ECO | release 1.0 (runs/seventh_pass.rst) |
 | partition utilization | 53% | run s1: 53.6% routed (cells and macros in the specified 164.4 x 159.6 um core); release 1.0: 52.9% at synthesis, 55.9% routed | `scripts/check_floorplan.py` |
 | outline | aspect 1:1 to 1:1.5, channels at most 12 um | die 373.1 x 373.7 um (139,415 um2), aspect 1.00, channels 10.0 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | slice 5.5% (run s1); release 1.0: slice 3.7%, top 0.4% | `scripts/check_floorplan.py` |
-| scan chains | 8 a level, longest within 5% of the mean | top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on the release netlists (3,903 cycles) | `scripts/scan_shift.sh`, runs/seventh_pass.rst |
-| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | slice 0.464% (run s1); release 1.0: slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (runs/twelfth_pass.rst; release 1.0), `scripts/check_targets.py ir` |
-| static IR drop, MBIST | the same limits | slice 0.306%, top 1.565%; sum 1.871% | `signoff/*_mbist.toml` (release 1.0) |
-| power, SS, sustained workload | (estimate) | slice 48.6 mW (run s1); release 1.0: slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
+| SLVT share | at most 28% of cells | run s1: slice 5.5%, top 0.3%; release 1.0: slice 3.7%, top 0.4% | `scripts/check_floorplan.py` |
+| scan chains | 8 a level, longest within 5% of the mean | run s1: top 8 of 477 to 483 flops (0.9% over the mean), slice 8 of 1,032 to 1,033; all 40 shifted on s1's netlists (3,918 cycles); release 1.0: top 8 of 477 to 482 flops (0.7% over the mean), each starting and ending on `clk`; all 40 shifted on the release netlists (3,903 cycles) | `scripts/scan_shift.sh`, runs/seventh_pass.rst |
+| static IR drop, workload | slice 0.6%, top 1.8%; 3% in all at 1.25 times the load | run s1: slice 0.464%, top 1.275%; 1.25 x (0.464 + 1.275) = 2.174%; release 1.0: slice 0.319%, top 1.565%; 1.25 x (0.319 + 1.565) = 2.355% | `signoff run` (runs/twelfth_pass.rst; release 1.0), `scripts/check_targets.py ir` |
+| static IR drop, MBIST | the same limits | run s1: slice 0.417%, top 1.275%, sum 1.692%; release 1.0: slice 0.306%, top 1.565%; sum 1.871% | `signoff/*_mbist.toml` (release 1.0) |
+| power, SS, sustained workload | (estimate) | run s1: slice 48.6 mW, MBIST load 38.0 mW; top 219.8 mW, MBIST load 219.9 mW; release 1.0: slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% with the repair bench, 99.8% and 99.8% (1,108 of 1,110 lines, 474 of 475 branches) with the locked bench alone, which binds at a release; one reasoned exclusion at each level | `signoff run --only coverage`, repaired RTL (runs/twelfth_pass.rst) |
 | mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff run --only mutants`, repaired RTL (runs/twelfth_pass.rst) |
-| every mode closed at both levels | `signoff` PASS | run s1: slice SIGNOFF PASS (`--record`, 28 passed), top not yet signed off; release 1.0: slice SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
+| every mode closed at both levels | `signoff` PASS | run s1: slice SIGNOFF PASS (`--record`, 28 passed), top SIGNOFF FAIL (`--record`, 28 passed, electrical failed on one pin); release 1.0: slice SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -131,13 +138,15 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| repaired design | both | slice s1 after its second ECO round: setup +1.8 ps (SS), hold +5.3 ps (FF), electrical 19 of 19 and 18 further checks in partial `signoff` runs; drc, gatesim and the RTL checks not run; the top placed and through its tree stage (setup +3.1 ps, hold +10.0 ps on estimated wires); at its global route hold repair met 646 short endpoints, worst -192.8 ps at `u_mbist_ctrl/reg_snap_data[38]`, and was stopped, the paths not yet read | the slice's whole sign-off, then the top from global route, its sign-off (with the reset synchronizers' crossings under the `reset` scheme, not yet run), flat timing, gate-level MBIST and the scan shift |
+| repaired design | both | run s1: slice signed off (SIGNOFF PASS, 28 passed); top SIGNOFF FAIL, 28 passed, `electrical` failed on one pin: slew 0.487 ns at `wire4254/A` in every mode and corner | `wire4254`'s input runs about 207 um from `wire4255` on the spine's south edge to the east strip; `top_corridors.tcl` buffers only connections that must go round a slice, and the ECO's slew step sizes up drivers, which a wire's resistance defeats; next: a buffer along such connections' routable path (as the tree chains do for the clock), then the top's ECO and sign-off again (runs/twelfth_pass.rst) |
+| flat hold | both | flat timing on s1: hold -9.3 ps at FF on 317 endpoints, all inside the slices, worst `u_slice2/u_gather/fetch_2[6]/D` (+5.27 ps in the slice's own sign-off) | between its gated launch and ungated capture branches, which part at the slice's clock pin, the clock arrives 45 ps apart in the slice alone and 74 ps apart flat; the cause was not found; the slice's hold margin (6 ps in its second ECO round) leaves none for it |
+| clock gate enables | top | `scripts/check_gates.py` on s1's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
 | stage stamps | flow | `scripts/check_staleness.py`: 54 of 55 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
-| hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
+| hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
-| gated top | top, release 1.1 | on g4's views (y5) the ECO ends at setup +3.5 ps and hold +1.8 ps on the flow's extraction, port registers within 35.6 ps of the mean; on f8's views (r12) routed with no violation, its ECO stopped in its route | the top's ECO, sign-off, power (target 243 mW), flat timing, gate-level MBIST and the views on f8's slice are the next runs |
-| hold margin | top | +2.3 ps at FF (release), in every mode, on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads the same | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back; met, with little to spare |
-| MBIST load | top | the top's MBIST power and IR count each slice at its workload power (59.7 mW, against 51.8 mW in MBIST), so they are an upper bound; about 235.4 mW from two runs' figures | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
+| gated top | top, release 1.1 | on s1's slice (run s1): routed and through its ECO, 219.8 mW at SS against the target of 243 mW, and sign-off fails only on the one slew above | the slew, the flat hold and the gate enables above |
+| hold margin | top | run s1: +4.9 ps at FF in every mode; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads less inside the slices (row flat hold) | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back |
+| MBIST load | top | the top's MBIST power and IR count each slice at its workload power (run s1: 48.6 mW, against 38.0 mW in MBIST; release 1.0: 59.7 and 51.8 mW), so they are an upper bound; about 177.5 mW on s1 from two runs' figures (219.9 - 4 x 10.6) | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
 
 The slice's deck ran on 58 of its 289 windows and the top's on 289 of its 1,444, the draws that `signoff`
