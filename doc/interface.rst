@@ -1,7 +1,9 @@
 Umangite-FSU interface
 ======================
 
-Every port of ``fsu_top`` is synchronous to one of the three clocks, apart from the three resets. All
+Every port of ``fsu_top`` is synchronous to one of the three clocks, apart from the three resets; the
+assertion of ``rst_n`` lowers ``smp_ready``, ``fill_ready`` and ``feat_valid`` at once, and that of ``reg_rst_n``
+lowers ``reg_ack`` (specification, Resets). All
 transfers on ``smp``, ``fill`` and ``feat`` complete on a rising ``clk`` edge at which both valid and ready
 are high. Valid must not depend on ready. A sender may lower valid before the transfer, and nothing is taken
 then.
