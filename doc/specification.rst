@@ -315,7 +315,9 @@ slices at once. An even beat followed by another even beat is dropped. A reserve
 beat alone.
 Address bits that a command does not use are ignored: bits 7:5 of a plane beat, bits 11:8 of a line beat,
 bits 13:0 of a swap, and ``fill_data[127:48]`` of a swap. Senders keep them at 0. Plane fills always go to the buffer
-that is not current. Line fills are written through the register file's write port at any time.
+that is not current. Line fills are written through the register file's write port at any time, two cycles
+after the top sends them. An odd line beat can wait at the top for a fill credit behind plane words, and no
+sample is sent to the slices while it waits, so that a sample accepted after it reads the new word.
 
 A swap makes the other buffer current, with the new origins that it carries. A sample accepted in the same
 cycle as a swap is ordered before it. From the swap onward ``smp_ready`` and ``fill_ready`` are low until

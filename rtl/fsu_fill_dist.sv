@@ -15,10 +15,12 @@ module fsu_fill_dist (
   output logic [255:0] slice_fill_data,
   output logic [47:0]  origins,
   output logic         swap_pending,
+  output logic         line_hold,
   output logic         idle,
   output logic         fill_cmd_event
 );
 
+  localparam logic [1:0] CMD_LINE = 2'd1;
   localparam logic [1:0] CMD_SWAP = 2'd2;
   localparam logic [1:0] CMD_RESERVED = 2'd3;
   localparam logic [1:0] TERM_RESERVED = 2'd3;
@@ -58,6 +60,14 @@ module fsu_fill_dist (
   logic         send;
   logic [127:0] even_beat;
   logic [255:0] texel_words;
+
+  // line words on their way to the slices
+  logic         fill_line;
+  logic         entry0_line;
+  logic         entry1_line;
+  logic         entry0_line_next;
+  logic         entry1_line_next;
+  logic         queue_line_next;
 
   // swap
   logic         swap_active;
@@ -207,6 +217,28 @@ module fsu_fill_dist (
       end else if (swap_done) begin
         swap_sent <= 1'b0;
       end
+    end
+  end
+
+  // A line word is written in place two cycles after it is sent, well ahead of the line read of any
+  // sample sent with it or later. While its beat waits here for a fill credit, new samples wait too,
+  // since those accepted after the beat must see the new word.
+  function automatic logic is_line_write(input logic [15:0] addr);
+    return (addr[15:14] == CMD_LINE) & (addr[13:12] != TERM_RESERVED) & addr[0];
+  endfunction
+
+  assign fill_line = is_line_write(fill_addr);
+  assign entry0_line = is_line_write(entry0_addr);
+  assign entry1_line = is_line_write(entry1_addr);
+  assign entry0_line_next = entry0_load ? ((count == 2'd2) ? entry1_line : fill_line) : entry0_line;
+  assign entry1_line_next = accept ? fill_line : entry1_line;
+  assign queue_line_next = ((count_next != 2'd0) & entry0_line_next) | ((count_next == 2'd2) & entry1_line_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_hold <= 1'b0;
+    end else begin
+      line_hold <= queue_line_next;
     end
   end
 

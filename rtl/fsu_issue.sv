@@ -9,6 +9,7 @@ module fsu_issue (
   input  logic        window_credit,
   input  logic        out_credit,
   input  logic        out_busy,
+  input  logic        line_hold,
   input  logic [47:0] origins,
   output logic        slice_smp_valid,
   output logic [47:0] slice_smp_data,
@@ -46,7 +47,7 @@ module fsu_issue (
 
   // The nonzero flags are registered beside the credit counts, so that the take and the gates
   // that it enables start from registers.
-  assign head_ready = window_open & output_open & ~out_busy;
+  assign head_ready = window_open & output_open & ~out_busy & ~line_hold;
   assign head_take = head_valid & head_ready;
 
   assign window_credits_next = window_credits - {3'd0, head_take} + {3'd0, window_credit};

@@ -61,6 +61,7 @@ module fsu_top (
   logic [255:0] slice_fill_data;
   logic [47:0]  origins;
   logic         swap_pending;
+  logic         line_hold;
   logic         fill_idle;
   logic         fill_cmd_event;
 
@@ -173,6 +174,7 @@ module fsu_top (
     .window_credit   (window_credit),
     .out_credit      (out_credit),
     .out_busy        (out_busy),
+    .line_hold       (line_hold),
     .origins         (origins),
     .slice_smp_valid (slice_smp_valid),
     .slice_smp_data  (slice_smp_data),
@@ -203,6 +205,7 @@ module fsu_top (
     .slice_fill_data  (slice_fill_data),
     .origins          (origins),
     .swap_pending     (swap_pending),
+    .line_hold        (line_hold),
     .idle             (fill_idle),
     .fill_cmd_event   (fill_cmd_event)
   );

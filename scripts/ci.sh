@@ -83,6 +83,9 @@ step arbiter-bench sh scripts/arbiter_bench.sh
 # the gather alone at 4 and 2 lanes
 step gather-bench sh scripts/gather_bench.sh
 
+# line fill against sample reads at the top, at 4 lanes
+step line-order-bench sh scripts/line_order_bench.sh
+
 # register port reset, MBIST readers, power-up, Test-Logic-Reset and swap decode
 step repair-bench sh scripts/repair_bench.sh
 

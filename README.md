@@ -41,7 +41,7 @@ gated top is not signed off and its power target is not measured (runs/eleventh_
 its own run, the register port's power-up state could start an MBIST run, Test-Logic-Reset kept a waiting TAP
 request, and the slices took a swap whose unused term bits are 3 for no command. `tb/fsu_repair_tb.sv` holds
 a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
-after them (runs/repair_bench.rst). The mbist mode now leaves the memory test select free, so that its
+after them (runs/repair_bench.rst). The top's RTL carries a sixth: at `LANES` = 4 a line beat that waited for a fill credit behind plane words let samples accepted after it read the old word, and the top now sends no sample while an odd line beat waits (`scripts/line_order_bench.sh` fails on the RTL before the mend and passes after it, runs/line_order_bench.rst). Run s1's top below predates it, and the top is being laid out again with it (run s2). The mbist mode now leaves the memory test select free, so that its
 transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
 is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). After two ECO rounds on the routed
 slice (`make -f flow/flow.mk slice-eco` and `slice-eco2`), the whole `signoff run` on the slice gave
@@ -104,7 +104,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter, gather and repair benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check of the placed slice, and the top's floorplan on the placed slice's abstract with its keep-out, pin sides and layers checked (`make ci-top-floorplan`, runs/own_checks.rst) |
+| `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter, gather, line order and repair benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check of the placed slice, and the top's floorplan on the placed slice's abstract with its keep-out, pin sides and layers checked (`make ci-top-floorplan`, runs/own_checks.rst) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
@@ -112,6 +112,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
 | `sh scripts/gating_bench.sh` | the directed clock-gating bench (`tb/fsu_gating_tb.sv`) beside the locked one, on Verilator; part of `make ci` |
 | `sh scripts/arbiter_bench.sh`, `sh scripts/gather_bench.sh` | the arbiter and the gather alone at four and two lanes (`tb/fsu_arbiter_tb.sv`, `tb/fsu_gather_tb.sv`; runs/arbiter_bench.rst, runs/gather_bench.rst); part of `make ci` |
+| `sh scripts/line_order_bench.sh` | line fills against sample reads of the same word at the top built at four lanes, with plane words holding the line beat back (`tb/fsu_line_order_tb.sv`, 4 runs); part of `make ci` |
 | `sh scripts/repair_bench.sh` | the register port, MBIST reader, power-up, Test-Logic-Reset and swap decode cases (`tb/fsu_repair_tb.sv`, 134 runs; runs/repair_bench.rst); part of `make ci`, and five of its runs are an extra bench of the top's sign-off |
 | `python3 scripts/power_breakdown.py DIR/power/instances.tsv` | a level's power from a `signoff` run, by part (tree, gates, flip-flops, hold buffers, logic) and by unit |
 | `make gl-mbist` | MBIST on the final netlists of the top and its four slices, from the TAP, with one memory's model faulty, and from the register port (runs/gl_mbist.rst) |
@@ -143,7 +144,6 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 | clock gate enables | top | `scripts/check_gates.py` on s1's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
 | stage stamps | flow | `scripts/check_staleness.py`: 54 of 55 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
-| line fill order | `LANES` = 4 | a sample accepted after a line fill's last beat read the old word in 13 of 525 scratch cases with plane beats waiting ahead of the line beat; none of 861 at `LANES` = 2 | the specification's rule holds for the built `LANES` = 2 only; no project test of the case yet |
 | gated top | top, release 1.1 | on s1's slice (run s1): routed and through its ECO, 219.8 mW at SS against the target of 243 mW, and sign-off fails only on the one slew above | the slew, the flat hold and the gate enables above |
 | hold margin | top | run s1: +4.9 ps at FF in every mode; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads less inside the slices (row flat hold) | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (run s1: 48.6 mW, against 38.0 mW in MBIST; release 1.0: 59.7 and 51.8 mW), so they are an upper bound; about 177.5 mW on s1 from two runs' figures (219.9 - 4 x 10.6) | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
