@@ -175,3 +175,15 @@ The top's global route hook now sources ``flow/scripts/top_slice_margins.tcl``, 
 reruns the top from its global route, and a new value of the chain setting reruns it from its tree stage.
 ``python3 scripts/check_staleness.py`` on the working tree after commit b7f5b7b gave 54 of 55 checks
 passed, both new cases among them; the one failure is the typical Liberty case above.
+
+The slice's own files
+---------------------
+
+The slice's ``VERILOG_FILES`` named every file in ``rtl/``, so that a change to a module of the top alone
+changed the stamps of every slice stage, its ECO rounds and views included, and would have laid the slice out
+again. It now names the slice's own modules. The case "RTL file of the top alone" edits
+``rtl/fsu_issue.sv`` and expects the top's stages only. On the tree before the change it failed, with every
+slice stage scheduled; after it, ``python3 scripts/check_staleness.py`` gave 55 of 56 checks passed, the one
+failure being the typical Liberty case above. The slice's netlist from the shorter list is byte for byte the
+one from the full list (synthesized again in a scratch folder), so the slice's stamps in the cache were
+written again from the new configuration and no slice stage was run.

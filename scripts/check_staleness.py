@@ -232,6 +232,7 @@ def main():
             ("ECO routing, sourced by both ECOs", Edit(in_tree("flow/scripts/eco_route.tcl")),
              slice_from("eco") | top_from("eco")),
             ("RTL file", Edit(in_tree("rtl/fsu_arbiter.sv")), EVERY_STAGE),
+            ("RTL file of the top alone", Edit(in_tree("rtl/fsu_issue.sv")), top_from("netlist")),
             ("top port constraints", Edit(in_tree("constraints/fsu_top.ports.sdc")), top_from("netlist")),
             ("slice PLACE_DENSITY", Edit(in_tree("flow/fsu_slice/config.mk"), "PLACE_DENSITY    = 0.62",
                                          "PLACE_DENSITY    = 0.60"), slice_from("floorplan")),

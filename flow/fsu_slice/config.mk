@@ -4,7 +4,9 @@ export DESIGN_NICKNAME  = fsu_slice
 
 RTL_DIR ?= rtl
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES    = $(RTL_DIR)/fsu_pkg.sv $(filter-out $(RTL_DIR)/fsu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# the slice's own modules only, so that a change to the top's leaves the slice's stages standing
+export VERILOG_FILES    = $(addprefix $(RTL_DIR)/,fsu_pkg.sv fsu_slice.sv fsu_arbiter.sv fsu_clock_gate.sv fsu_combine.sv \
+  fsu_gather.sv fsu_lerp_line.sv fsu_lerp_plane.sv fsu_mbist_engine.sv fsu_regfile_128x64.sv fsu_sram_256x64.sv fsu_window.sv)
 export SDC_FILE         = flow/fsu_slice/flow.sdc
 
 # synthesis

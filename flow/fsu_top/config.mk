@@ -84,6 +84,8 @@ export FSU_FLOW_SDC     = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
 export FSU_SLICE_INSERTION = $(SLICE_DIR)/fsu_slice_slow.insertion
 export FSU_SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# the buffer beside each slice's clock pin, which gives the slice the edge that it is closed with
+export FSU_SLICE_PIN_BUFFER = BUFx24_ASAP7_75t_L
 # tree connections whose routable path is longer than this (um) get a chain
 # of FSU_SLICE_CLOCK_BUFFERs along it (top_clock_paths.tcl)
 export FSU_CLOCK_CHAIN_UM = 120
@@ -127,6 +129,9 @@ export FSU_ECO_HOLD_PASSES = 6
 # is 320 ps); drivers that are neither buffers nor inverters get this buffer
 export FSU_ECO_SLEW_PS  = 260
 export FSU_SLEW_BUFFER  = BUFx4_ASAP7_75t_L
+# a slow net's loads further than this along their path go behind a buffer half way
+export FSU_ECO_WIRE_UM  = 120
+export FSU_WIRE_BUFFER  = BUFx12f_ASAP7_75t_L
 # port registers further than this from the mean clock arrival, as sign-off
 # reads it, move to a nearer leaf in the ECO (sign-off's limit is 5% of the
 # period, 47.2 ps). In t9, at 40 ps by the ECO's former measure (the late

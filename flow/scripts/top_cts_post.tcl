@@ -19,6 +19,7 @@ proc ::repair_timing_helper { args } {
 source [file dirname [info script]]/top_clock_paths.tcl
 source [file dirname [info script]]/top_tree_balance.tcl
 source [file dirname [info script]]/cts_post.tcl
+source [file dirname [info script]]/top_slice_pin_buffers.tcl
 source [file dirname [info script]]/port_registers.tcl
 
 # arrivals as sign-off reads them: its derates are symmetric (5% late and
@@ -36,7 +37,7 @@ set cts_moves [move_port_registers $::env(FSU_CTS_PORT_SKEW_PS) $cts_mean $::env
 read_sdc $::env(FSU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if { [llength $cts_moves] > 0 } {
+if { [llength $cts_moves] > 0 || $::slice_pin_buffers > 0 } {
   repair_timing_helper
   detailed_placement
   utl::info FLW 1021 "placement violations after the port register repair: [check_placement -verbose]"

@@ -342,6 +342,59 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# long wires
+# where the wire itself sets the edge, a stronger driver does not mend it: in
+# run s1 wire4255 drove 207 um from the spine to wire4254 in the east strip,
+# and sign-off read 487 ps there at every corner after the ECO had taken it to
+# BUFx24. The loads of a slow net that lie further than FSU_ECO_WIRE_UM along
+# their routable path move behind a buffer half way along it
+source [file dirname [info script]]/top_slice_paths.tcl
+set wired 0
+foreach item $slow_nets {
+  lassign $item inst iterm net edge
+  lassign [pin_center $iterm] driver_x driver_y
+  set far_length 0.0
+  set far_corners {}
+  set lengths {}
+  foreach load [$net getITerms] {
+    if { $load == $iterm || ![$load isInputSignal] } {
+      continue
+    }
+    lassign [pin_center $load] load_x load_y
+    set corners [path_corners $driver_x $driver_y $load_x $load_y]
+    set length [path_length $corners]
+    lappend lengths $load $length
+    if { $length > $far_length } {
+      set far_length $length
+      set far_corners $corners
+    }
+  }
+  if { $far_length <= $::env(FSU_ECO_WIRE_UM) } {
+    continue
+  }
+  lassign [path_point $far_corners [expr { $far_length / 2 }]] middle_x middle_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FSU_WIRE_BUFFER)] eco_wire_$wired]
+  $buffer setLocation [expr { round($middle_x * $dbu) }] [expr { round($middle_y * $dbu) }]
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block eco_wire_net_$wired]
+  set moved_loads 0
+  foreach { load length } $lengths {
+    if { $length > $far_length / 2 } {
+      $load disconnect
+      $load connect $far_net
+      incr moved_loads
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer getFirstOutput] connect $far_net
+  lappend ::moved $buffer
+  lappend ::touched $net $far_net
+  utl::info FLW 1015 [format "%s/%s: %d loads up to %.0f um away behind %s at (%.1f, %.1f), edge %.0f ps" \
+    [$inst getName] [[$iterm getMTerm] getName] $moved_loads $far_length [$buffer getName] $middle_x $middle_y $edge]
+  incr wired
+}
+utl::info FLW 1016 "$wired slow nets longer than $::env(FSU_ECO_WIRE_UM) um split by a buffer"
+
 set resized 0
 set split 0
 foreach item $slow_nets {
@@ -421,10 +474,35 @@ for { set pass 1 } { $pass <= $::env(FSU_ECO_HOLD_PASSES) } { incr pass } {
     if { $pin == "" } {
       continue
     }
+    # where the endpoint's setup slack is short, the buffer goes in front of
+    # the last cell input on the short path with the setup slack to spare: in
+    # run s2 u_fill_dist/ready_q had 13 ps of setup from fill_addr but missed
+    # hold from fill_valid, whose branch met it two gates earlier with 95 ps
     set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
     if { [llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < 50 } {
-      utl::warn FLW 985 "$name has too little setup slack for a hold buffer"
-      continue
+      set hold_path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+      set branch ""
+      foreach point [get_property $hold_path points] {
+        set point_pin [get_property $point pin]
+        if { [get_property $point_pin is_port] || [get_property $point_pin direction] != "input"
+             || $point_pin == $pin } {
+          continue
+        }
+        set point_inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+        if { [[$point_inst getMaster] isBlock] || [$point_inst isDoNotTouch] } {
+          continue
+        }
+        set point_slack [get_property $point_pin slack_max]
+        if { [string is double -strict $point_slack] && $point_slack >= 50 } {
+          set branch $point_pin
+        }
+      }
+      if { $branch == "" } {
+        utl::warn FLW 985 "$name has too little setup slack for a hold buffer on its short path"
+        continue
+      }
+      utl::info FLW 1017 "$name: hold buffer in front of [get_full_name $branch], which has the setup slack"
+      set pin $branch
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]

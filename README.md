@@ -142,7 +142,7 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 | repaired design | both | run s1: slice signed off (SIGNOFF PASS, 28 passed); top SIGNOFF FAIL, 28 passed, `electrical` failed on one pin: slew 0.487 ns at `wire4254/A` in every mode and corner | `wire4254`'s input runs about 207 um from `wire4255` on the spine's south edge to the east strip; `top_corridors.tcl` buffers only connections that must go round a slice, and the ECO's slew step sizes up drivers, which a wire's resistance defeats; next: a buffer along such connections' routable path (as the tree chains do for the clock), then the top's ECO and sign-off again (runs/twelfth_pass.rst) |
 | flat hold | both | flat timing on s1: hold -9.3 ps at FF on 317 endpoints, all inside the slices, worst `u_slice2/u_gather/fetch_2[6]/D` (+5.27 ps in the slice's own sign-off) | between its gated launch and ungated capture branches, which part at the slice's clock pin, the clock arrives 45 ps apart in the slice alone and 74 ps apart flat; the cause was not found; the slice's hold margin (6 ps in its second ECO round) leaves none for it |
 | clock gate enables | top | `scripts/check_gates.py` on s1's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
-| stage stamps | flow | `scripts/check_staleness.py`: 54 of 55 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
+| stage stamps | flow | `scripts/check_staleness.py`: 55 of 56 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | gated top | top, release 1.1 | on s1's slice (run s1): routed and through its ECO, 219.8 mW at SS against the target of 243 mW, and sign-off fails only on the one slew above | the slew, the flat hold and the gate enables above |
 | hold margin | top | run s1: +4.9 ps at FF in every mode; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads less inside the slices (row flat hold) | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back |
