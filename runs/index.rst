@@ -53,6 +53,7 @@ corner in ps, with placement parasitics and ideal clocks unless the row says oth
    repaired RTL, slice (s1)    global route     -44.5     -532.3    --      0         --        --      4,531 hold cells; worst at u_combine high_q[71]
    s1 routed, ECO's start      detailed route   -13.5     --        -11.5   0         --        0       133 min route; flow's extraction
    s1 after its ECO            ECO route        -9.4      --        -3.0    0         --        0       flow's extraction; 200 hold buffers, 139 resized
+   top on s1's slice (s2)      GDS, ECO         +10.3     --        -24.5   0         not run   0       line order mend, slice pin buffers; slack fails (sign-off, 3 checks)
    ==========================  ===============  ========  ========  ======  ========  ========  ======  ===============================
 
 Slack in the rows marked sign-off is ``signoff run`` at SS (setup) and FF (hold) in func, with extracted
@@ -80,6 +81,8 @@ Records:
 * ``eleventh_pass.rst``: slice leaves of 16 (f8) signed off with SIGNOFF PASS; the top's ungated tree balanced at its subtrees (y1 to y5 on g4's views, r12 on f8's)
 * ``arbiter_bench.rst``: the arbiter alone at four and two lanes, the eight-cycle fill wait reached with four lanes
 * ``gather_bench.rst``: the gather alone at four and two lanes, slice mutant 108 caught through a hold between two slots
+* ``thirteenth_pass.rst``: the top laid out again from synthesis with the line order mend (s2): the slice's own file list, a buffer at each slice clock pin, the ECO's long-wire split and hold buffers up the short path; three sign-off checks and part of flat timing
+* ``line_order_bench.rst``: the line order bench at four lanes, failing before the mend and passing after it
 * ``twelfth_pass.rst``: the repaired RTL's checks and its layout from synthesis (s1); s1's sign-off after its first ECO round, and a second round that met slack and the electrical limits; the slice's whole sign-off (SIGNOFF PASS); the top's hold at global route (the slices' routing margins and long tree connections); the top's route, ECO and sign-off (SIGNOFF FAIL on one slew), flat timing, scan shift and gate-level MBIST on s1
 * ``repair_bench.rst``: the register port, MBIST reader, power-up, Test-Logic-Reset and swap decode cases, before and after the repair
 * ``equivalence.rst``: the slice's 22 ``rtl`` points left to random simulation, their cause and the change that proves them

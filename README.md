@@ -41,7 +41,7 @@ gated top is not signed off and its power target is not measured (runs/eleventh_
 its own run, the register port's power-up state could start an MBIST run, Test-Logic-Reset kept a waiting TAP
 request, and the slices took a swap whose unused term bits are 3 for no command. `tb/fsu_repair_tb.sv` holds
 a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
-after them (runs/repair_bench.rst). The top's RTL carries a sixth: at `LANES` = 4 a line beat that waited for a fill credit behind plane words let samples accepted after it read the old word, and the top now sends no sample while an odd line beat waits (`scripts/line_order_bench.sh` fails on the RTL before the mend and passes after it, runs/line_order_bench.rst). Run s1's top below predates it, and the top is being laid out again with it (run s2). The mbist mode now leaves the memory test select free, so that its
+after them (runs/repair_bench.rst). The top's RTL carries a sixth: at `LANES` = 4 a line beat that waited for a fill credit behind plane words let samples accepted after it read the old word, and the top now sends no sample while an odd line beat waits (`scripts/line_order_bench.sh` fails on the RTL before the mend and passes after it, runs/line_order_bench.rst). Run s1's top below predates it. The top was laid out again with it from synthesis (run s2, runs/thirteenth_pass.rst), with a buffer at each slice's clock pin, long slow wires split in the ECO and hold buffers moved up the short path where an endpoint lacks setup slack. It routed with no violation and its ECO rerouted with none, but ended at setup +17.3 ps and hold -24.5 ps on the flow's extraction. `signoff --only parasitics,slack,electrical` on it passes electrical (s1's one failure) and fails slack on hold (-24.5 ps at FF, in the output queue), and the whole `signoff run` was not run on it, so s1's figures stand in the table below and the top is not signed off. The mbist mode now leaves the memory test select free, so that its
 transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
 is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). After two ECO rounds on the routed
 slice (`make -f flow/flow.mk slice-eco` and `slice-eco2`), the whole `signoff run` on the slice gave
@@ -139,8 +139,9 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
+| top after s2's ECO | top | run s2: setup +17.3 ps, hold -24.5 ps on the flow's extraction after the ECO (400 hold buffers in six passes, 12 endpoints still short in the last, 129 port registers moved); sign-off's slack check: hold -24.5 ps at FF on `u_out_queue/feat_data[110]` behind six ECO hold buffers; not signed off | the paths were read only as far as the worst;  read them on s2's ECO database, repair them in a further ECO round, then run the whole `signoff run` |
 | repaired design | both | run s1: slice signed off (SIGNOFF PASS, 28 passed); top SIGNOFF FAIL, 28 passed, `electrical` failed on one pin: slew 0.487 ns at `wire4254/A` in every mode and corner | `wire4254`'s input runs about 207 um from `wire4255` on the spine's south edge to the east strip; `top_corridors.tcl` buffers only connections that must go round a slice, and the ECO's slew step sizes up drivers, which a wire's resistance defeats; next: a buffer along such connections' routable path (as the tree chains do for the clock), then the top's ECO and sign-off again (runs/twelfth_pass.rst) |
-| flat hold | both | flat timing on s1: hold -9.3 ps at FF on 317 endpoints, all inside the slices, worst `u_slice2/u_gather/fetch_2[6]/D` (+5.27 ps in the slice's own sign-off) | between its gated launch and ungated capture branches, which part at the slice's clock pin, the clock arrives 45 ps apart in the slice alone and 74 ps apart flat; the cause was not found; the slice's hold margin (6 ps in its second ECO round) leaves none for it |
+| flat hold | both | flat timing on s2, func only: hold -24.5 ps at FF on 20 endpoints, the worst in the top's output queue and return unit, and -7.4 ps at SS on 13 `u_return/ret_data` endpoints; flat timing on s1: hold -9.3 ps at FF on 317 endpoints, all inside the slices, worst `u_slice2/u_gather/fetch_2[6]/D` (+5.27 ps in the slice's own sign-off) | between its gated launch and ungated capture branches, which part at the slice's clock pin, the clock arrives 45 ps apart in the slice alone and 74 ps apart flat; the cause was not found; the slice's hold margin (6 ps in its second ECO round) leaves none for it |
 | clock gate enables | top | `scripts/check_gates.py` on s1's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
 | stage stamps | flow | `scripts/check_staleness.py`: 55 of 56 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
