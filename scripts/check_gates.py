@@ -14,6 +14,7 @@ import odb
 # repair adds buffers on long wires
 PASSING = re.compile(r"^(BUF|INV|HB|CKINV)")
 TIES = re.compile(r"^TIE")
+LATCH = re.compile(r"^(DLL|DHL)")
 ODB_MAGIC = b"EHTABDAN"
 
 
@@ -177,7 +178,7 @@ def main():
     depth = EnableDepth()
     gated = set()
     rows = []
-    wide, stray, empty, far, deep, unresolved = [], [], [], [], [], []
+    wide, stray, empty, far, deep, unresolved, latched = [], [], [], [], [], [], []
     for gate in gates:
         name = gate.getName()
         gclk = next((iterm for iterm in gate.getITerms() if iterm.getMTerm().getName() == "GCLK"), None)
@@ -191,8 +192,14 @@ def main():
         if not flops:
             empty.append(name)
             continue
-        if len(flops) > args.max_flops:
-            wide.append(f"{name} ({len(flops)})")
+        # the limit counts flip-flops: a lockup latch at a chain's tail takes the clock of the
+        # chain's last flop, behind that flop's gate (scan_tail_3 behind one gate of 64 in run s2)
+        latches = [flop for flop in flops if LATCH.match(flop.getMaster().getName())]
+        if latches:
+            latched.append(f"{name} ({len(flops) - len(latches)} flip-flops, {len(latches)} latch"
+                           f"{'es' if len(latches) > 1 else ''})")
+        if len(flops) - len(latches) > args.max_flops:
+            wide.append(f"{name} ({len(flops) - len(latches)})")
         points = [centre(block, flop) for flop in flops]
         cx = sum(x for x, _ in points) / len(points)
         cy = sum(y for _, y in points) / len(points)
@@ -212,9 +219,11 @@ def main():
         rows.append((name, gate.getMaster().getName(), len(flops), levels, start, distance))
 
     report.item("gates/fanout", not wide and not empty,
-                f"every gate drives 1 to {args.max_flops} registers"
+                f"every gate drives 1 to {args.max_flops} flip-flops"
                 + (f"; over: {', '.join(wide[:5])}" if wide else "")
                 + (f"; none: {', '.join(empty[:5])}" if empty else ""))
+    if latched:
+        report.info("gates/latches", f"{len(latched)} gates also drive latches: {', '.join(latched[:5])}")
     report.item("gates/sinks", not stray, "gated clocks reach only registers through buffers and inverters"
                 + (f"; {len(stray)} do not: {'; '.join(stray[:3])}" if stray else ""))
     report.item("gates/enable", not deep and not unresolved,
