@@ -88,13 +88,13 @@ signoff:
 signoff-slice: macro-views slice-abstract
 	signoff run signoff/fsu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_SLICE_FLAGS)
 
-signoff-top: signoff-slice macro-views top-eco
+signoff-top: signoff-slice macro-views top-eco2
 	signoff run signoff/fsu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_TOP_FLAGS)
 
 signoff-slice-mbist: macro-views slice-abstract
 	signoff run signoff/fsu_slice_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_slice_mbist
 
-signoff-top-mbist: macro-views top-eco
+signoff-top-mbist: macro-views top-eco2
 	signoff run signoff/fsu_top_mbist.toml --only power,ir --out $(SIGNOFF_OUT)/fsu_top_mbist
 
 # the release: make signoff with the slice under the release bars and the top's figures recorded,
@@ -112,14 +112,14 @@ signoff-top-release:
 floorplan-final-slice: slice-abstract
 	openroad -exit -no_init -python scripts/check_floorplan.py $(SLICE_FINAL)
 
-floorplan-final-top: top-eco
+floorplan-final-top: top-eco2
 	openroad -exit -no_init -python scripts/check_floorplan.py $(TOP_FINAL)
 
 # clock gates: fanout, enable depth, placement among their flops, every register clocked
 gates-final-slice: slice-abstract
 	openroad -exit -no_init -python scripts/check_gates.py $(SLICE_FINAL)
 
-gates-final-top: top-eco
+gates-final-top: top-eco2
 	openroad -exit -no_init -python scripts/check_gates.py $(TOP_FINAL)
 
 # shift through every chain of the final netlists; the chain lengths go to the hand-off
@@ -129,7 +129,7 @@ scan-shift: scan-shift-slice scan-shift-top
 scan-shift-slice: slice-abstract
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_slice/scan_chains.txt $(SLICE_FINAL)
 
-scan-shift-top: slice-abstract top-eco
+scan-shift-top: slice-abstract top-eco2
 	sh scripts/scan_shift.sh $(HANDOFF)/fsu_top/scan_chains.txt $(SLICE_FINAL) $(TOP_FINAL)
 
 # MBIST on the final netlists: started and read back through the TAP, again with one memory's
@@ -137,13 +137,13 @@ scan-shift-top: slice-abstract top-eco
 GL_MBIST_FAULT = u_slice2.u_line_t1
 
 .PHONY: gl-mbist
-gl-mbist: slice-abstract top-eco
+gl-mbist: slice-abstract top-eco2
 	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL)
 	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) fault $(GL_MBIST_FAULT)
 	sh scripts/gl_mbist.sh $(SLICE_FINAL) $(TOP_FINAL) port reg
 
 # timing of the top with its four slices flattened in, every mode and corner
-flat-sta: slice-abstract top-eco
+flat-sta: slice-abstract top-eco2
 	bash scripts/flat_sta.sh SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_RESULTS)
 
 # hand-off views for chip integration, from the released databases as they stand

@@ -35,7 +35,8 @@ SLICE_BASE = $(WORK_ROOT)/slice/results/asap7/fsu_slice/base
 SLICE_ECO1_RESULTS = $(WORK_ROOT)/slice/results/asap7/fsu_slice/eco
 SLICE_RESULTS = $(WORK_ROOT)/slice/results/asap7/fsu_slice/eco2
 TOP_BASE = $(WORK_ROOT)/top/results/asap7/fsu_top/base
-TOP_RESULTS = $(WORK_ROOT)/top/results/asap7/fsu_top/eco
+TOP_ECO1_RESULTS = $(WORK_ROOT)/top/results/asap7/fsu_top/eco
+TOP_RESULTS = $(WORK_ROOT)/top/results/asap7/fsu_top/eco2
 
 # ORFS is called only through its do- targets, which run a step without
 # comparing dates, because a fresh checkout gives every configuration and
@@ -50,6 +51,20 @@ SLICE_ECO = $(SLICE_AFTER_SYNTH) FLOW_VARIANT=eco2
 # takes the few endpoints near zero, where the first round's 12 ps took 200
 SLICE_ECO2_SETTINGS = FSU_ECO2_SLEW_BUFFER=BUFx4_ASAP7_75t_L FSU_ECO2_SLEW_RADIUS=20 FSU_ECO2_HOLD_MARGIN=6
 TOP_AFTER_SYNTH = $(TOP) DONT_USE_CELLS='$(DONT_USE)'
+TOP_ECO1 = $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco
+TOP_ECO = $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco2
+# the top's second round: the hold margin (ps) at either corner, the most
+# passes of one buffer an endpoint, and the setup slack (ps) that a hold
+# buffer's place must have. After s2's first round the flow's extraction read
+# the worst hold at FF as sign-off did (-24.5 ps), so the first round's
+# margin of 8 ps stands
+TOP_ECO2_SETTINGS = FSU_ECO2_HOLD_MARGIN=8 FSU_ECO2_HOLD_PASSES=10 FSU_ECO2_SETUP_ROOM=50
+# flat timing of the first round's database lists the hold endpoints within
+# 40 ps in func and shift at both corners, for the second round's margins; it
+# runs as the second round's first step
+TOP_ECO2_FLAT = $(TOP_ECO1_RESULTS)/flat
+TOP_ECO2_FLAT_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_ECO2_FLAT)/$(mode)_$(corner)/hold_list.txt))
+FLAT_STA = bash scripts/flat_sta.sh
 
 # stage stamps: the sha256 of every file that a stage reads and the settings
 # it takes from its config.mk and from here. A stamp is written on every run
@@ -255,8 +270,24 @@ $(STAMPS)/top-eco.sha: $(STAMPS)/top-final.done
 $(STAMPS)/top-eco.done: $(STAMPS)/top-eco.sha $(STAMPS)/top-final.done
 	$(TOP_AFTER_SYNTH) CORNERS=slow RUN_SCRIPT=flow/scripts/top_eco_slack.tcl RUN_LOG_NAME_STEM=6_eco_slack run
 	$(TOP_AFTER_SYNTH) CORNERS=fast RUN_SCRIPT=flow/scripts/top_eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift run
-	$(TOP_AFTER_SYNTH) FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(TOP_AFTER_SYNTH) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_AFTER_SYNTH) FSU_ECO_RESULTS=$(TOP_ECO1_RESULTS) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_ECO1) do-6_report do-gds
+	cp $< $@
+
+# the top's second ECO round, on the first round's database and the flow's
+# extraction of it (top_eco2.tcl says what it mends); it routes only the nets
+# that it changes
+.PHONY: top-eco2
+top-eco2: $(STAMPS)/top-eco2.done
+top-eco2-stamp = $(TOP_STAMP) --stage eco2 $(LAYOUT_STAMP) $(addprefix --set ,$(TOP_ECO2_SETTINGS)) \
+  --hook flow/scripts/top_eco2.tcl $(addprefix $(TOP_ECO1_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v) \
+  $(addprefix $(SLICE_RESULTS)/,6_final.v 6_final.spef) scripts/flat_sta.sh scripts/flat_sta.tcl
+$(STAMPS)/top-eco2.sha: $(STAMPS)/top-eco.done
+$(STAMPS)/top-eco2.done: $(STAMPS)/top-eco2.sha $(STAMPS)/top-eco.done
+	$(FLAT_STA) SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_ECO1_RESULTS) MODES='func shift' \
+	  JOBS=4 LIST_PS=40 OUT=$(TOP_ECO2_FLAT)
+	$(TOP_ECO1) $(TOP_ECO2_SETTINGS) FSU_ECO2_FLAT_LISTS='$(TOP_ECO2_FLAT_LISTS)' FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco2.tcl RUN_LOG_NAME_STEM=6_eco2 run
+	$(TOP_ECO) do-6_report do-gds
 	cp $< $@
 
 # hand-off parasitics of both final databases, and the views of both levels at
@@ -275,7 +306,7 @@ $(SLICE_RESULTS)/6_final_%.spef: $(SLICE_RESULTS)/6_final.odb flow/scripts/extra
 	$(SLICE_ECO) CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
 
 $(TOP_RESULTS)/6_final_%.spef: $(TOP_RESULTS)/6_final.odb flow/scripts/extract_corner.tcl
-	$(TOP_AFTER_SYNTH) FLOW_VARIANT=eco CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
+	$(TOP_ECO) CORNERS=$* RUN_SCRIPT=flow/scripts/extract_corner.tcl RUN_LOG_NAME_STEM=7_spef_$* run
 
 $(SLICE_MODE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb $(SLICE_SPEFS) flow/scripts/mode_views.tcl $(wildcard constraints/fsu_slice.*.sdc)
 	for mode in $(VIEW_MODES); do \
@@ -288,7 +319,7 @@ $(SLICE_MODE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb $(SLICE_SPEFS) flow/scripts/
 $(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb $(TOP_SPEFS) $(SLICE_MODE_VIEWS) flow/scripts/mode_views.tcl $(wildcard constraints/fsu_top.*.sdc)
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco SLICE_VIEW=fsu_slice_$$mode CORNERS=$$corner FSU_VIEW_MODE=$$mode FSU_VIEW_ABSTRACT=1 \
+	    $(TOP_ECO) SLICE_VIEW=fsu_slice_$$mode CORNERS=$$corner FSU_VIEW_MODE=$$mode FSU_VIEW_ABSTRACT=1 \
 	      RUN_SCRIPT=flow/scripts/mode_views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner run || exit 1; \
 	  done; \
 	done

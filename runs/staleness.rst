@@ -187,3 +187,17 @@ slice stage scheduled; after it, ``python3 scripts/check_staleness.py`` gave 55 
 failure being the typical Liberty case above. The slice's netlist from the shorter list is byte for byte the
 one from the full list (synthesized again in a scratch folder), so the slice's stamps in the cache were
 written again from the new configuration and no slice stage was run.
+
+The top's second ECO round
+--------------------------
+
+The top now has a second ECO round (``top-eco2``, variant ``eco2``, runs/fourteenth_pass.rst), whose first
+step is flat timing of the first round's database (``scripts/flat_sta.sh``, replaced by ``echo flat-sta``
+in the check, as ORFS is). Its stamp names the first round's database, netlist and extraction, the slice's
+netlist and extraction, ``flow/scripts/top_eco2.tcl`` with the files it sources, and both flat timing
+scripts. The check's goal is now ``top-eco2``, and three cases were added: an edit of ``top_eco2.tcl`` or
+of ``scripts/flat_sta.tcl``, and a new first-round database in the cache, each schedule ``top-eco2`` alone.
+The top's ``FSU_ECO_HOLD_MARGIN`` and ``eco_route.tcl`` now reach ``top-eco2`` as well. A first run of the
+check failed to parse ``make -n``'s output, since the round's ORFS call was split over two lines with a
+backslash; the call is now one line. ``python3 scripts/check_staleness.py`` on the working tree then gave
+62 of 63 checks passed, the one failure being the typical Liberty case above.

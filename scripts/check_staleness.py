@@ -12,10 +12,10 @@ import sys
 import tempfile
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-GOALS = ["slice-gp", "slice-abstract", "top-grt", "top-eco"]
+GOALS = ["slice-gp", "slice-abstract", "top-grt", "top-eco2"]
 
 SLICE = ["netlist", "synth", "floorplan", "gp", "place", "cts", "grt", "route", "final", "eco", "eco2", "abstract"]
-TOP = ["netlist", "synth", "floorplan", "place", "cts", "grt", "route", "final", "eco"]
+TOP = ["netlist", "synth", "floorplan", "place", "cts", "grt", "route", "final", "eco", "eco2"]
 
 
 def slice_from(stage):
@@ -50,7 +50,7 @@ TARGETS = {
     "finish": "final",
     "do-6_report do-gds": "eco",
 }
-RUN_SCRIPTS = {"slice_eco.tcl": "eco", "slice_eco2.tcl": "eco2", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "top_eco_slack.tcl": "eco", "slice_views.tcl": "abstract"}
+RUN_SCRIPTS = {"slice_eco.tcl": "eco", "slice_eco2.tcl": "eco2", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "top_eco_slack.tcl": "eco", "top_eco2.tcl": "eco2", "slice_views.tcl": "abstract"}
 LEVELS = {"flow/fsu_slice/config.mk": "slice", "flow/fsu_top/config.mk": "top"}
 
 RESULTS = ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc",
@@ -64,6 +64,7 @@ SLICE_VIEWS = ["fsu_slice.lef"] + [f"fsu_slice_{corner}.{kind}" for corner in ("
 SLICE_BASE = "flow/slice/results/asap7/fsu_slice/base"
 SLICE_ECO = "flow/slice/results/asap7/fsu_slice/eco"
 SLICE_ECO2 = "flow/slice/results/asap7/fsu_slice/eco2"
+TOP_ECO = "flow/top/results/asap7/fsu_top/eco"
 
 
 def stage_of(line):
@@ -95,7 +96,7 @@ def stage_of(line):
 
 def scheduled(tree, dry_run, settings=()):
     command = ["make", "--no-print-directory", "-f", "flow/flow.mk", *GOALS, "ORFS=echo orfs",
-               f"PYTHON_EXE={sys.executable}", *settings]
+               "FLAT_STA=echo flat-sta", f"PYTHON_EXE={sys.executable}", *settings]
     if dry_run:
         command.insert(1, "-n")
     environment = {name: value for name, value in os.environ.items() if not name.startswith("MAKE")}
@@ -120,7 +121,8 @@ def checkout(tree, cache, flow_mk):
 
 def fake_results(cache):
     folders = {SLICE_BASE: RESULTS, SLICE_ECO: ECO_RESULTS, SLICE_ECO2: ECO_RESULTS + SLICE_VIEWS,
-               "flow/top/results/asap7/fsu_top/base": RESULTS, "flow/top/results/asap7/fsu_top/eco": ECO_RESULTS}
+               "flow/top/results/asap7/fsu_top/base": RESULTS, "flow/top/results/asap7/fsu_top/eco": ECO_RESULTS,
+               "flow/top/results/asap7/fsu_top/eco2": ECO_RESULTS}
     for folder, names in folders.items():
         os.makedirs(os.path.join(cache, folder), exist_ok=True)
         for name in names:
@@ -237,7 +239,7 @@ def main():
             ("slice PLACE_DENSITY", Edit(in_tree("flow/fsu_slice/config.mk"), "PLACE_DENSITY    = 0.62",
                                          "PLACE_DENSITY    = 0.60"), slice_from("floorplan")),
             ("top FSU_ECO_HOLD_MARGIN", Edit(in_tree("flow/fsu_top/config.mk"), "FSU_ECO_HOLD_MARGIN = 8",
-                                             "FSU_ECO_HOLD_MARGIN = 9"), {"top-eco"}),
+                                             "FSU_ECO_HOLD_MARGIN = 9"), top_from("eco")),
             ("top MAX_ROUTING_LAYER", Edit(in_tree("flow/fsu_top/config.mk"), "MAX_ROUTING_LAYER = M7",
                                            "MAX_ROUTING_LAYER = M6"), top_from("floorplan")),
             ("comment in the slice config", Edit(in_tree("flow/fsu_slice/config.mk")), set()),
@@ -251,6 +253,10 @@ def main():
             ("placed slice database", Edit(in_cache(f"{SLICE_BASE}/3_place.odb")), slice_from("cts")),
             ("slice database after the first ECO round", Edit(in_cache(f"{SLICE_ECO}/6_final.odb")),
              slice_from("eco2")),
+            ("top second ECO script", Edit(in_tree("flow/scripts/top_eco2.tcl")), {"top-eco2"}),
+            ("flat timing, whose hold lists the top's second ECO round reads",
+             Edit(in_tree("scripts/flat_sta.tcl")), {"top-eco2"}),
+            ("top database after the first ECO round", Edit(in_cache(f"{TOP_ECO}/6_final.odb")), {"top-eco2"}),
         ]
         for name, edit, wanted in cases:
             edit.apply()

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # usage: scripts/flat_sta.sh [NAME=VALUE ...]
 # names: SLICE_RESULTS TOP_RESULTS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF PARASITICS CLOCKS
-#        MODES CORNERS JOBS OUT; a SPEF path may hold {corner}, which is replaced by slow or fast
+#        MODES CORNERS JOBS OUT LIST_PS; a SPEF path may hold {corner}, which is replaced by slow or fast;
+#        each mode and corner lists its hold endpoints within LIST_PS ps in hold_list.txt
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-names="SLICE_RESULTS TOP_RESULTS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF PARASITICS CLOCKS MODES CORNERS JOBS OUT"
+names="SLICE_RESULTS TOP_RESULTS SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF PARASITICS CLOCKS MODES CORNERS JOBS OUT LIST_PS"
 for argument in "$@"; do
   name=${argument%%=*}
   if [[ $argument != *=* || " $names " != *" $name "* ]]; then
@@ -16,7 +17,7 @@ for argument in "$@"; do
 done
 
 SLICE_RESULTS=${SLICE_RESULTS:-build/flow/slice/results/asap7/fsu_slice/eco2}
-TOP_RESULTS=${TOP_RESULTS:-build/flow/top/results/asap7/fsu_top/eco}
+TOP_RESULTS=${TOP_RESULTS:-build/flow/top/results/asap7/fsu_top/eco2}
 SLICE_NETLIST=${SLICE_NETLIST:-$SLICE_RESULTS/6_final.v}
 TOP_NETLIST=${TOP_NETLIST:-$TOP_RESULTS/6_final.v}
 SLICE_SPEF=${SLICE_SPEF:-$SLICE_RESULTS/6_final.spef}
@@ -27,6 +28,7 @@ MODES=${MODES:-func mbist shift}
 CORNERS=${CORNERS:-slow fast}
 JOBS=${JOBS:-4}
 OUT=${OUT:-build/flat}
+LIST_PS=${LIST_PS:-40}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 platform=$FLOW_HOME/platforms/asap7
 
@@ -76,7 +78,7 @@ run() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$folder FLAT_LIBS="${libraries[$corner]}" \
     FLAT_SLICE_NETLIST=$SLICE_NETLIST FLAT_TOP_NETLIST=$TOP_NETLIST \
     FLAT_SLICE_SPEF=${SLICE_SPEF//\{corner\}/$corner} FLAT_TOP_SPEF=${TOP_SPEF//\{corner\}/$corner} \
-    FLAT_PARASITICS=$PARASITICS FLAT_CLOCKS=$CLOCKS FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
+    FLAT_LIST_PS=$LIST_PS FLAT_PARASITICS=$PARASITICS FLAT_CLOCKS=$CLOCKS FLAT_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" \
     sta -no_init -no_splash -exit -threads 1 scripts/flat_sta.tcl > "$folder/flat_sta.log" 2>&1
   echo $? > "$folder/status"
 }

@@ -173,6 +173,21 @@ report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fano
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $out/setup_end.rpt
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $out/hold_end.rpt
 
+# every endpoint within FLAT_LIST_PS of a hold miss, with its slack, for the top's second ECO round,
+# which reads the slices' paths from their timing views and takes the flat slack where it is worse
+set list_ps $env(FLAT_LIST_PS)
+if {![string is double -strict $list_ps]} { fail "FLAT_LIST_PS is no number: $list_ps" }
+set listed 0
+set stream [open $out/hold_list.txt w]
+puts $stream "# hold endpoints within $list_ps ps, $mode $corner: pin, slack in ps"
+foreach path_end [find_timing_paths -path_delay min -slack_max $list_ps -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  puts $stream [format "%s %.2f" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  incr listed
+}
+close $stream
+puts "flat: $listed hold endpoints within $list_ps ps listed"
+
 set figures {}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]

@@ -5,7 +5,7 @@ design = "designs/fsu_top.json"
 [vars]
 slice = "build/flow/slice/results/asap7/fsu_slice/eco2"
 synthesis = "build/flow/top/results/asap7/fsu_top/base"
-results = "build/flow/top/results/asap7/fsu_top/eco"
+results = "build/flow/top/results/asap7/fsu_top/eco2"
 
 [files]
 synth = "$synthesis/1_2_yosys.v"
