@@ -80,7 +80,7 @@ LAYOUT_STAMP = --set 'DONT_USE_CELLS=$(DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-abstract slice-clean
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-clean
-.PHONY: slice-png top-png slice-report top-report
+.PHONY: slice-png top-png top-final-png slice-report top-report
 
 # slice
 slice-synth: $(STAMPS)/slice-synth.done
@@ -337,6 +337,12 @@ top-png:
 	STAGE_ODB=$(TOP_BASE)/3_place.odb STAGE_BOXES=$(TOP_BASE)/3_place.boxes \
 	  openroad -no_init -exit flow/scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/flow_layout_png.py $(TOP_BASE)/3_place.boxes runs/fsu_top_place.png
+
+# the README's picture: the top's final database after its ECO rounds
+top-final-png:
+	STAGE_ODB=$(TOP_RESULTS)/6_final.odb STAGE_BOXES=$(TOP_RESULTS)/6_final.boxes \
+	  openroad -no_init -exit flow/scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/flow_layout_png.py $(TOP_RESULTS)/6_final.boxes runs/fsu_top_final.png
 
 # timing, threshold mix and utilization of the placed levels, and congestion
 # from a global route that is not saved
