@@ -41,7 +41,7 @@ gated top is not signed off and its power target is not measured (runs/eleventh_
 its own run, the register port's power-up state could start an MBIST run, Test-Logic-Reset kept a waiting TAP
 request, and the slices took a swap whose unused term bits are 3 for no command. `tb/fsu_repair_tb.sv` holds
 a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
-after them (runs/repair_bench.rst). The top's RTL carries a sixth: at `LANES` = 4 a line beat that waited for a fill credit behind plane words let samples accepted after it read the old word, and the top now sends no sample while an odd line beat waits (`scripts/line_order_bench.sh` fails on the RTL before the mend and passes after it, runs/line_order_bench.rst). Run s1's top below predates it. The top was laid out again with it from synthesis (run s2, runs/thirteenth_pass.rst), with a buffer at each slice's clock pin, long slow wires split in the ECO and hold buffers moved up the short path where an endpoint lacks setup slack. It routed with no violation and its ECO rerouted with none, but ended at setup +17.3 ps and hold -24.5 ps on the flow's extraction. `signoff --only parasitics,slack,electrical` on it passes electrical (s1's one failure) and fails slack on hold (-24.5 ps at FF, in the output queue), and the whole `signoff run` was not run on it, so s1's figures stand in the table below and the top is not signed off. The mbist mode now leaves the memory test select free, so that its
+after them (runs/repair_bench.rst). The top's RTL carries a sixth: at `LANES` = 4 a line beat that waited for a fill credit behind plane words let samples accepted after it read the old word, and the top now sends no sample while an odd line beat waits (`scripts/line_order_bench.sh` fails on the RTL before the mend and passes after it, runs/line_order_bench.rst). Run s1's top below predates it. The top was laid out again with it from synthesis (run s2, runs/thirteenth_pass.rst) and given a second ECO round (`make -f flow/flow.mk top-eco2`, runs/fourteenth_pass.rst), whose hold margins take flat timing's slack where the slices' timing views read an endpoint better than flat timing does. On its result the whole `signoff run` (`--record`) gave **SIGNOFF FAIL** with 27 checks passed and two failed: `clocks`, on port skew (34 of the output queue's 1,083 port registers up to 59.1 ps from the mean clock arrival at SS, against 47.2 ps), and `levels`, because the slice's last sign-off (PASS) predates the top's RTL mend, whose files the slice's bench reads, so the slice's sign-off must run again. Slack passes in every mode and corner (setup +21.9 ps at SS, hold +6.8 ps at FF), flat timing has no violation in func, mbist and shift at SS and FF (hold +5.7 ps at FF), the scan shift passes all 40 chains and the gate-level MBIST passes through the TAP, with one faulty memory and through the register port. So the top with the repairs is not signed off. The mbist mode now leaves the memory test select free, so that its
 transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
 is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). After two ECO rounds on the routed
 slice (`make -f flow/flow.mk slice-eco` and `slice-eco2`), the whole `signoff run` on the slice gave
@@ -61,7 +61,7 @@ where a row names run s1.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | run s1: slice setup +1.75 ps, hold +5.27 ps (FF), signed off; top setup +21.4 ps, hold +4.9 ps (FF), the top's run failing on one slew; flat timing hold -9.3 ps at FF inside the slices; release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run` (runs/twelfth_pass.rst), `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
+| core clock, every mode, SS | 943 ps | run s2 (second ECO round): top setup +21.9 ps, hold +6.8 ps (FF), not signed off (port skew); flat timing hold +5.7 ps at FF, no violation in any mode; run s1: slice setup +1.75 ps, hold +5.27 ps (FF), signed off; top setup +21.4 ps, hold +4.9 ps (FF), the top's run failing on one slew; flat timing hold -9.3 ps at FF inside the slices; release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run` (runs/twelfth_pass.rst), `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
 | MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists and on s1's 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
@@ -76,7 +76,7 @@ where a row names run s1.
 | power, SS, sustained workload | (estimate) | run s1: slice 48.6 mW, MBIST load 38.0 mW; top 219.8 mW, MBIST load 219.9 mW; release 1.0: slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% with the repair bench, 99.8% and 99.8% (1,108 of 1,110 lines, 474 of 475 branches) with the locked bench alone, which binds at a release; one reasoned exclusion at each level | `signoff run --only coverage`, repaired RTL (runs/twelfth_pass.rst) |
 | mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff run --only mutants`, repaired RTL (runs/twelfth_pass.rst) |
-| every mode closed at both levels | `signoff` PASS | run s1: slice SIGNOFF PASS (`--record`, 28 passed), top SIGNOFF FAIL (`--record`, 28 passed, electrical failed on one pin); release 1.0: slice SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
+| every mode closed at both levels | `signoff` PASS | run s2 (second ECO round): top SIGNOFF FAIL (`--record`, 27 passed; `clocks` on port skew, `levels` on the slice's run predating the top's RTL mend; runs/fourteenth_pass.rst); run s1: slice SIGNOFF PASS (`--record`, 28 passed), top SIGNOFF FAIL (`--record`, 28 passed, electrical failed on one pin); release 1.0: slice SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -106,7 +106,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 |---|---|
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter, gather, line order and repair benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check of the placed slice, and the top's floorplan on the placed slice's abstract with its keep-out, pin sides and layers checked (`make ci-top-floorplan`, runs/own_checks.rst) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make -f flow/flow.mk slice-abstract top-eco` | both levels to GDS with their ECOs and the slice's views, results in `build/flow/` |
+| `make -f flow/flow.mk slice-abstract top-eco2` | both levels to GDS with their two ECO rounds each and the slice's views, results in `build/flow/`; the top's second round starts with flat timing of its first |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
 | `make -k release` | the release: `make signoff` with the slice's run under the release bars (`--release`, against the committed figures) and the top's figures recorded (`--record`), then the top's `--release` run beside `make handoff`; `signoff` takes `--release` and `--record` only in runs of their own |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
@@ -122,7 +122,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 keeps a stamp in `build/flow/stamps/` that holds the sha256 of every file it reads (RTL, SDCs, hook scripts,
 the slice views, the previous stage's results) and the settings it takes from its `config.mk` and
 `flow/flow.mk`, and it is rerun only when that stamp changes, so a fresh checkout over an old cache reruns
-only the stages whose inputs differ. `make -n -f flow/flow.mk top-eco` lists the stages that are due, and
+only the stages whose inputs differ. `make -n -f flow/flow.mk top-eco2` lists the stages that are due, and
 `python3 scripts/check_staleness.py` checks the scheme on fake results (runs/staleness.rst).
 
 The project's own checks stand beside `signoff` for what it does not measure: the scan shift
@@ -139,14 +139,14 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| top after s2's ECO | top | run s2: setup +17.3 ps, hold -24.5 ps on the flow's extraction after the ECO (400 hold buffers in six passes, 12 endpoints still short in the last, 129 port registers moved); sign-off's slack check: hold -24.5 ps at FF on `u_out_queue/feat_data[110]` behind six ECO hold buffers; not signed off | the paths were read only as far as the worst;  read them on s2's ECO database, repair them in a further ECO round, then run the whole `signoff run` |
-| repaired design | both | run s1: slice signed off (SIGNOFF PASS, 28 passed); top SIGNOFF FAIL, 28 passed, `electrical` failed on one pin: slew 0.487 ns at `wire4254/A` in every mode and corner | `wire4254`'s input runs about 207 um from `wire4255` on the spine's south edge to the east strip; `top_corridors.tcl` buffers only connections that must go round a slice, and the ECO's slew step sizes up drivers, which a wire's resistance defeats; next: a buffer along such connections' routable path (as the tree chains do for the clock), then the top's ECO and sign-off again (runs/twelfth_pass.rst) |
-| flat hold | both | flat timing on s2, func only: hold -24.5 ps at FF on 20 endpoints, the worst in the top's output queue and return unit, and -7.4 ps at SS on 13 `u_return/ret_data` endpoints; flat timing on s1: hold -9.3 ps at FF on 317 endpoints, all inside the slices, worst `u_slice2/u_gather/fetch_2[6]/D` (+5.27 ps in the slice's own sign-off) | between its gated launch and ungated capture branches, which part at the slice's clock pin, the clock arrives 45 ps apart in the slice alone and 74 ps apart flat; the cause was not found; the slice's hold margin (6 ps in its second ECO round) leaves none for it |
-| clock gate enables | top | `scripts/check_gates.py` on s1's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
-| stage stamps | flow | `scripts/check_staleness.py`: 55 of 56 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
+| port skew | top | run s2 after its second ECO round: `signoff` `clocks` fails on port skew in func and mbist at SS, 34 of 1,083 port registers over 47.2 ps from the mean clock arrival, the furthest `u_out_queue/prefetch0[130]` 59.1 ps early; all 34 are in the output queue, and they are the 34 that the first ECO round could not move (no leaf within 30 um nearer the mean, FLW-0979) | the output queue's branch of the tree arrives about 55 ps early after routing; the first round moves single registers to other leaves, which also made the scan-input hold misses that the second round mended; next: a delay on the output queue's branch itself at the tree stage or in an ECO round, then the whole sign-off again (runs/fourteenth_pass.rst) |
+| repaired design | both | run s2 (second ECO round): top SIGNOFF FAIL on port skew alone (row above); run s1: slice SIGNOFF PASS (28 passed), top failed on one slew, which s2 no longer has (`electrical` 19 of 19) | the slice's layout stands as signed off in s1, but its sign-off reads the top's RTL through its bench and must run again (`levels`); the top needs the port skew mended |
+| flat hold, timing views | both | run s2 after its second round: flat timing has no violation (hold +8.4 ps at SS, +5.7 ps at FF). Before that round it read `u_return/ret_data[8]/D` at -7.4 ps at SS where sign-off's top read +29.1 ps: the slice's timing view holds one delay for each arc, from the slice's late analysis, so the top's early arrival at a slice output comes out about 25 ps late (`feat_data[8]`: view 397.9 to 403.5 ps, flat early 355.0 ps at SS) | the top's second ECO round now takes flat timing's slack for its hold margins; the views themselves are unchanged, so sign-off's top alone still reads hold on slice outputs as better than it is (runs/fourteenth_pass.rst) |
+| clock gate enables | top | `scripts/check_gates.py` on s1's and s2's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
+| stage stamps | flow | `scripts/check_staleness.py`: 62 of 63 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
-| gated top | top, release 1.1 | on s1's slice (run s1): routed and through its ECO, 219.8 mW at SS against the target of 243 mW, and sign-off fails only on the one slew above | the slew, the flat hold and the gate enables above |
-| hold margin | top | run s1: +4.9 ps at FF in every mode; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI`; flat timing reads less inside the slices (row flat hold) | the ECO repairs hold to an 8 ps margin on its own extraction, and the route after it takes some back |
+| gated top | top, release 1.1 | run s2: 219.7 mW at SS in the fourteenth pass's sign-off, against the target of 243 mW; not signed off | the port skew and the gate enables |
+| hold margin | top | run s2 after its second round: +6.8 ps at FF in sign-off in every mode, +5.7 ps at FF in flat timing; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI` | the second round repairs hold to 8 ps on the flow's extraction, and its route takes some back |
 | MBIST load | top | the top's MBIST power and IR count each slice at its workload power (run s1: 48.6 mW, against 38.0 mW in MBIST; release 1.0: 59.7 and 51.8 mW), so they are an upper bound; about 177.5 mW on s1 from two runs' figures (219.9 - 4 x 10.6) | the `report` key of the slice's `[[macro]]` counted the slices as nothing when pointed at the MBIST run (runs/fourth_pass.rst) |
 | limit | slice, top | the locked `cells` (52,000 and 32,000) are twice the requirement's "about 26,000" and "about 16,000" | the lock is kept; at the requirement's figure the slice's 65,917 synthesized cells would be 2.5 times the plan, over `size`'s 1.5 |
 
