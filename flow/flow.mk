@@ -58,7 +58,12 @@ TOP_ECO = $(TOP_AFTER_SYNTH) FLOW_VARIANT=eco2
 # buffer's place must have. After s2's first round the flow's extraction read
 # the worst hold at FF as sign-off did (-24.5 ps), so the first round's
 # margin of 8 ps stands
-TOP_ECO2_SETTINGS = FSU_ECO2_HOLD_MARGIN=8 FSU_ECO2_HOLD_PASSES=10 FSU_ECO2_SETUP_ROOM=50
+# The round first delays the clock leaves of early port registers
+# (port_leaf_delay.tcl): their port registers to within the target (ps) of the
+# mean, sign-off's bound being 47.2 ps, with at most so many delay cells a leaf,
+# while the leaf's registers keep the setup slack (ps) given
+TOP_ECO2_SETTINGS = FSU_ECO2_HOLD_MARGIN=8 FSU_ECO2_HOLD_PASSES=10 FSU_ECO2_SETUP_ROOM=50 \
+  FSU_ECO2_PORT_TARGET_PS=38 FSU_ECO2_PORT_PASSES=3 FSU_ECO2_PORT_SETUP_KEEP=15
 # flat timing of the first round's database lists the hold endpoints within
 # 40 ps in func and shift at both corners, for the second round's margins; it
 # runs as the second round's first step
@@ -275,17 +280,19 @@ $(STAMPS)/top-eco.done: $(STAMPS)/top-eco.sha $(STAMPS)/top-final.done
 	cp $< $@
 
 # the top's second ECO round, on the first round's database and the flow's
-# extraction of it (top_eco2.tcl says what it mends); it routes only the nets
-# that it changes
+# extraction of it (top_eco2.tcl says what it mends); a session at the slow
+# corner alone first lists the clock arrivals as sign-off reads them, for its
+# port register step, and every net is routed again
 .PHONY: top-eco2
 top-eco2: $(STAMPS)/top-eco2.done
 top-eco2-stamp = $(TOP_STAMP) --stage eco2 $(LAYOUT_STAMP) $(addprefix --set ,$(TOP_ECO2_SETTINGS)) \
-  --hook flow/scripts/top_eco2.tcl $(addprefix $(TOP_ECO1_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v) \
+  --hook flow/scripts/top_eco2.tcl --hook flow/scripts/top_eco_slack.tcl $(addprefix $(TOP_ECO1_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v) \
   $(addprefix $(SLICE_RESULTS)/,6_final.v 6_final.spef) scripts/flat_sta.sh scripts/flat_sta.tcl
 $(STAMPS)/top-eco2.sha: $(STAMPS)/top-eco.done
 $(STAMPS)/top-eco2.done: $(STAMPS)/top-eco2.sha $(STAMPS)/top-eco.done
 	$(FLAT_STA) SLICE_RESULTS=$(SLICE_RESULTS) TOP_RESULTS=$(TOP_ECO1_RESULTS) MODES='func shift' \
 	  JOBS=4 LIST_PS=40 OUT=$(TOP_ECO2_FLAT)
+	$(TOP_ECO1) CORNERS=slow RUN_SCRIPT=flow/scripts/top_eco_slack.tcl RUN_LOG_NAME_STEM=6_eco2_slack run
 	$(TOP_ECO1) $(TOP_ECO2_SETTINGS) FSU_ECO2_FLAT_LISTS='$(TOP_ECO2_FLAT_LISTS)' FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco2.tcl RUN_LOG_NAME_STEM=6_eco2 run
 	$(TOP_ECO) do-6_report do-gds
 	cp $< $@

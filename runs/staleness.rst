@@ -201,3 +201,16 @@ The top's ``FSU_ECO_HOLD_MARGIN`` and ``eco_route.tcl`` now reach ``top-eco2`` a
 check failed to parse ``make -n``'s output, since the round's ORFS call was split over two lines with a
 backslash; the call is now one line. ``python3 scripts/check_staleness.py`` on the working tree then gave
 62 of 63 checks passed, the one failure being the typical Liberty case above.
+
+The port register step of the second round
+------------------------------------------
+
+The top's second round now starts with a session of the slow corner alone on the first round's database
+(``flow/scripts/top_eco_slack.tcl``, which the first round runs on the routed database), and delays the
+clock leaves of early port registers (``flow/scripts/port_leaf_delay.tcl``, which ``top_eco2.tcl``
+sources with ``flow/scripts/port_registers.tcl``). The round's stamp names ``top_eco_slack.tcl`` as a hook.
+``stage_of`` in the check reads a first-round script run on the ``eco`` variant as a step of the second
+round. Three cases were added: an edit of ``port_leaf_delay.tcl`` schedules ``top-eco2`` alone, one of
+``port_registers.tcl`` the top from its tree stage, and one of ``top_eco_slack.tcl`` both ECO rounds.
+``python3 scripts/check_staleness.py`` on the working tree gave 68 of 69 checks passed; the one failure
+is the typical Liberty case above.

@@ -86,6 +86,9 @@ def stage_of(line):
     joined = " ".join(targets)
     if joined == "run":
         stage = RUN_SCRIPTS.get(os.path.basename(settings.get("RUN_SCRIPT", "")))
+        # a first-round script run on the first round's own variant is a step of the second round
+        if stage == "eco" and settings.get("FLOW_VARIANT") == "eco":
+            stage = "eco2"
     else:
         stage = TARGETS.get(joined)
         # the second ECO round's report and GDS are those of its own variant
@@ -257,6 +260,12 @@ def main():
             ("flat timing, whose hold lists the top's second ECO round reads",
              Edit(in_tree("scripts/flat_sta.tcl")), {"top-eco2"}),
             ("top database after the first ECO round", Edit(in_cache(f"{TOP_ECO}/6_final.odb")), {"top-eco2"}),
+            ("port leaf delay, sourced by the top's second ECO round",
+             Edit(in_tree("flow/scripts/port_leaf_delay.tcl")), {"top-eco2"}),
+            ("port register step, sourced by the top's tree stage and both ECO rounds",
+             Edit(in_tree("flow/scripts/port_registers.tcl")), top_from("cts")),
+            ("slow-corner slack and arrival session, run by both top ECO rounds",
+             Edit(in_tree("flow/scripts/top_eco_slack.tcl")), top_from("eco")),
         ]
         for name, edit, wanted in cases:
             edit.apply()

@@ -36,8 +36,9 @@ proc clock_pin_of { cell } {
 
 source [file dirname [info script]]/clock_root.tcl
 
-proc move_port_registers { max_offset mean leaf_um { target 0 } } {
-  set block [ord::get_db_block]
+# the timer's port registers: the cells that the input ports reach and that
+# reach the output ports on setup paths, as a dict of full name to cell
+proc port_register_cells {} {
   # the registers that the input ports reach and that reach the output ports
   set port_pins {}
   foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
@@ -60,6 +61,12 @@ proc move_port_registers { max_offset mean leaf_um { target 0 } } {
   if { [dict size $port_cells] == 0 } {
     utl::error FLW 1020 "no port registers found"
   }
+  return $port_cells
+}
+
+proc move_port_registers { max_offset mean leaf_um { target 0 } } {
+  set block [ord::get_db_block]
+  set port_cells [port_register_cells]
   # leaves of the tree: nets of tree buffers that drive registers of the
   # clock alone, with their registers' mean arrival
   set leaves {}

@@ -1,12 +1,17 @@
 # second ECO round on the routed top, after the first one (top_eco.tcl) and
 # the flow's extraction of its result; written as the eco2 variant's 6_1_fill
-# stage. It mends the hold endpoints that the first round's passes left short:
-# in run s2 the first round moved port registers of the output queue by up to
-# 58 ps against their unmoved neighbours on a scan chain, gave the scan inputs
-# one hold buffer a pass for six passes, and left u_out_queue/feat_data[110]/SI
-# 24.5 ps short at FF, which sign-off's slack check read as well. Endpoints
-# that flat timing of the first round's database finds worse than this
-# session does, behind a slice's output, get the difference as extra margin.
+# stage. It mends what the first round leaves:
+# - port registers early on their clock: in run s2 the output queue's clock
+#   branch arrived about 55 ps ahead of the mean after routing, and 34 of its
+#   port registers stayed over sign-off's bound of 47.2 ps; their leaves get a
+#   delay cell in front of their clock input (port_leaf_delay.tcl);
+# - hold: the first round moved port registers of the output queue by up to
+#   58 ps against their unmoved neighbours on a scan chain, gave the scan
+#   inputs one hold buffer a pass for six passes, and left
+#   u_out_queue/feat_data[110]/SI 24.5 ps short at FF, which sign-off's slack
+#   check read as well. Endpoints that flat timing of the first round's
+#   database finds worse than this session does, behind a slice's output, get
+#   the difference as extra margin.
 #
 # The whole level is routed again on its guides, as in the first round.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -116,6 +121,50 @@ dict for {name extra} $extra_margin {
 utl::info FLW 1133 [format "%d endpoints listed by flat timing, %d of them with a worse slack there (up to %.1f ps)" \
   [dict size $flat_slack] [dict size $extra_margin] $worst_extra]
 
+# port registers' clock leaves
+# the arrivals of the clock's registers at the slow corner, as sign-off reads
+# them, and their mean come from a session of the slow corner alone on the
+# first round's database (top_eco_slack.tcl, the recipe's step before this
+# one). The extra hold margins above are taken first, since a delay moves
+# this session's slack and flat timing's alike
+source [file dirname [info script]]/port_registers.tcl
+source [file dirname [info script]]/port_leaf_delay.tcl
+set arrival_file $::env(RESULTS_DIR)/6_eco_clock_arrival.txt
+set arrivals [dict create]
+set arrival_mean ""
+set stream [open $arrival_file]
+while { [gets $stream line] >= 0 } {
+  if { [string match "#*" $line] } {
+    continue
+  }
+  if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
+    utl::error FLW 1134 "unparsed line in $arrival_file: $line"
+  }
+  lassign $line name value
+  if { $name == "mean" } {
+    set arrival_mean $value
+  } else {
+    dict set arrivals $name $value
+  }
+}
+close $stream
+if { $arrival_mean == "" || [dict size $arrivals] == 0 } {
+  utl::error FLW 1135 "$arrival_file has no mean or no registers"
+}
+utl::info FLW 1136 [format "mean clock arrival of %s at the slow corner: %.1f ps (%d registers listed)" \
+  $::env(FSU_BALANCE_CLOCK) $arrival_mean [dict size $arrivals]]
+set port_nets [delay_early_port_leaves $arrivals $arrival_mean $::env(FSU_ECO2_PORT_TARGET_PS) \
+  $::env(FSU_ECO2_PORT_PASSES) $::env(FSU_GATE_DELAY_CELL) $::env(FSU_GATE_DELAY_PS) \
+  $::env(FSU_ECO2_PORT_SETUP_KEEP) 1.05]
+lappend touched {*}$port_nets
+# the step read its delays on estimated wires: the extraction again, whose
+# nets of changed pins and new nets keep their estimate
+foreach corner [sta::get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
 # hold
 # each endpoint short of its margin at either corner gets a buffer in front of
 # it, one a pass, and the passes go on while any endpoint gains a buffer; the
@@ -193,8 +242,8 @@ for { set pass 1 } { $pass <= $::env(FSU_ECO2_HOLD_PASSES) } { incr pass } {
 utl::info FLW 1125 "$hold_buffers hold buffers added"
 report_worst_slack -max
 report_worst_slack -min
-if { $hold_buffers == 0 } {
-  utl::warn FLW 1126 "no endpoint short of the hold margin: the database is written as it was read"
+if { $hold_buffers == 0 && [llength $port_nets] == 0 } {
+  utl::warn FLW 1126 "no early port register leaf and no endpoint short of the hold margin: the database is written as it was read"
 }
 
 # the new cells keep two sites free on each side, so that the router reaches
