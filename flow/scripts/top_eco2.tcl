@@ -157,8 +157,11 @@ set port_nets [delay_early_port_leaves $arrivals $arrival_mean $::env(FSU_ECO2_P
   $::env(FSU_ECO2_PORT_PASSES) $::env(FSU_GATE_DELAY_CELL) $::env(FSU_GATE_DELAY_PS) \
   $::env(FSU_ECO2_PORT_SETUP_KEEP) 1.05]
 lappend touched {*}$port_nets
-# the step read its delays on estimated wires: the extraction again, whose
-# nets of changed pins and new nets keep their estimate
+# the step read its delays on estimated wires, and the rest of the round reads
+# the extraction again. The new nets, which it does not name, are then timed
+# without wire, as the hold buffers' nets are, and the nets above the delayed
+# leaves are annotated in part (on the slice's routed database with a target
+# of 10 ps: 19 more unannotated drivers and 4 in part)
 foreach corner [sta::get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

@@ -8,60 +8,37 @@ from a scene stored as factor planes and lines in 36 local SRAMs. It is built in
 
 ![Routed top level: four slices, the spine with the keep-out (red) and the sample queue, the output queue in the east strip](runs/fsu_top_final.png)
 
-**Release 1.0 is commit `427b16b`.** From a clone with an empty `build/`, one rebuild made both levels
-from synthesis to GDS with their ECOs, and `signoff` gave **SIGNOFF PASS** on each: the partition
-**`fsu_slice`** under the release bars (`signoff run --release`), and the top level **`fsu_top`** in a run
-that recorded its figures into `runs/signoff.csv` (`--record`), then **SIGNOFF PASS** under the release bars as well (`signoff run --release`, 30 passed). On the release
-netlists the scan shift passes all 40 chains, flat timing has no violation in func, mbist and shift at SS and
-FF, and the gate-level MBIST passes through the TAP and the register port. The rebuild ran in three steps at
-three commits (4f94205 for the slice, 648e21c and 427b16b after it), and each stage ran once, because a stage
-reruns only when its inputs' content changes (runs/seventh_pass.rst gives the times and the steps). The RTL
-was frozen for release 1.0 at commit `e9da878`. It was reopened after the release for one reason, power: release
-1.1 gates the clock of every register group that loads under one enable (specification, section Clock
-gating). Any other RTL change still needs a reason from a report, a review finding or a failing test,
-recorded with the change.
+**Release 1.0 (commit `427b16b`) is the only signed-off release.** From a clone with an empty `build/`, one
+rebuild made both levels from synthesis to GDS with their ECOs, and `signoff` gave **SIGNOFF PASS** on each,
+under the release bars as well (runs/seventh_pass.rst). It has neither the clock gating nor the six mends below.
 
-**Release 1.1 is in progress, and release 1.0 stays the signed-off release.** The gated RTL of both levels
-passes the locked bench (17 of 17 runs at the top, 15 of 15 at the slice, with release 1.0's throughput,
-latency and MBIST cycles), the directed gating bench (`scripts/gating_bench.sh`, 9 of 9 runs) and the unit
-benches of the arbiter and the gather at four and two lanes. The gated slice, with one buffer level of at most
-16 flip-flops under each gate, each memory on a clock buffer of its own ahead at the fast corner, and gates
-delayed where their flip-flops miss setup, was taken from its tree stage through routing and its ECO (run f8),
-and the whole `signoff run` on it gave **SIGNOFF PASS**: 48.3 mW at SS on the workload (release 1.0: 59.7
-mW), 10.7 mW in the clock network and flip-flops (20.8 mW), which meets both slice targets, setup +11.0 ps and
-hold +5.9 ps in every mode, clock slew at TT 27.2 ps, and 2,921 hold cells against 4,929 (the aim of half is
-missed by 456). The top's tree stage now keeps its clock off paths round the slices and balances its ungated
-tree at its subtrees; on g4's slice views (run y5) the top then routes with no violation and ends its ECO at
-setup +3.5 ps and hold +1.8 ps on the flow's extraction, with no port register outside sign-off's port skew.
-The top on f8's views (run r12) routed with no violation, and its ECO was stopped in its route, so the
-gated top is not signed off and its power target is not measured (runs/eleventh_pass.rst, runs/tenth_pass.rst, runs/ninth_pass.rst).
+**The current RTL is not signed off in any layout.** It gates the clock of every register group that loads
+under one enable (release 1.1; specification, section Clock gating), and it mends six defects that release
+1.0 has: a request held through `reg_rst_n` was acknowledged on the next access; a reader on a stopped or
+slow clock never read done for its own MBIST run; the register port's power-up state could start a run;
+Test-Logic-Reset kept a waiting TAP request; the slices ignored a swap whose unused term bits are 3; and at
+`LANES` = 4 a sample after a line fill could read the old word while plane words held the line beat back.
+Each mend has a test that fails on the RTL before it (`scripts/repair_bench.sh`, `scripts/line_order_bench.sh`;
+runs/repair_bench.rst, runs/line_order_bench.rst). Where its layout stands:
 
-**The RTL of both levels carries five repairs that release 1.0, f8 and r12 lack.** A request held through
-`reg_rst_n` could be acknowledged on the next access, a reader on a stopped or slow clock never read done for
-its own run, the register port's power-up state could start an MBIST run, Test-Logic-Reset kept a waiting TAP
-request, and the slices took a swap whose unused term bits are 3 for no command. `tb/fsu_repair_tb.sv` holds
-a test of each (`scripts/repair_bench.sh`): 13 of its 134 runs fail on the RTL before the repairs and all pass
-after them (runs/repair_bench.rst). The top's RTL carries a sixth: at `LANES` = 4 a line beat that waited for a fill credit behind plane words let samples accepted after it read the old word, and the top now sends no sample while an odd line beat waits (`scripts/line_order_bench.sh` fails on the RTL before the mend and passes after it, runs/line_order_bench.rst). Run s1's top below predates it. The top was laid out again with it from synthesis (run s2, runs/thirteenth_pass.rst) and given a second ECO round (`make -f flow/flow.mk top-eco2`, runs/fourteenth_pass.rst), whose hold margins take flat timing's slack where the slices' timing views read an endpoint better than flat timing does. On its result the whole `signoff run` (`--record`) gave **SIGNOFF FAIL** with 27 checks passed and two failed: `clocks`, on port skew (34 of the output queue's 1,083 port registers up to 59.1 ps from the mean clock arrival at SS, against 47.2 ps), and `levels`, because the slice's last sign-off (PASS) predates the top's RTL mend, whose files the slice's bench reads, so the slice's sign-off must run again. Slack passes in every mode and corner (setup +21.9 ps at SS, hold +6.8 ps at FF), flat timing has no violation in func, mbist and shift at SS and FF (hold +5.7 ps at FF), the scan shift passes all 40 chains and the gate-level MBIST passes through the TAP, with one faulty memory and through the register port. So the top with the repairs is not signed off. The mbist mode now leaves the memory test select free, so that its
-transitions at the start and end of a run are timed at both levels and in flat timing. The repaired design
-is being laid out again from synthesis (run s1, runs/twelfth_pass.rst). After two ECO rounds on the routed
-slice (`make -f flow/flow.mk slice-eco` and `slice-eco2`), the whole `signoff run` on the slice gave
-**SIGNOFF PASS** (28 passed): setup +1.75 ps and hold +5.27 ps in every mode, 48.6 mW at SS on the
-workload, its figures recorded into `runs/signoff.csv`; the scan shift, floorplan and clock gate checks pass
-on it too. The top was then laid out on the slice's views (`make -f flow/flow.mk top-eco`), and its whole
-`signoff run` gave **SIGNOFF FAIL** with 28 checks passed and one failed: `electrical`, the slew at one pin
-(`wire4254/A`, 0.487 ns against 0.32 ns) at the end of a 207 um connection from the spine to the east strip.
-Its setup is +21.4 ps and hold +4.9 ps in every mode, 219.8 mW at SS; the scan shift passes all 40 chains and
-the gate-level MBIST passes through the TAP and the register port. Flat timing misses hold at FF by 9.3 ps
-on 317 endpoints inside the slices, and `scripts/check_gates.py` finds five of the top's clock gates with
-enables three or four levels deep. So the repaired design is not signed off at the top, and release 1.0
-stays the signed-off release (runs/twelfth_pass.rst). The table below gives release 1.0's figures except
-where a row names run s1.
+- Slice, run s1 with two ECO rounds: **SIGNOFF PASS** (28 passed, commit `b7f5b7b`). The top's RTL has changed
+  since under the slice's sign-off bench, which tests the slice where it stands, so the slice's whole sign-off
+  must run again; its RTL checks (lock, design, bench, coverage, mutants) pass on the current RTL
+  (runs/fifteenth_pass.rst).
+- Top, run s2 with two ECO rounds: **SIGNOFF FAIL** (27 passed): `clocks`, on port skew (34 port registers of
+  the output queue up to 59.1 ps from the mean clock arrival against 47.2 ps), and `levels`, on the slice's
+  run above (runs/fourteenth_pass.rst). The top's second ECO round now delays the clock leaves of early port
+  registers (`flow/scripts/port_leaf_delay.tcl`); it has not yet run on a routed top.
+- The build cache that held s1 and s2 did not survive a change of machine, so both levels are being laid out
+  again from committed files at s1's and s2's thread counts. REBUILD-STATUS
+
+Any further RTL change needs a reason from a report, a review finding or a failing test, recorded with it.
 
 ## Targets and measured figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | run s2 (second ECO round): top setup +21.9 ps, hold +6.8 ps (FF), not signed off (port skew); flat timing hold +5.7 ps at FF, no violation in any mode; run s1: slice setup +1.75 ps, hold +5.27 ps (FF), signed off; top setup +21.4 ps, hold +4.9 ps (FF), the top's run failing on one slew; flat timing hold -9.3 ps at FF inside the slices; release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); both signed off; flat timing setup +3.0 ps, hold +2.3 ps | `signoff run` (runs/twelfth_pass.rst), `scripts/flat_sta.sh`, release 1.0 (runs/seventh_pass.rst) |
+| core clock, every mode, SS | 943 ps | release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); flat timing setup +3.0 ps, hold +2.3 ps; signed off. Current RTL: slice s1 setup +1.75 ps, hold +5.27 ps (FF), signed off before the top's last RTL mend; top s2 (second ECO round) setup +21.9 ps, hold +6.8 ps (FF), flat timing hold +5.7 ps at FF, not signed off (port skew) | `signoff run`, `scripts/flat_sta.sh` (runs/seventh_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
 | MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists and on s1's 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
@@ -76,7 +53,7 @@ where a row names run s1.
 | power, SS, sustained workload | (estimate) | run s1: slice 48.6 mW, MBIST load 38.0 mW; top 219.8 mW, MBIST load 219.9 mW; release 1.0: slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% with the repair bench, 99.8% and 99.8% (1,108 of 1,110 lines, 474 of 475 branches) with the locked bench alone, which binds at a release; one reasoned exclusion at each level | `signoff run --only coverage`, repaired RTL (runs/twelfth_pass.rst) |
 | mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff run --only mutants`, repaired RTL (runs/twelfth_pass.rst) |
-| every mode closed at both levels | `signoff` PASS | run s2 (second ECO round): top SIGNOFF FAIL (`--record`, 27 passed; `clocks` on port skew, `levels` on the slice's run predating the top's RTL mend; runs/fourteenth_pass.rst); run s1: slice SIGNOFF PASS (`--record`, 28 passed), top SIGNOFF FAIL (`--record`, 28 passed, electrical failed on one pin); release 1.0: slice SIGNOFF PASS under `--release`; top: SIGNOFF PASS (`--record`), SIGNOFF PASS under `--release`; both from the release rebuild | runs/seventh_pass.rst |
+| every mode closed at both levels | `signoff` PASS | release 1.0: slice and top SIGNOFF PASS, also under `--release`, from one rebuild. Current RTL: slice s1 SIGNOFF PASS (`--record`, 28 passed), to run again on the current RTL (`levels`); top s2 (second ECO round) SIGNOFF FAIL (`--record`, 27 passed; `clocks` on port skew, `levels`) | runs/seventh_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -106,7 +83,7 @@ Tools: the `signoff` command (required; it is the project's sign-off), OpenROAD-
 |---|---|
 | `make ci` | the checks of every landing (`.ci/run` calls it): model self-test, generated cases current, bench, coverage and mutants on the RTL, MBIST cycles, four-state reset check, the gating bench, the arbiter, gather, line order and repair benches, slice through global placement, `signoff --early` on both levels, floorplan and scan check of the placed slice, and the top's floorplan on the placed slice's abstract with its keep-out, pin sides and layers checked (`make ci-top-floorplan`, runs/own_checks.rst) |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make -f flow/flow.mk slice-abstract top-eco2` | both levels to GDS with their two ECO rounds each and the slice's views, results in `build/flow/`; the top's second round starts with flat timing of its first |
+| `make -f flow/flow.mk slice-abstract top-eco2` | both levels to GDS with their two ECO rounds each and the slice's views, results in `build/flow/`; the top's second round starts with flat timing and a slow-corner clock arrival session on its first |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (and on the MBIST loads) and the project's own checks, the scan shift and the gate-level MBIST among them, four at a time (`SIGNOFF_JOBS`): the slice's as soon as its views are built, while the top is laid out; hours |
 | `make -k release` | the release: `make signoff` with the slice's run under the release bars (`--release`, against the committed figures) and the top's figures recorded (`--record`), then the top's `--release` run beside `make handoff`; `signoff` takes `--release` and `--record` only in runs of their own |
 | `make scan-shift`, `make flat-sta` | the scan shift simulation and flat timing alone |
@@ -139,11 +116,11 @@ is empty: release 1.1's gated slice f8 passes every sign-off check (runs/elevent
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| port skew | top | run s2 after its second ECO round: `signoff` `clocks` fails on port skew in func and mbist at SS, 34 of 1,083 port registers over 47.2 ps from the mean clock arrival, the furthest `u_out_queue/prefetch0[130]` 59.1 ps early; all 34 are in the output queue, and they are the 34 that the first ECO round could not move (no leaf within 30 um nearer the mean, FLW-0979) | the output queue's branch of the tree arrives about 55 ps early after routing; the first round moves single registers to other leaves, which also made the scan-input hold misses that the second round mended; next: a delay on the output queue's branch itself at the tree stage or in an ECO round, then the whole sign-off again (runs/fourteenth_pass.rst) |
-| repaired design | both | run s2 (second ECO round): top SIGNOFF FAIL on port skew alone (row above); run s1: slice SIGNOFF PASS (28 passed), top failed on one slew, which s2 no longer has (`electrical` 19 of 19) | the slice's layout stands as signed off in s1, but its sign-off reads the top's RTL through its bench and must run again (`levels`); the top needs the port skew mended |
+| port skew | top | run s2 after its second ECO round: `signoff` `clocks` fails on port skew in func and mbist at SS, 34 of 1,083 port registers over 47.2 ps from the mean clock arrival, the furthest `u_out_queue/prefetch0[130]` 59.1 ps early, all in the output queue, whose branch of the tree arrives about 55 ps early after routing | the second ECO round now puts delay cells in front of the clock input of each leaf whose port registers are more than 38 ps early (`flow/scripts/port_leaf_delay.tcl`, runs/fifteenth_pass.rst); not yet run on a routed top |
+| repaired design | both | slice s1 SIGNOFF PASS before the top's last RTL mend; top s2 SIGNOFF FAIL on port skew and `levels` | the slice's whole sign-off again, the top's second round with the port step, the top's whole sign-off, both MBIST loads' power and IR, and the own checks on the final databases; the layout of both levels is being rebuilt from committed files (runs/fifteenth_pass.rst) |
 | flat hold, timing views | both | run s2 after its second round: flat timing has no violation (hold +8.4 ps at SS, +5.7 ps at FF). Before that round it read `u_return/ret_data[8]/D` at -7.4 ps at SS where sign-off's top read +29.1 ps: the slice's timing view holds one delay for each arc, from the slice's late analysis, so the top's early arrival at a slice output comes out about 25 ps late (`feat_data[8]`: view 397.9 to 403.5 ps, flat early 355.0 ps at SS) | the top's second ECO round now takes flat timing's slack for its hold margins; the views themselves are unchanged, so sign-off's top alone still reads hold on slice outputs as better than it is (runs/fourteenth_pass.rst) |
 | clock gate enables | top | `scripts/check_gates.py` on s1's and s2's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
-| stage stamps | flow | `scripts/check_staleness.py`: 62 of 63 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
+| stage stamps | flow | `scripts/check_staleness.py`: 68 of 69 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | gated top | top, release 1.1 | run s2: 219.7 mW at SS in the fourteenth pass's sign-off, against the target of 243 mW; not signed off | the port skew and the gate enables |
 | hold margin | top | run s2 after its second round: +6.8 ps at FF in sign-off in every mode, +5.7 ps at FF in flat timing; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI` | the second round repairs hold to 8 ps on the flow's extraction, and its route takes some back |
