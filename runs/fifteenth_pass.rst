@@ -35,7 +35,9 @@ the difference is taken to be where the figure was read, not a different run.
 Both detailed routes shared the machine with a CI run on a clean clone (this one with ``.ci/run`` at
 9d49a69, which passed 19 of 19 steps).
 
-The first ECO round's route was running when this record was written; its result is below.
+The first ECO round's full route was stopped at 20:18, 2 h 5 min into the round, so that the session could
+land: its first three passes left 19,769, 2,575 and 1,833 violations (no figure of s1's passes is recorded
+to compare). The cache keeps every slice stage through ``slice-final``; ``slice-eco`` starts again from them.
 
 RTL checks of the slice's sign-off on the current RTL
 -----------------------------------------------------
@@ -91,4 +93,10 @@ has not run on a routed top yet.
 Open after this pass
 --------------------
 
-STATUS-OPEN
+* The slice's first ECO round (eight threads), its second round (14 threads) and its views; each compared with
+  s1's record, whose first round ended at setup -9.4 ps and hold -3.0 ps on the flow's extraction.
+* The slice's whole sign-off on the current RTL (``levels``), and its MBIST load's power and IR.
+* The top from synthesis on the slice's views at s2's thread counts (eight through the first ECO round, 14 in
+  the second), its second round with the port leaf delay, the top's whole sign-off and its MBIST load.
+* The project's own checks on the final databases: flat timing in every mode at SS and FF, the scan shift of
+  all 40 chains, the gate-level MBIST from the TAP and the register port.

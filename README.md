@@ -30,7 +30,9 @@ runs/repair_bench.rst, runs/line_order_bench.rst). Where its layout stands:
   run above (runs/fourteenth_pass.rst). The top's second ECO round now delays the clock leaves of early port
   registers (`flow/scripts/port_leaf_delay.tcl`); it has not yet run on a routed top.
 - The build cache that held s1 and s2 did not survive a change of machine, so both levels are being laid out
-  again from committed files at s1's and s2's thread counts. REBUILD-STATUS
+  again from committed files at s1's and s2's thread counts. The slice repeated s1's figures at every stage
+  compared through the start of its first ECO round, whose route was stopped unfinished; that round, its
+  second round, the slice's views and the whole top are still to run (runs/fifteenth_pass.rst).
 
 Any further RTL change needs a reason from a report, a review finding or a failing test, recorded with it.
 
