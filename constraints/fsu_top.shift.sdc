@@ -32,5 +32,7 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_domain
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_domain_clk]
 
 # Both trees come from clk here, so the hold checks on those crossings stand as on any path inside
-# one clock. They are met by the top ECO's shift session (flow/scripts/top_eco_shift.tcl), which
-# repairs hold with these constraints loaded, and they cover the capture cycle as well as shift
+# one clock, and they cover the capture cycle as well as shift. The functional constraints, which
+# the flow and the ECO rounds' functional sessions read, time them as false, so each top ECO round
+# repairs them in a shift session of its own after its edits (flow/scripts/top_eco_shift.tcl),
+# with these constraints loaded

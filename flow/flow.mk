@@ -282,11 +282,16 @@ $(STAMPS)/top-eco.done: $(STAMPS)/top-eco.sha $(STAMPS)/top-final.done
 # the top's second ECO round, on the first round's database and the flow's
 # extraction of it (top_eco2.tcl says what it mends); a session at the slow
 # corner alone first lists the clock arrivals as sign-off reads them, for its
-# port register step, and every net is routed again
+# port register step. The round's edits move paths of scan shift, whose hold
+# the functional constraints do not time, so a shift session with the fast
+# corner alone follows them, as in the first round, and the route session
+# then routes every net again
 .PHONY: top-eco2
 top-eco2: $(STAMPS)/top-eco2.done
 top-eco2-stamp = $(TOP_STAMP) --stage eco2 $(LAYOUT_STAMP) $(addprefix --set ,$(TOP_ECO2_SETTINGS)) \
-  --hook flow/scripts/top_eco2.tcl --hook flow/scripts/top_eco_slack.tcl $(addprefix $(TOP_ECO1_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v) \
+  --hook flow/scripts/top_eco2.tcl --hook flow/scripts/top_eco_slack.tcl --hook flow/scripts/top_eco_shift.tcl \
+  --hook flow/scripts/top_eco2_route.tcl constraints/fsu_top.shift.sdc \
+  $(addprefix $(TOP_ECO1_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.v) \
   $(addprefix $(SLICE_RESULTS)/,6_final.v 6_final.spef) scripts/flat_sta.sh scripts/flat_sta.tcl
 $(STAMPS)/top-eco2.sha: $(STAMPS)/top-eco.done
 $(STAMPS)/top-eco2.done: $(STAMPS)/top-eco2.sha $(STAMPS)/top-eco.done
@@ -294,6 +299,8 @@ $(STAMPS)/top-eco2.done: $(STAMPS)/top-eco2.sha $(STAMPS)/top-eco.done
 	  JOBS=4 LIST_PS=40 OUT=$(TOP_ECO2_FLAT)
 	$(TOP_ECO1) CORNERS=slow RUN_SCRIPT=flow/scripts/top_eco_slack.tcl RUN_LOG_NAME_STEM=6_eco2_slack run
 	$(TOP_ECO1) $(TOP_ECO2_SETTINGS) FSU_ECO2_FLAT_LISTS='$(TOP_ECO2_FLAT_LISTS)' FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco2.tcl RUN_LOG_NAME_STEM=6_eco2 run
+	$(TOP_ECO1) CORNERS=fast FSU_SHIFT_DB=$(TOP_RESULTS)/6_eco2_edit.odb FSU_SHIFT_OUT=$(TOP_RESULTS)/6_eco2_shift FSU_SHIFT_PREFIX=eco2_shift_hold RUN_SCRIPT=flow/scripts/top_eco_shift.tcl RUN_LOG_NAME_STEM=6_eco2_shift run
+	$(TOP_ECO1) FSU_ECO_RESULTS=$(TOP_RESULTS) RUN_SCRIPT=flow/scripts/top_eco2_route.tcl RUN_LOG_NAME_STEM=6_eco2_route run
 	$(TOP_ECO) do-6_report do-gds
 	cp $< $@
 

@@ -50,7 +50,8 @@ TARGETS = {
     "finish": "final",
     "do-6_report do-gds": "eco",
 }
-RUN_SCRIPTS = {"slice_eco.tcl": "eco", "slice_eco2.tcl": "eco2", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "top_eco_slack.tcl": "eco", "top_eco2.tcl": "eco2", "slice_views.tcl": "abstract"}
+RUN_SCRIPTS = {"slice_eco.tcl": "eco", "slice_eco2.tcl": "eco2", "top_eco.tcl": "eco", "top_eco_shift.tcl": "eco", "top_eco_slack.tcl": "eco", "top_eco2.tcl": "eco2", "top_eco2_route.tcl": "eco2",
+               "slice_views.tcl": "abstract"}
 LEVELS = {"flow/fsu_slice/config.mk": "slice", "flow/fsu_top/config.mk": "top"}
 
 RESULTS = ["1_1_yosys_canonicalize.rtlil", "1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc",
@@ -266,6 +267,10 @@ def main():
              Edit(in_tree("flow/scripts/port_registers.tcl")), top_from("cts")),
             ("slow-corner slack and arrival session, run by both top ECO rounds",
              Edit(in_tree("flow/scripts/top_eco_slack.tcl")), top_from("eco")),
+            ("shift hold session, run by both top ECO rounds",
+             Edit(in_tree("flow/scripts/top_eco_shift.tcl")), top_from("eco")),
+            ("route session of the top's second ECO round",
+             Edit(in_tree("flow/scripts/top_eco2_route.tcl")), {"top-eco2"}),
         ]
         for name, edit, wanted in cases:
             edit.apply()

@@ -20,6 +20,13 @@
 # after it (a later launch takes the delay off the paths that the leaf's
 # registers start). Late leaves are listed and left alone. port_registers.tcl
 # is sourced first.
+#
+# The register port's flops are left out (other_clocks names their clock):
+# the timer reaches them from the balanced clock as well, through the scan
+# clock mux, so the arrival list holds them, hundreds of picoseconds ahead of
+# the balanced clock's mean, and their leaves would each take every pass's
+# delay cell. Their port skew is judged against their own clock, and in scan
+# shift such a delay moves the register port's whole tree against the core's
 
 # the earliest and latest offset from the mean among a leaf's port registers
 proc offsets_of { pins arrivals mean } {
@@ -93,11 +100,26 @@ proc leaf_setup_slack { inst } {
 # slow corner's late one, late_derate times the mean of late and early
 # (constraints/fsu_top.common.sdc): a step measured on it is divided by
 # late_derate. Returns the nets that changed.
-proc delay_early_port_leaves { arrivals mean target passes cell first_step setup_keep late_derate } {
+proc delay_early_port_leaves { arrivals mean target passes cell first_step setup_keep late_derate other_clocks } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if { $master == "NULL" } {
     utl::error FLW 1140 "no delay cell $cell"
+  }
+  # the clock pins of registers of the other clocks
+  set foreign [dict create]
+  foreach clock_name $other_clocks {
+    set clock [get_clocks -quiet $clock_name]
+    if { $clock == "" } {
+      utl::error FLW 1152 "no clock $clock_name, whose registers the port leaf delay leaves out"
+    }
+    set pins [all_registers -clock_pins -clock $clock]
+    if { [llength $pins] == 0 } {
+      utl::error FLW 1153 "no registers on $clock_name, whose registers the port leaf delay leaves out"
+    }
+    foreach pin $pins {
+      dict set foreign [get_full_name $pin] $clock_name
+    }
   }
   # the late arrival of every listed register now, to measure each step by.
   # The steps are read on estimated wires before and after each pass: an edit
@@ -122,6 +144,7 @@ proc delay_early_port_leaves { arrivals mean target passes cell first_step setup
   # port registers of the balanced clock, grouped by the cell that drives their clock net
   set leaves [dict create]
   set count 0
+  set left_out 0
   dict for {name cell} [port_register_cells] {
     set inst [sta::sta_to_db_inst $cell]
     if { [[$inst getMaster] isBlock] } {
@@ -135,6 +158,10 @@ proc delay_early_port_leaves { arrivals mean target passes cell first_step setup
     if { ![dict exists $arrivals $pin_name] } {
       continue
     }
+    if { [dict exists $foreign $pin_name] } {
+      incr left_out
+      continue
+    }
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
@@ -143,6 +170,7 @@ proc delay_early_port_leaves { arrivals mean target passes cell first_step setup
     dict lappend leaves [[$driver getInst] getName] $pin_name
     incr count
   }
+  utl::info FLW 1154 "$left_out port registers of [join $other_clocks {, }] left out"
   if { $count == 0 } {
     utl::error FLW 1143 "no port registers with a listed clock arrival"
   }

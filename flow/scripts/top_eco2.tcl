@@ -1,10 +1,11 @@
-# second ECO round on the routed top, after the first one (top_eco.tcl) and
-# the flow's extraction of its result; written as the eco2 variant's 6_1_fill
-# stage. It mends what the first round leaves:
+# edits of the second ECO round on the routed top, after the first round
+# (top_eco.tcl) and the flow's extraction of its result. They mend what the
+# first round leaves:
 # - port registers early on their clock: in run s2 the output queue's clock
 #   branch arrived about 55 ps ahead of the mean after routing, and 34 of its
 #   port registers stayed over sign-off's bound of 47.2 ps; their leaves get a
-#   delay cell in front of their clock input (port_leaf_delay.tcl);
+#   delay cell in front of their clock input (port_leaf_delay.tcl), the
+#   register port's leaves (FSU_SCAN_CLOCK_TREE) excepted;
 # - hold: the first round moved port registers of the output queue by up to
 #   58 ps against their unmoved neighbours on a scan chain, gave the scan
 #   inputs one hold buffer a pass for six passes, and left
@@ -13,7 +14,9 @@
 #   database finds worse than this session does, behind a slice's output, get
 #   the difference as extra margin.
 #
-# The whole level is routed again on its guides, as in the first round.
+# A shift session follows the edits (top_eco_shift.tcl), and the route session
+# (top_eco2_route.tcl) routes the whole level again on its guides, as in the
+# first round, and writes the eco2 variant's 6_1_fill stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -155,7 +158,7 @@ utl::info FLW 1136 [format "mean clock arrival of %s at the slow corner: %.1f ps
   $::env(FSU_BALANCE_CLOCK) $arrival_mean [dict size $arrivals]]
 set port_nets [delay_early_port_leaves $arrivals $arrival_mean $::env(FSU_ECO2_PORT_TARGET_PS) \
   $::env(FSU_ECO2_PORT_PASSES) $::env(FSU_GATE_DELAY_CELL) $::env(FSU_GATE_DELAY_PS) \
-  $::env(FSU_ECO2_PORT_SETUP_KEEP) 1.05]
+  $::env(FSU_ECO2_PORT_SETUP_KEEP) 1.05 $::env(FSU_SCAN_CLOCK_TREE)]
 lappend touched {*}$port_nets
 # the step read its delays on estimated wires, and the rest of the round reads
 # the extraction again. The new nets, which it does not name, are then timed
@@ -276,35 +279,21 @@ foreach name $new_cells {
   }
 }
 
-# every net is routed again on its guides, as in the first round
-# (eco_route.tcl), and the changed nets on new guides. Routed alone on the
-# first round's wires in a new session, the 687 changed nets of this round's
-# first run left 1,874 violations over the die after the router's first pass
-# and 1,603 after its second, and a pin of an untouched flop then lost its
-# access point (DRT-1231); the slice's second round had met the same (979
-# and 925 violations with 10 nets changed)
-set touched [lsort -unique $touched]
-eco_route_mark $touched
+# the edited database goes to the shift session (top_eco_shift.tcl), since
+# the clock leaf delays and hold buffers above move the shift mode's paths,
+# which the functional constraints read here do not time; the route session
+# (top_eco2_route.tcl) then routes this session's nets and the shift
+# session's. The new nets get their global routes here, inside the router's
+# incremental window, and the dont_touch cells stay released until the route
+# session has routed them
+global_route -end_incremental
+set touched [lsort -unique [lmap net $touched { $net getName }]]
 utl::info FLW 1127 "[llength $touched] nets changed"
-eco_route $block $::env(REPORTS_DIR)/6_eco2_drc.rpt $::env(FASTROUTE_TCL) $::env(PRE_DETAIL_ROUTE_TCL)
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-foreach inst $kept_cells {
-  $inst setDoNotTouch 1
-}
-
 file mkdir $::env(FSU_ECO_RESULTS)
-write_db $::env(FSU_ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(FSU_ECO_RESULTS)/6_1_fill.sdc
-file copy -force $::env(FSU_ECO_RESULTS)/6_1_fill.sdc $::env(FSU_ECO_RESULTS)/6_final.sdc
-
-# judged on the extracted wires of the final route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FSU_ECO_RESULTS)/6_eco2_final.spef
-foreach corner [sta::get_scenes] {
-  read_spef -corner $corner $::env(FSU_ECO_RESULTS)/6_eco2_final.spef
-}
-report_worst_slack -max
-report_worst_slack -min
+set stream [open $::env(FSU_ECO_RESULTS)/6_eco2_edit.nets w]
+puts $stream [join $touched "\n"]
+close $stream
+set stream [open $::env(FSU_ECO_RESULTS)/6_eco2_kept.txt w]
+puts $stream [join [lmap inst $kept_cells { $inst getName }] "\n"]
+close $stream
+write_db $::env(FSU_ECO_RESULTS)/6_eco2_edit.odb

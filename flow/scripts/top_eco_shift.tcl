@@ -1,18 +1,44 @@
-# hold in scan shift on the routed top, ahead of the functional ECO
+# hold in scan shift on the top, in each ECO round after the edits that can
+# move its paths and before the round's route
 #
 # With scan mode set, the register port's flops take clk through the clock
 # mux, so the synchronizer crossings and the register port's reads of the core
 # become paths inside one clock whose hold the functional constraints never
-# see. This session reads the shift SDC alone on the extracted wires, puts a
-# buffer in front of each endpoint short of the margin, and legalizes the
-# buffers. Their nets are routed with the functional ECO's, which reads the
-# list written here. The session loads the fast corner alone (CORNERS=fast):
-# with two corners loaded, the generated clock at the mux took the slow
-# corner's latency and read these paths 80 ps worse than sign-off does
+# see: the flow and both rounds' functional sessions read them as false. This
+# session reads the shift SDC alone, puts a buffer in front of each endpoint
+# short of the margin, legalizes the buffers and gives their nets global
+# routes; the round's route session routes them with the round's own edits,
+# from the list written here. The session loads the fast corner alone
+# (CORNERS=fast): with two corners loaded, the generated clock at the mux took
+# the slow corner's latency and read these paths 80 ps worse than sign-off does
+#
+# The first round runs it on the flow's routed database, ahead of its
+# functional ECO (top_eco.tcl). The second round runs it on that round's
+# edited database (top_eco2.tcl), whose clock leaf delays and hold buffers
+# move these paths: a leaf delayed there can be the one that the clock mux's
+# clk input hangs on (cts_post.tcl), and the whole register port tree then
+# moves with it in shift. FSU_SHIFT_DB names the database read, FSU_SHIFT_OUT
+# the stem of the database and net list written and FSU_SHIFT_PREFIX the names
+# of the new cells and nets; each defaults to the first round's. Wires are the
+# first round's extraction in both rounds: in the second, nets that the round
+# made are timed without wire
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set shift_db $::env(RESULTS_DIR)/6_final.odb
+set shift_out $::env(RESULTS_DIR)/6_eco_shift
+set shift_prefix eco_shift_hold
+if { [env_var_exists_and_non_empty FSU_SHIFT_DB] } {
+  set shift_db $::env(FSU_SHIFT_DB)
+}
+if { [env_var_exists_and_non_empty FSU_SHIFT_OUT] } {
+  set shift_out $::env(FSU_SHIFT_OUT)
+}
+if { [env_var_exists_and_non_empty FSU_SHIFT_PREFIX] } {
+  set shift_prefix $::env(FSU_SHIFT_PREFIX)
+}
+utl::info FLW 1160 "shift hold session on $shift_db, writing $shift_out.odb and $shift_out.nets"
+read_db $shift_db
 if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -169,17 +195,17 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] \
-      eco_shift_hold_$hold_buffers]
+      ${shift_prefix}_$hold_buffers]
     set box [$iterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    set hold_net [odb::dbNet_create $block eco_shift_hold_net_$hold_buffers]
+    set hold_net [odb::dbNet_create $block ${shift_prefix}_net_$hold_buffers]
     [$buffer findITerm A] connect $net
     [$buffer getFirstOutput] connect $hold_net
     $iterm disconnect
     $iterm connect $hold_net
     set root [origin_of $target]
-    dict set ::origin eco_shift_hold_$hold_buffers/A $root
+    dict set ::origin ${shift_prefix}_$hold_buffers/A $root
     dict incr ::used $root
     lappend touched [$net getName] [$hold_net getName]
     lappend moved $buffer
@@ -211,7 +237,7 @@ foreach inst $locked {
 global_route -end_incremental
 report_worst_slack -min
 
-set stream [open $::env(RESULTS_DIR)/6_eco_shift.nets w]
+set stream [open $shift_out.nets w]
 puts $stream [join [lsort -unique $touched] "\n"]
 close $stream
-write_db $::env(RESULTS_DIR)/6_eco_shift.odb
+write_db $shift_out.odb
