@@ -84,6 +84,7 @@ Records:
 * ``thirteenth_pass.rst``: the top laid out again from synthesis with the line order mend (s2): the slice's own file list, a buffer at each slice clock pin, the ECO's long-wire split and hold buffers up the short path; three sign-off checks and part of flat timing
 * ``fourteenth_pass.rst``: the top's second ECO round on s2 (eco2), with hold margins from flat timing; the whole sign-off fails on port skew alone in the output queue; flat timing, scan shift and gate-level MBIST pass
 * ``fifteenth_pass.rst``: the slice rebuilt from an empty cache at s1's thread counts, its figures against s1's; the slice's RTL checks on the current RTL; the top's second round's port leaf delay and its probes on the slice
+* ``sixteenth_pass.rst``: the top's hold misses in scan shift on the rebuild of ``ee575d0`` (issue 42), their cause in the second ECO round, the mend and its probe; three rebuilds from an empty cache with the mend, none finished, and their stage times
 * ``line_order_bench.rst``: the line order bench at four lanes, failing before the mend and passing after it
 * ``twelfth_pass.rst``: the repaired RTL's checks and its layout from synthesis (s1); s1's sign-off after its first ECO round, and a second round that met slack and the electrical limits; the slice's whole sign-off (SIGNOFF PASS); the top's hold at global route (the slices' routing margins and long tree connections); the top's route, ECO and sign-off (SIGNOFF FAIL on one slew), flat timing, scan shift and gate-level MBIST on s1
 * ``repair_bench.rst``: the register port, MBIST reader, power-up, Test-Logic-Reset and swap decode cases, before and after the repair

@@ -21,18 +21,22 @@ Test-Logic-Reset kept a waiting TAP request; the slices ignored a swap whose unu
 Each mend has a test that fails on the RTL before it (`scripts/repair_bench.sh`, `scripts/line_order_bench.sh`;
 runs/repair_bench.rst, runs/line_order_bench.rst). Where its layout stands:
 
-- Slice, run s1 with two ECO rounds: **SIGNOFF PASS** (28 passed, commit `b7f5b7b`). The top's RTL has changed
-  since under the slice's sign-off bench, which tests the slice where it stands, so the slice's whole sign-off
-  must run again; its RTL checks (lock, design, bench, coverage, mutants) pass on the current RTL
-  (runs/fifteenth_pass.rst).
-- Top, run s2 with two ECO rounds: **SIGNOFF FAIL** (27 passed): `clocks`, on port skew (34 port registers of
-  the output queue up to 59.1 ps from the mean clock arrival against 47.2 ps), and `levels`, on the slice's
-  run above (runs/fourteenth_pass.rst). The top's second ECO round now delays the clock leaves of early port
-  registers (`flow/scripts/port_leaf_delay.tcl`); it has not yet run on a routed top.
-- The build cache that held s1 and s2 did not survive a change of machine, so both levels are being laid out
-  again from committed files at s1's and s2's thread counts. The slice repeated s1's figures at every stage
-  compared through the start of its first ECO round, whose route was stopped unfinished; that round, its
-  second round, the slice's views and the whole top are still to run (runs/fifteenth_pass.rst).
+- The last finished layout is of commit `ee575d0`: both levels from an empty `build/`, synthesis to GDS
+  with both ECO rounds each, and `make signoff` (issue 42; the project's records hold no run of it). The
+  slice passed. The top gave **SIGNOFF FAIL** on hold in scan shift at every corner (FF -20.5 ps, 17 of
+  8,766 endpoints; TT -14.2 ps; SS -12.3 ps) on crossings between the core's flops and the register port's,
+  and on the record of `hold_slack_ns`; no other item failed.
+- Commit `86cb0dc` mends that cause in the top's second ECO round: hold in shift is repaired after the
+  round's edits and before its route, and the port leaf delay leaves the register port's flops out
+  (runs/sixteenth_pass.rst). It has run only on a probe top at global route.
+- No clean rebuild with the flow of `86cb0dc` has finished: the top has not given SIGNOFF PASS on the
+  current RTL, no run of the current RTL is recorded with `--record`, and the project's own checks have not
+  run on its final databases. The furthest such rebuild from an empty `build/` repeated run s1's slice
+  figures through the end of the slice's first ECO round (setup -9.44 ps, hold -2.98 ps at SS on the flow's
+  extraction, 4 h 15 min from synthesis at 14 threads) and its second round's edits; the rest of that round,
+  the slice's views, the whole top and both levels' sign-off did not run before the session had to land.
+  A whole rebuild takes more than ten hours on this machine, longer than a session, and the build cache has
+  not survived from one session to the next (runs/sixteenth_pass.rst).
 
 Any further RTL change needs a reason from a report, a review finding or a failing test, recorded with it.
 
@@ -40,7 +44,7 @@ Any further RTL change needs a reason from a report, a review finding or a faili
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, every mode, SS | 943 ps | release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); flat timing setup +3.0 ps, hold +2.3 ps; signed off. Current RTL: slice s1 setup +1.75 ps, hold +5.27 ps (FF), signed off before the top's last RTL mend; top s2 (second ECO round) setup +21.9 ps, hold +6.8 ps (FF), flat timing hold +5.7 ps at FF, not signed off (port skew) | `signoff run`, `scripts/flat_sta.sh` (runs/seventh_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst) |
+| core clock, every mode, SS | 943 ps | release 1.0: slice setup +3.5 ps, hold +8.0 ps (FF); top setup +25.1 ps, hold +2.3 ps (FF); flat timing setup +3.0 ps, hold +2.3 ps; signed off. Current RTL: slice s1 setup +1.75 ps, hold +5.27 ps (FF), signed off before the top's last RTL mend; top s2 (second ECO round) setup +21.9 ps, hold +6.8 ps (FF), flat timing hold +5.7 ps at FF, not signed off (port skew); top of the rebuild of `ee575d0`: hold in shift -20.5 ps (FF), -14.2 ps (TT), -12.3 ps (SS), not signed off | `signoff run`, `scripts/flat_sta.sh` (runs/seventh_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst); `make signoff` of `ee575d0` (issue 42, runs/sixteenth_pass.rst) |
 | sustained throughput | 60% of peak | 86.4% of `LANES`/4 (0.432 samples a cycle) | bench `test=workload` |
 | latency, no stalls | 26 cycles | 23 cycles | bench `test=isolated` and `test=workload` |
 | MBIST, all 39 memories | 20,000 `clk` cycles | 10,330 cycles from the register port, 10,520 from the TAP (RTL bench); on the release netlists and on s1's 10,350 and 10,530, all 39 pass, one faulty model fails exactly its memory | bench `test=mbist`, `scripts/gl_mbist.sh` (runs/gl_mbist.rst, runs/seventh_pass.rst) |
@@ -55,7 +59,7 @@ Any further RTL change needs a reason from a report, a review finding or a faili
 | power, SS, sustained workload | (estimate) | run s1: slice 48.6 mW, MBIST load 38.0 mW; top 219.8 mW, MBIST load 219.9 mW; release 1.0: slice 59.7 mW, MBIST load 51.8 mW; top 267.1 mW, MBIST load 267.1 mW (each slice counted with its own workload run, in both loads) | `signoff run` (release 1.0) |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 100% with the repair bench, 99.8% and 99.8% (1,108 of 1,110 lines, 474 of 475 branches) with the locked bench alone, which binds at a release; one reasoned exclusion at each level | `signoff run --only coverage`, repaired RTL (runs/twelfth_pass.rst) |
 | mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 20 of 20 | `signoff run --only mutants`, repaired RTL (runs/twelfth_pass.rst) |
-| every mode closed at both levels | `signoff` PASS | release 1.0: slice and top SIGNOFF PASS, also under `--release`, from one rebuild. Current RTL: slice s1 SIGNOFF PASS (`--record`, 28 passed), to run again on the current RTL (`levels`); top s2 (second ECO round) SIGNOFF FAIL (`--record`, 27 passed; `clocks` on port skew, `levels`) | runs/seventh_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst |
+| every mode closed at both levels | `signoff` PASS | release 1.0: slice and top SIGNOFF PASS, also under `--release`, from one rebuild. Current RTL: slice s1 SIGNOFF PASS (`--record`, 28 passed), to run again on the current RTL (`levels`); top s2 (second ECO round) SIGNOFF FAIL (`--record`, 27 passed; `clocks` on port skew, `levels`); top of the rebuild of `ee575d0` SIGNOFF FAIL on hold in shift and `record` | runs/seventh_pass.rst, runs/twelfth_pass.rst, runs/fourteenth_pass.rst, runs/sixteenth_pass.rst |
 
 Memory power is the specification's estimate (256x64 3 mW, 128x64 2.5 mW, 256x128 5 mW at full rate),
 so every power and IR figure is an estimate. Timing of paths through the memories rests on their
@@ -114,15 +118,17 @@ and threshold-mix targets (`scripts/check_floorplan.py`), and MBIST cycles and t
 ## Open items
 
 Every check of release 1.0's runs passes or has nothing to judge (runs/seventh_pass.rst). `signoff/pending`
-is empty: release 1.1's gated slice f8 passes every sign-off check (runs/eleventh_pass.rst). What is still open:
+is empty, so `make signoff` fails on every open miss below until a layout meets it. What is still open:
 
 | class | level | worst figure | cause and next step |
 |---|---|---|---|
-| port skew | top | run s2 after its second ECO round: `signoff` `clocks` fails on port skew in func and mbist at SS, 34 of 1,083 port registers over 47.2 ps from the mean clock arrival, the furthest `u_out_queue/prefetch0[130]` 59.1 ps early, all in the output queue, whose branch of the tree arrives about 55 ps early after routing | the second ECO round now puts delay cells in front of the clock input of each leaf whose port registers are more than 38 ps early (`flow/scripts/port_leaf_delay.tcl`, runs/fifteenth_pass.rst); not yet run on a routed top |
-| repaired design | both | slice s1 SIGNOFF PASS before the top's last RTL mend; top s2 SIGNOFF FAIL on port skew and `levels` | the slice's whole sign-off again, the top's second round with the port step, the top's whole sign-off, both MBIST loads' power and IR, and the own checks on the final databases; the layout of both levels is being rebuilt from committed files (runs/fifteenth_pass.rst) |
+| hold in scan shift | top | the rebuild of `ee575d0` (`make signoff`, issue 42): FF -20.5 ps on `u_regs/core_rdata[10]` to `u_regs/reg_rdata[10]` (17 of 8,766 endpoints, 164.5 ps in all), TT -14.2 ps (10), SS -12.3 ps on `u_regs/core_ack` to `u_regs/u_core_ack_sync/meta` (3); `record` fails on `hold_slack_ns` (-20.5 against 6.8 ps) | the second ECO round now repairs hold under the shift constraints after its edits, in a session of its own, and routes afterwards, and its port leaf delay leaves the register port's flops out (commit `86cb0dc`); shown on a probe top at global route, not yet on a routed top (runs/sixteenth_pass.rst) |
+| port skew | top | run s2 after its second ECO round: `clocks` fails on port skew in func and mbist at SS, 34 of 1,083 port registers up to 59.1 ps from the mean against 47.2 ps, all in the output queue; the rebuild of `ee575d0`, with the port leaf delay, lists no port skew failure (issue 42; its figure was not reported) | the port leaf delay (`flow/scripts/port_leaf_delay.tcl`, runs/fifteenth_pass.rst) now leaves the register port's flops out, so the next layout must show port skew met again |
+| port leaf delay mean | top | the slow-corner arrival list counts the register port's 138 flops among its 3,856 `clk` registers, which on the probe top put the mean about 19 ps below that of the `clk` flops alone (812.0 against about 831 ps) | the step aims at that mean; whether sign-off's mean counts those flops was not read (runs/sixteenth_pass.rst) |
+| repaired design | both | slice s1 SIGNOFF PASS before the top's last RTL mend; top s2 SIGNOFF FAIL on port skew and `levels`; the rebuild of `ee575d0` SIGNOFF FAIL at the top on hold in shift | the slice's whole sign-off again, the top's second round with the port step, the top's whole sign-off, both MBIST loads' power and IR, and the own checks on the final databases. A clean rebuild with the flow of `86cb0dc` got as far as the end of the slice's first ECO round (runs/sixteenth_pass.rst); a whole rebuild, more than ten hours on this machine by the stage times there, does not fit in one session from an empty cache |
 | flat hold, timing views | both | run s2 after its second round: flat timing has no violation (hold +8.4 ps at SS, +5.7 ps at FF). Before that round it read `u_return/ret_data[8]/D` at -7.4 ps at SS where sign-off's top read +29.1 ps: the slice's timing view holds one delay for each arc, from the slice's late analysis, so the top's early arrival at a slice output comes out about 25 ps late (`feat_data[8]`: view 397.9 to 403.5 ps, flat early 355.0 ps at SS) | the top's second ECO round now takes flat timing's slack for its hold margins; the views themselves are unchanged, so sign-off's top alone still reads hold on slice outputs as better than it is (runs/fourteenth_pass.rst) |
 | clock gate enables | top | `scripts/check_gates.py` on s1's and s2's top: five gates' enables 3 or 4 logic levels from a register (`u_fill_dist` even gates from `entry0_addr[15]`, `u_return` tag entries 15 to 17 from `tag_wr`), against the plan's two; the same on the floorplan database | synthesis of the top's gated RTL; the check had not been run on the gated top before; mending it is an RTL change outside issue 25's repairs |
-| stage stamps | flow | `scripts/check_staleness.py`: 68 of 69 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
+| stage stamps | flow | `scripts/check_staleness.py`: 72 of 73 checks pass; a changed typical Liberty of the slice reruns the top, whose stages never read it (runs/staleness.rst, runs/sixteenth_pass.rst) | `scripts/stage_stamp.py` takes every `*_LIB_FILES` as read by every OpenROAD stage; a narrower rule changes every stage's stamp, so it waits for a rebuild of both levels |
 | hold cells | slice, release 1.1 | 2,921 in f8 against the aim of at most 2,465 (half of release 1.0's 4,929); f7 had 2,426 with leaves of 32; s1 had 4,531 after global route and 4,733 signed off; the top on s1 has 6,498 (`scripts/power_breakdown.py`) | in s1 2,058 hold cells reach only D pins, most through the inverter behind another register's `QN`, and 335 only scan inputs, so short functional paths between registers on different gates' clocks set the count (runs/twelfth_pass.rst); the paths were not traced to their gates |
 | gated top | top, release 1.1 | run s2: 219.7 mW at SS in the fourteenth pass's sign-off, against the target of 243 mW; not signed off | the port skew and the gate enables |
 | hold margin | top | run s2 after its second round: +6.8 ps at FF in sign-off in every mode, +5.7 ps at FF in flat timing; release 1.0: +2.3 ps on `u_mbist_ctrl/result[30]` to `tap_snap_data[22]/SI` | the second round repairs hold to 8 ps on the flow's extraction, and its route takes some back |
